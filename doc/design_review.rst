@@ -1,0 +1,183 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. A second set
+of cases came from a later reading of the plan. Each row gives the failing case,
+its severity, the fix now in the Specification, and the bench run, assertion or
+flow report that covers it. A cell reading "open" names a check that has not run
+yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A tile has one passing window. Once the crop resampler takes it the queue
+       is empty, so with a count of queued candidates only the sequencer issues
+       window work and the crop starves until another candidate arrives; the last
+       crop of a frame can hold up the frame end indefinitely.
+     - serious
+     - The candidate count covers a candidate from queue entry until its
+       stage-two head result leaves the requantizer (Specification, Sequencer).
+     - bench run ``single`` (one candidate in the last tile of a frame, record
+       and frame end within a stated bound)
+   * - DR-2
+     - Lane counts that force one or two channels a position (odd counts, 26,
+       30, 34, 38) miss the crop rate; at 28 and 36 the spare cycles are fewer
+       than the requantizer drain.
+     - serious
+     - ``LANES`` is 24, 32 or 40, always as eight channels times
+       ``LANES/8`` positions, and a lane passes its sum to a result register so
+       draining overlaps the next group. The Specification's cycle budget gives
+       both rates at each of the three counts.
+     - goals ``window_rate`` and ``crop_rate`` of the sign-off run, from the
+       workload run's figures
+   * - DR-3
+     - A tile at x = 56 holds level columns 56 to 119; the last window starts at
+       108 and an offset of +0.25 of 12 moves its right edge to 122, outside the
+       held half.
+     - serious
+     - The stage-one box is clamped to the held tile before the crop reads it,
+       in the Specification and the model, and the crop's right and lower
+       neighbours are clamped at 63.
+     - bench run ``edges`` (offsets that push boxes past every tile edge);
+       model self-test
+   * - DR-4
+     - At 32 lanes a head group scores four windows; with seven candidates
+       queued all four can pass into one free slot, and holding them stalls the
+       shared requantizer that the crop needs, a deadlock.
+     - serious
+     - The sequencer reserves ``P`` slots before a head group's first tap and
+       issues it only while queued plus reserved plus ``P`` is at most eight.
+     - bench run ``allpass`` (every window passes); RTL assertion that the queue
+       never overflows
+   * - DR-5
+     - The candidate count sits behind a clock gate whose enable comes from
+       registers that reset to 0, so from a random start a synchronous reset
+       never reaches it.
+     - serious
+     - Every clock-gate enable is ORed with its domain's synchronized reset.
+     - bench resets from mid-traffic state; gate-level runs from random and
+       all-ones starts (sign-off gatesim, open)
+   * - DR-6
+     - With readies behind a two-flop synchronizer, a write can handshake after
+       ``rst_ctrl_n`` falls while the bank is already in reset; after
+       ``rst_core_n`` rises the bank can answer weight writes OKAY before the core
+       has left reset.
+     - serious
+     - Each ready and the SLVERR select follow the synchronized reset of the
+       logic behind them; the core's synchronized reset is exported to the bank.
+       The Interface document gives the port behaviour in edges.
+     - bench runs ``reset_core``, ``reset_ctrl`` and ``reset_both`` (each reset
+       alone in mid-traffic, an access in the first cycle after it ends)
+   * - DR-7
+     - ``clk_ctrl`` samples every other core edge, so a one-cycle core event can
+       be lost and a one-control-cycle strobe seen twice by the core.
+     - serious
+     - A phase flag from a toggle register: strobes act in the core only on a
+       phase edge, and core events are held until one has passed.
+     - bench run ``phases`` (events and strobes in each phase); RTL assertion of
+       one action per strobe
+   * - DR-8
+     - IR drop judged at the typical corner, where the requirements set every
+       target at SS; the drop in percent is 1.23 times the typical figure.
+     - serious
+     - IR drop is judged at SS with the stated macro powers, and the grid is
+       sized for 12.6 mV a rail.
+     - sign-off ``ir`` check (open: the flow has not reached routing)
+   * - DR-9
+     - The outline used the macros' Liberty areas (7,365 um2) instead of their
+       LEF footprints (7,535 um2).
+     - minor
+     - Corrected; the outline is recomputed from the first synthesis with the
+       LEF sizes and the tap cells.
+     - the project's floorplan check at the fixed outline
+   * - DR-10
+     - The SRAM clock-to-output was quoted with derate at 218 ps, the raw value.
+     - minor
+     - 240 ps after the 10% derate of the typical-only view, and 50 ps setup.
+     - placed timing at SS
+   * - DR-11
+     - The window registers and the feature SRAM feed every lane across 100 to
+       120 um, which the plan did not count as long hops.
+     - minor
+     - All three operand paths have a staging register at the source and an
+       operand register at the lane, aligned to the three-cycle weight pipeline.
+     - placed timing at SS on those paths
+   * - DR-12
+     - A one-lane shift cannot feed the stride-2 layers of stage two.
+     - minor
+     - Each position selects its byte from a staged two-word window.
+     - bench runs against the model
+   * - DR-13
+     - The window and crop rates do not hold for small tiles or coarse steps,
+       where the input or the tile size limits them.
+     - minor
+     - Both are array rates over back-to-back 64x64 tiles with steps of 4 or
+       less.
+     - bench run ``workload``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - Tiles carried no start phase: at step 1.3125 the second tile starts at
+       level x = 56, source x = 73.5, but a resampler starting at phase zero
+       samples 73.0, half a pixel off across the tile.
+     - serious
+     - The tile's first source pixel is the integer part of origin times step
+       and the start phase its fraction (Specification, Start phase); the model
+       follows it.
+     - model self-test (the 0 and 200 case gives 100); bench run ``random``
+       with steps that are not whole numbers
+   * - SR-2
+     - Window and crop groups finishing a cycle apart would both move into the
+       single result register, losing about 28 window sums.
+     - serious
+     - A full context moves to the result registers only when they are empty,
+       and a job starts its next group only after its move.
+     - bench run ``random`` (jobs interleaved); RTL assertion that a move never
+       meets a busy result register
+   * - SR-3
+     - The plan did not say which of two overlapping boxes survives, nor what a
+       full kept list does.
+     - serious
+     - Drop on an overlapping kept box of equal or higher score, else replace
+       every overlapped box; when full, replace the lowest score (lowest index
+       on a tie) only if higher (Specification, Non-maximum suppression).
+     - model self-test; bench run ``allpass`` (full kept list)
+   * - SR-4
+     - A weight write answered OKAY at the edge where the core's reset begins is
+       then lost.
+     - serious
+     - A core-register write is answered OKAY only after the core performed it,
+       and SLVERR if the core's reset comes first.
+     - bench run ``reset_both`` (core reset in every cycle around a write, then
+       read-back)
+   * - SR-5
+     - A control reset cleared the thresholds that the core keeps using.
+     - serious
+     - Thresholds and shifts live in the core domain, reset by ``rst_core_n``
+       only; read-back comes from them, and each frame captures them at its
+       start.
+     - bench run ``reset_ctrl``

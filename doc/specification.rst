@@ -1,0 +1,527 @@
+==========================================
+Haweswater-FDP face-detection region pruner
+==========================================
+
+Haweswater-FDP sits between the ISP and the NoC of the smart-camera SoC. It takes
+luma tiles from the ISP, resamples each tile to one pyramid level, scores every
+12x12 window position of the level with a small convolutional network, refines
+the passing windows as 24x24 crops with a second network, removes overlapping
+boxes, and sends the surviving boxes to the NoC as 64-bit records. The host sets
+thresholds and loads the weights over AXI4-Lite.
+
+The block is one flat ASAP7 hard macro with eight SRAM macros, closed at
+1.06 GHz at the slow corner. Ports, registers and record formats are in the
+Interface document. The reference model in ``model/`` implements every
+arithmetic rule below and is the source of the testbench's expected results.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   pix_* -> pixel input -> resampler -> tile store (2 halves) -> window fetch --+
+                                              |                                 |
+                                              +-> crop resampler -> feature <---+
+                                                                    store       |
+   weight store --(128-bit word, broadcast)--> MAC array (LANES lanes) <--------+
+                                                   |
+                                               requantizer -> feature store
+                                                   |
+                                      box unit (stage one) -> candidate queue
+                                      box unit (stage two) -> NMS -> cand_*
+
+A tile is one 64x64 block of one pyramid level. The pixel input decodes the
+tile's descriptor, the resampler writes the level pixels into the free half of
+the tile store, and stage one scores the tile's 196 window positions. Windows
+whose score reaches the stage-one threshold enter the candidate queue with a box.
+For each candidate the crop resampler samples a 24x24 crop of the box from the
+tile, and stage two scores and refines it. Boxes that pass stage two go to the
+NMS unit, which keeps up to 128 boxes a frame and emits them when the frame ends.
+
+Units
+-----
+
+=====================  ==================================================================
+module                 function
+=====================  ==================================================================
+``fdp``                top level, clock and reset wrappers
+``fdp_pix_in``         AXI4-Stream skid buffer, descriptor decode and checks
+``fdp_resample``       horizontal then vertical bilinear scaling, 8 level pixels a cycle
+``fdp_tile_store``     four 256x64 SRAMs as two ping-pong halves, half ownership
+``fdp_window``         stage-one first-layer operands from the tile store
+``fdp_crop``           bilinear 24x24 crop of a candidate box into the feature store
+``fdp_weight_store``   two 256x128 SRAMs, word register, broadcast
+``fdp_mac_array``      ``LANES`` instances of ``fdp_lane`` and their control pipeline
+``fdp_lane``           int8 multiply, two 24-bit accumulator contexts, result register
+``fdp_requant``        bias, scale, round, ReLU and saturation, four lanes a cycle
+``fdp_feature_store``  64x256 SRAM, port arbiter, operand windows and write combining
+``fdp_sequencer``      window and crop jobs, issue choice, candidate count
+``fdp_box``            thresholds, box regression, clamping, candidate queue
+``fdp_nms``            IoU test by multiplication, kept list, frame-end emission
+``fdp_cand_out``       64-bit AXI4-Stream output with a skid buffer
+``fdp_csr``            AXI4-Lite slave on ``clk_ctrl``, staging and interrupt
+``fdp_core_regs``      core-side registers: thresholds, shifts, weight writes, status
+``fdp_clock_gate``     wrapper around the kit's integrated clock gate
+``fdp_reset_sync``     two-flop reset synchronizer with scan bypass
+``fdp_sram_*``         wrappers around the SRAM macros
+=====================  ==================================================================
+
+Tile protocol
+=============
+
+Every tile starts with one descriptor beat (``pix_tuser`` high), followed by the
+source pixels in raster order, eight pixels a beat, with ``pix_tlast`` on the
+tile's last beat. Pixel ``x`` of a beat is ``pix_tdata[8x+7:8x]``. A source row
+of width ``W`` takes ``ceil(W/8)`` beats, and the padding pixels of its last beat
+are ignored. The descriptor fields are listed in the Interface document. The
+source is the frame's full-resolution luma, so one scale step maps level
+coordinates to frame coordinates.
+
+Every destination tile is 64x64 level pixels. The tiler pads a level whose size
+is not a multiple of the tile pitch, and it supplies the overlap between tiles
+(a pitch of 56 level pixels covers every window position exactly once).
+
+Start phase
+-----------
+
+The step ``S`` is an unsigned Q4.12 number of source pixels per level pixel, at
+least 1.0. The level pixel at level coordinate ``X`` samples the source at
+``X*S/4096``. A tile whose destination origin is ``(OX, OY)`` starts at the
+source pixel ``BX = floor(OX*S/4096)`` (``BY`` alike), which is the tile's first
+source pixel. The tiler must start the source tile there. Destination column
+``x`` of the tile then samples local source position ``LX = (OX+x)*S - BX*4096``
+(Q.12), whose integer part is ``ix = LX >> 12`` and whose weight is
+``wx = (LX >> 4) & 255``. Rows use ``OY`` and the same ``S``. The start phase is
+therefore the fraction of origin times step, and neighbouring tiles sample the
+same level grid.
+
+The source tile must hold every sample and its right and lower neighbour:
+``ix(63) + 1 < W`` and ``iy(63) + 1 < H``. A descriptor that breaks this, or has
+a step below 1.0, is malformed: the tile's beats are discarded, no window of it
+is scored, and the ``desc`` error flag is set.
+
+Bilinear rule
+-------------
+
+Both resamplers interpolate horizontally, then vertically, with Q0.8 weights and
+round half up after each pass, on unsigned 8-bit pixels::
+
+   h(p0, p1, w) = (p0*(256 - w) + p1*w + 128) >> 8
+   level(x, y)  = h( h(s[iy][ix], s[iy][ix+1], wx),
+                     h(s[iy+1][ix], s[iy+1][ix+1], wx), wy )
+
+Framing
+-------
+
+The pixel input counts beats against ``H * ceil(W/8)``. If ``pix_tlast`` comes
+early the tile is dropped; if the expected last beat lacks it, beats are
+discarded up to and including the next ``pix_tlast``. Both set the ``length``
+error flag. A beat with ``pix_tuser`` high where a pixel beat is expected sets
+the ``framing`` flag and is taken as the next descriptor, and the tile that it
+cut short is dropped. A dropped tile scores no window. A tile of which only
+the descriptor was taken scores no window either. A dropped tile whose
+descriptor has the ``last`` flag still ends its frame.
+
+Networks
+========
+
+Activations are int8. A level or crop pixel ``p`` enters the first layer as
+``p - 128``. Weights are int8, biases int24, scales unsigned 16-bit and layer
+shifts 0 to 31. Accumulators are 24-bit two's complement and wrap. Each layer's
+outputs are requantized per output channel ``k``::
+
+   s = acc + bias[k]                      (exact, 25 bits)
+   m = s * scale[k]                       (exact, 41 bits)
+   r = (m + (1 << (shift - 1))) >> shift  (arithmetic; no rounding term for shift 0)
+   if the layer has ReLU and r < 0: r = 0
+   y = min(127, max(-128, r))
+
+Stage one runs on each tile's level pixels ``a[y][x]``, 64x64.
+
+=========  ==========  ============  ======  ===================================
+layer      kernel      channels      ReLU    output
+=========  ==========  ============  ======  ===================================
+S1 conv1   4x4, s4     1 to 8        yes     ``c1[r][c][k]``, r, c in 0..15
+S1 conv2   3x3, s1     8 to 16       yes     ``c2[r][c][k]``, r, c in 0..13
+S1 head    1x1         16 to 5       no      ``h1[r][c][k]``, r, c in 0..13
+=========  ==========  ============  ======  ===================================
+
+::
+
+   c1[r][c][k] = rq( sum(ky,kx) a[4r+ky][4c+kx] * W[k][ky][kx] )
+   c2[r][c][k] = rq( sum(ky,kx,i) c1[r+ky][c+kx][i] * W[k][ky][kx][i] )
+   h1[r][c][k] = rq( sum(i) c2[r][c][i] * W[k][i] )
+
+Window position ``(r, c)`` covers tile pixels ``4r`` to ``4r+11`` and ``4c`` to
+``4c+11``. Channel 0 of the head is the score, channels 1 to 4 the box offsets.
+
+Stage two runs on a crop ``b[v][u]``, 24x24.
+
+=========  ==========  ============  ======  ===================================
+layer      kernel      channels      ReLU    output
+=========  ==========  ============  ======  ===================================
+S2 conv1   3x3, s3     1 to 8        yes     8x8x8
+S2 conv2   2x2, s2     8 to 16       yes     4x4x16
+S2 conv3   2x2, s2     16 to 16      yes     2x2x16
+S2 head    2x2x16      64 to 5       no      5
+=========  ==========  ============  ======  ===================================
+
+The head is a full connection over the 2x2x16 map, with input index
+``(y*2 + x)*16 + i``.
+
+Multiply-accumulate counts
+--------------------------
+
+========  =========================  ===========
+stage     layer                      MACs
+========  =========================  ===========
+1         conv1                      32,768 a tile
+1         conv2                      225,792 a tile
+1         head                       15,680 a tile
+2         conv1, conv2, conv3, head  17,216 a crop
+========  =========================  ===========
+
+Candidates and boxes
+====================
+
+Offsets are Q0.7 fractions of the box size, rounded half up::
+
+   rnd(o, n) = (o*n + 64) >> 7      (arithmetic)
+
+A window at ``(r, c)`` passes stage one when ``h1[r][c][0] >= T1`` (signed). Its
+box in tile coordinates, with ``left, top`` inclusive and ``right, bottom``
+exclusive, is::
+
+   left   = 4c      + rnd(h1[1], 12)      top    = 4r      + rnd(h1[2], 12)
+   right  = 4c + 12 + rnd(h1[3], 12)      bottom = 4r + 12 + rnd(h1[4], 12)
+
+and is clamped to the held tile: ``left`` and ``top`` to 0..63, ``right`` and
+``bottom`` to 0..64, then ``right = left + 1`` where ``right <= left`` and
+``bottom = top + 1`` where ``bottom <= top``.
+
+Crop
+----
+
+With ``w = right - left`` and ``h = bottom - top``, the crop steps are
+``SX = w * 171`` and ``SY = h * 171`` (Q.12, about w/24). Crop pixel ``(u, v)``
+samples ``X = left*4096 + u*SX`` and ``Y = top*4096 + v*SY`` with the bilinear
+rule above, ``ix = X >> 12``, ``wx = (X >> 4) & 255``, and the right neighbour
+``min(ix + 1, 63)`` (rows alike). The crop reads only the held tile.
+
+Stage two passes when the head's score ``z[0] >= T2``. The refined box in tile
+coordinates is::
+
+   left2 = left + rnd(z[1], w)     top2    = top    + rnd(z[2], h)
+   right2 = right + rnd(z[3], w)   bottom2 = bottom + rnd(z[4], h)
+
+Each coordinate becomes a level coordinate by adding the tile origin (``OX`` or
+``OY``), is clamped below at 0, and becomes a frame coordinate
+``F = min(4095, (L*S + 2048) >> 12)``. The record carries ``x0, y0`` (inclusive)
+and ``x1, y1`` (exclusive) in frame coordinates and the stage-two score.
+
+Non-maximum suppression
+=======================
+
+The NMS unit holds a kept list of 128 slots for the current frame. Boxes arrive
+in candidate order: tiles in input order, windows in raster order of ``(r, c)``
+within a tile. For two boxes ``A`` and ``B`` in frame coordinates::
+
+   area(A)  = max(0, x1 - x0) * max(0, y1 - y0)
+   inter    = max(0, min(x1) - max(x0)) * max(0, min(y1) - max(y0))
+   overlap  = 256*inter > Tiou * (area(A) + area(B) - inter)
+
+``Tiou`` is an unsigned Q0.8 threshold, so the test is IoU > Tiou/256 done by
+multiplication. For each arriving box ``N``:
+
+1. If some valid slot overlaps ``N`` and scores at least as high as ``N``,
+   ``N`` is dropped.
+2. Otherwise every valid slot that overlaps ``N`` is cleared, and ``N`` is
+   written into the lowest free slot.
+3. If no slot is free after step 2 (128 valid boxes, none overlapping), the
+   valid slot with the lowest score, and of those the lowest index, is replaced
+   by ``N`` if ``N`` scores higher; otherwise ``N`` is dropped.
+
+At the end of a frame the valid slots are emitted in slot order, then one
+frame-end record with the count of records emitted, and the list is cleared.
+
+Frames
+======
+
+A frame is the run of tiles up to and including the tile whose descriptor has
+the ``last`` flag. The frame number, ``T1``, ``T2``, ``Tiou`` and the seven layer
+shifts are captured when the frame's first descriptor is accepted, and hold for
+the whole frame. The first descriptor of a frame is accepted only after the
+previous frame's frame-end record has left ``cand_*``, so frames never overlap
+inside the block. The frame ends when the last tile has been scored, every
+candidate of the frame has been through stage two and NMS, and the records have
+been emitted.
+
+Weight memory map
+=================
+
+Each stage has its own 256x128 weight SRAM, selected by bit 8 of the weight
+address. A tap word holds one kernel tap for up to 16 output channels, byte
+``k`` (bits ``8k+7:8k``) for channel ``k``, unused bytes zero. Each group of
+eight output channels (a channel pass) has three parameter words:
+
+=====  ==================================================================
+word   contents
+=====  ==================================================================
+P0     scales of channels 8p..8p+7, 16 bits each, channel 8p in bits 15:0
+P1     biases of channels 8p..8p+3, each sign-extended to a 32-bit field
+P2     biases of channels 8p+4..8p+7, the same way
+=====  ==================================================================
+
+=========  ======  ==============  ==============  ===========================
+layer      SRAM    parameters      taps            tap order
+=========  ======  ==============  ==============  ===========================
+S1 conv1   0       0 to 2          3 to 18         ``ky*4 + kx``
+S1 conv2   0       19 to 24        25 to 96        ``(ky*3 + kx)*8 + i``
+S1 head    0       97 to 99        100 to 115      ``i``
+S2 conv1   1       0 to 2          3 to 11         ``ky*3 + kx``
+S2 conv2   1       12 to 17        18 to 49        ``(ky*2 + kx)*8 + i``
+S2 conv3   1       50 to 55        56 to 119       ``(ky*2 + kx)*16 + i``
+S2 head    1       120 to 122      123 to 186      ``(y*2 + x)*16 + i``
+=========  ======  ==============  ==============  ===========================
+
+Layers with 16 output channels have two channel passes, pass 0 parameters
+first. Words 116 to 255 of SRAM 0 and 187 to 255 of SRAM 1 are unused.
+
+MAC array
+=========
+
+The array has ``LANES`` lanes, grouped as ``P = LANES/8`` positions of ``G = 8``
+output channels. Lane ``l`` serves position ``l / 8`` and channel ``l % 8`` of
+the current channel pass ``p``, and so takes byte ``8p + l % 8`` of the broadcast
+weight word. Every position of a group shares the weight, and every channel of a
+position shares the activation.
+
+Each cycle the sequencer issues one operation to the array: a tap of the window
+job or of the crop job, a parameter read, or nothing. A tap carries the weight
+address, the job, and whether it is the first or the last tap of the group. Its
+pipeline is fixed:
+
+=====  =====================================================================
+edge   event
+=====  =====================================================================
+0      weight address register (sequencer)
+1      weight SRAM registered read
+2      weight word register beside the SRAM pins
+3      lane weight register after the byte select, lane activation register
+4      product register
+5      accumulator of the job's context: ``acc <= first ? product : acc + product``
+=====  =====================================================================
+
+Each lane has one accumulator for the window job and one for the crop job, so
+the sequencer can switch jobs on any cycle. A context whose last tap has been
+added is full. Its sums move to the lanes' result registers at the first edge at
+which the result registers are empty, and the job issues the first tap of its
+next group only after that move. The requantizer drains the result registers
+four lanes a cycle, so sums of two groups never meet in them.
+
+Parameter words are read like taps into the job's parameter register (eight
+channels of bias and scale). When sums move to the result registers, the job's
+parameters and layer move with them, so the job can load the next pass's
+parameters at once.
+
+Lane mapping and schedule
+-------------------------
+
+A job runs its layers in a fixed order of loops: channel pass, output row,
+group of up to ``P`` positions along the row, tap. Positions of a group lie in
+one output row, so a group that passes the row's end leaves lanes idle.
+
+==========  =======================================================  ========================
+layer       loop                                                     operand source
+==========  =======================================================  ========================
+S1 conv1    one row r, groups of P of 16 columns, 16 taps              tile store
+S1 conv2    2 passes, one row, groups of P of 14 columns, 72 taps      feature store, conv1 rows
+S1 head     one row, groups of P of 14 columns, 16 taps                feature store, conv2 row
+S2 conv1    8 rows, groups of P of 8 columns, 9 taps                   feature store, crop
+S2 conv2    2 passes, 4 rows, groups of P of 4 columns, 32 taps        feature store, conv1 map
+S2 conv3    2 passes, 2 rows, groups of up to P of 2 columns, 64 taps  feature store, conv2 map
+S2 head     one position, 64 taps                                      feature store, conv3 map
+==========  =======================================================  ========================
+
+The window job computes conv1 rows 0 and 1 of a tile, then for each window row
+``r`` from 0 to 13: conv1 row ``r+2``, conv2 row ``r``, head row ``r``. A layer
+that reads the previous layer's output waits until that output is written.
+
+Cycle budget
+------------
+
+Counting taps and the three parameter reads of each pass, at 32 lanes a tile
+takes 2 x 67 + 14 x 716 = 10,158 issue cycles of the window job, 51.8 a window
+position, against a budget of 64. A crop takes 147 + 262 + 262 + 67 = 738 issue
+cycles against a budget of 1,024. The remainder covers the waits at layer
+boundaries (about 15 cycles each) and the pipeline fill.
+
+=======  ===  ===============  ==============  ===============  ==============
+LANES    P    window, cycles   window budget   crop, cycles     crop budget
+=======  ===  ===============  ==============  ===============  ==============
+24       3    65.9             85.3            1,066            1,365
+32       4    51.8             64              738              1,024
+40       5    40.4             51.2            738              819
+=======  ===  ===============  ==============  ===============  ==============
+
+At 40 lanes a crop leaves about 81 cycles for five layer boundaries and the
+fill, so 40 lanes is the tightest of the three.
+
+Sequencer
+=========
+
+The candidate count ``n`` is the number of candidates in the queue plus those
+taken by the crop resampler whose stage-two head result has not yet left the
+requantizer. Each cycle the sequencer chooses a job:
+
+* ``n = 0``: the window job.
+* ``n >= 8`` (the high-water mark): the crop job.
+* otherwise the two jobs alternate.
+
+A job that cannot issue this cycle (its operands are not ready, its context is
+full, or it waits at a layer boundary) gives the cycle to the other. The count,
+the choice and the count update are one single-cycle loop.
+
+A stage-one head group scores ``P`` windows at once. Before it issues the
+group's first tap the sequencer reserves ``P`` queue slots, and it issues the
+group only while queued plus reserved plus ``P`` is at most the queue depth of
+eight. After the threshold the box unit enqueues the passing windows and frees
+the rest of the reservation, so the queue never overflows and the requantizer
+never waits on the queue.
+
+A tile half is released to the resampler when stage one has scored all its
+windows and the crop resampler has taken every candidate from it. A candidate
+carries its tile's origin, step and level with it, so stage two does not need
+the tile after the crop.
+
+Feature store map
+=================
+
+The 64x256 feature SRAM holds 32-byte words. Maps are stored position-major,
+eight channels to a position, and 16-channel maps as two planes of eight
+channels, so that every write is a whole word and no write mask is needed.
+
+=======  ==================================  =================================================
+words    contents                            byte address within the region
+=======  ==================================  =================================================
+0-11     S1 conv1 rows, a ring of three      row slot ``r mod 3``, ``c*8 + k`` (128 bytes a row)
+12-19    S1 conv2 row                        plane ``k/8`` at 128 bytes each, ``c*8 + k%8``
+20-37    S2 crop                             ``v*24 + u``
+38-53    S2 conv1 map                        ``(y*8 + x)*8 + k``
+54-61    S2 conv2 map                        plane ``k/8`` at 128 bytes each, ``(y*4 + x)*8 + k%8``
+62-63    S2 conv3 map                        plane ``k/8`` at 32 bytes each, ``(y*2 + x)*8 + k%8``
+=======  ==================================  =================================================
+
+Each job reads its operands through a window of two consecutive words (64
+bytes). For one tap, position ``j`` of the group takes byte ``base + j*pitch``
+of the window. The layouts and the row-wise groups above keep every group's
+bytes of one tap inside such a window at 24, 32 and 40 lanes. Taps are ordered
+so that one window serves eight or more consecutive taps, except in S2 conv1,
+where one serves three. The first layer of stage one reads the tile store the
+same way, with a window of four tile words.
+
+The port is shared by five users. The window job's writes come first, then the
+crop job's writes, the crop resampler's writes, and the two jobs' window reads
+in turn. Writes go through a word-combining register for each writer.
+
+Clocks and resets
+=================
+
+``clk_core`` (943 ps) runs everything but the register bank. ``clk_ctrl``
+(1,886 ps) runs the AXI4-Lite slave and its registers. Both come from the SoC
+clock controller, edge-aligned and synchronous, so the paths between them are
+single-cycle 943 ps paths and no synchronizer is used. In analysis
+``clk_ctrl`` is defined at exactly twice the core period so that the edges stay
+aligned.
+
+The core sees the phase of ``clk_ctrl`` through a register that toggles on every
+``clk_ctrl`` edge. A core edge at which the toggle register has just changed is
+a phase edge, where both clocks rise. Signals from the register bank are acted on
+at phase edges only, so a strobe acts once. A core event for the register bank
+(frame done, an error) is held until a phase edge has passed, so it is never
+lost.
+
+Resets
+------
+
+Each reset pin passes through a two-flop synchronizer in its own domain. After
+it, every register resets synchronously, and every clock gate opens while its
+domain is in reset, so registers behind a closed gate still reset. In
+``scan_mode`` the synchronizer is bypassed and the pin drives the reset.
+
+============  ============================================================================
+reset         effect
+============  ============================================================================
+rst_core_n    clears every core pipeline, the candidate queue, the kept list, the error
+              flags and the core registers (thresholds, shifts) to their reset values.
+              SRAM contents are kept. ``pix_tready`` and ``cand_tvalid`` are low while it
+              lasts. The register bank answers accesses to core registers with SLVERR.
+rst_ctrl_n    clears the AXI4-Lite slave, the weight staging registers, the interrupt
+              enable and status. The core keeps running on its own registers, so
+              thresholds and shifts keep their values and their read-back. The AXI4-Lite
+              readies are low while it lasts. Core events that fall in it are lost.
+============  ============================================================================
+
+Both resets must be held low for at least four ``clk_core`` cycles (two
+``clk_ctrl`` cycles). The synchronized reset then lasts at least four core
+cycles, which the register bank sees at two of its edges, and clears every
+pipeline and handshake, because every register resets in one edge. The port
+behaviour in edges after each pin change is in the Interface document.
+
+A write to a core register is answered OKAY only after the core has performed
+it. If the core enters reset first, the answer is SLVERR and the write has not
+been performed.
+
+Test modes
+==========
+
+In the ``shift`` mode both clock ports run at 100 MHz with ``scan_en`` and
+``scan_mode`` high. Every flop but the reset synchronizers' is a scan flop on one
+of 16 chains, each within one clock domain, stitched by location after
+placement. Every register group with an enable has a clock-gate wrapper whose
+test enable is ``scan_en``.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle at 54% starting utilization. Its die width and
+height are fixed at RTL freeze from the first synthesis, and the flow's
+floorplan script derives them.
+
+.. code-block:: text
+
+    north: csr_*, clk_core, clk_ctrl, rst_*, scan_*
+    +------------------------------------------------------------------------+
+    | register bank                     | sequencer, candidate queue         |
+    | [tile0]  window  [tile2]  lanes   [wgt0][wgt1]   lanes       [feature] |
+    | [tile1] registers[tile3] 0..15    |    |    |    16..31      [ SRAM  ] |
+    |                                   requantizer            NMS [nms ram]|
+    | resampler                         box unit              candidate out |
+    +------------------------------------------------------------------------+
+    west: pix_*                                                 east: cand_*
+
+The macros keep orientation R0 or MY, since their pins are on one vertical edge
+on M4. The tile halves stand as two columns of two 256x64 SRAMs, pins facing the
+window fetch between them. The two weight SRAMs stand back to back in the middle
+of the array, pins facing the two halves of the lanes, because the word register
+to lane register hop crosses up to about 75 um. The feature and NMS SRAMs stand
+near the east edge. Macros lie flush with the core edge or at least 14 um from
+it, so that no short row loses its taps.
+
+Critical paths
+==============
+
+=================  ==========================================================================
+path               design
+=================  ==========================================================================
+weight broadcast   address, SRAM read, word register, lane weight register: three cycles
+operands           a staging register at the source and an operand register at the lane
+accumulator        ``acc <= first ? product : acc + product`` in one cycle, product registered
+sequencer          count, choice and count update in one cycle
+tile read          SRAM output to the window registers through one 2:1 half select
+IoU                three pipeline stages: widths and areas, products, compare
+requantization     three stages: bias add and multiply, round and shift, ReLU and saturate
+=================  ==========================================================================
+
+The fakeram clock-to-output is 218 ps in its typical view, 240 ps with the 10%
+derate, and its inputs need 50 ps of setup.
