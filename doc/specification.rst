@@ -115,8 +115,12 @@ Framing
 
 The pixel input counts beats against ``H * ceil(W/8)``. If ``pix_tlast`` comes
 early the tile is dropped; if the expected last beat lacks it, beats are
-discarded up to and including the next ``pix_tlast``. Both set the ``length``
-error flag. A beat with ``pix_tuser`` high where a pixel beat is expected sets
+discarded up to and including the next ``pix_tlast``, descriptors among them
+too. Both set the ``length`` error flag, and the discarded beats set no other
+flag. A descriptor beat with ``pix_tlast`` high counts as an early
+``pix_tlast``. A pixel beat where a descriptor is expected is discarded and sets
+the ``framing`` flag. A malformed tile's beats are counted like any other tile's,
+so they can set the ``length`` or ``framing`` flag as well. A beat with ``pix_tuser`` high where a pixel beat is expected sets
 the ``framing`` flag and is taken as the next descriptor, and the tile that it
 cut short is dropped. A dropped tile scores no window. A tile of which only
 the descriptor was taken scores no window either. A dropped tile whose
@@ -217,7 +221,9 @@ coordinates is::
 Each coordinate becomes a level coordinate by adding the tile origin (``OX`` or
 ``OY``), is clamped below at 0, and becomes a frame coordinate
 ``F = min(4095, (L*S + 2048) >> 12)``. The record carries ``x0, y0`` (inclusive)
-and ``x1, y1`` (exclusive) in frame coordinates and the stage-two score.
+and ``x1, y1`` (exclusive) in frame coordinates and the stage-two score. The
+refined edges are not reordered, so ``x1`` can lie at or left of ``x0``. Such a
+box has zero area for NMS.
 
 Non-maximum suppression
 =======================
@@ -268,7 +274,8 @@ eight output channels (a channel pass) has three parameter words:
 word   contents
 =====  ==================================================================
 P0     scales of channels 8p..8p+7, 16 bits each, channel 8p in bits 15:0
-P1     biases of channels 8p..8p+3, each sign-extended to a 32-bit field
+P1     biases of channels 8p..8p+3, one in the low 24 bits of each 32-bit
+       field, channel 8p in bits 23:0; the upper 8 bits of a field are ignored
 P2     biases of channels 8p+4..8p+7, the same way
 =====  ==================================================================
 
