@@ -1,0 +1,444 @@
+module fdp_nms
+  import fdp_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  logic nms_in_valid,
+  output logic nms_in_ready,
+  input  nms_box_t nms_in_data,
+
+  input  logic [7:0] cfg_tiou,
+  input  logic [3:0] cfg_frame,
+  input  logic frame_start,
+  input  logic s1_frame_done,
+  input  logic frame_sent,
+  output logic frame_open,
+
+  output logic record_valid,
+  input  logic record_ready,
+  output logic [63:0] record_data,
+  output logic record_last,
+
+  output logic nms_idle
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SEARCH,
+    DECIDE,
+    CLEAR,
+    STORE,
+    EMIT,
+    FINISH
+  } state_t;
+
+  typedef struct packed {
+    logic own;
+    logic used;
+    logic last;
+    logic [NMS_INDEX_BITS-1:0] index;
+  } entry_t;
+
+  localparam logic [NMS_INDEX_BITS-1:0] LAST_SLOT = NMS_INDEX_BITS'(KEPT_DEPTH - 1);
+
+  state_t state;
+  logic flush_pending;
+  logic [KEPT_DEPTH-1:0] slot_used;
+  nms_box_t box;
+  logic [23:0] box_area;
+
+  logic issue_active;
+  logic issue_own;
+  logic [NMS_INDEX_BITS-1:0] slot_index;
+  logic slot_index_used;
+
+  logic read_active;
+  entry_t read_entry;
+  logic kept_active;
+  entry_t kept_entry;
+  // the level of a kept box plays no part in the test
+  /* verilator lint_off UNUSEDSIGNAL */
+  nms_box_t kept;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic width_active;
+  entry_t width_entry;
+  logic [11:0] kept_width;
+  logic [11:0] kept_height;
+  logic [11:0] inter_width;
+  logic [11:0] inter_height;
+  logic width_at_least;
+  logic product_active;
+  entry_t product_entry;
+  logic product_at_least;
+  logic [23:0] product_inter;
+  logic [24:0] product_area_sum;
+  logic compare_active;
+  entry_t compare_entry;
+  logic compare_at_least;
+  logic compare_overlap;
+
+  logic drop;
+  logic hit_any;
+  logic free_found;
+  logic [NMS_INDEX_BITS-1:0] free_index;
+  logic [7:0] min_score;
+  logic [NMS_INDEX_BITS-1:0] min_index;
+  logic [NMS_INDEX_BITS-1:0] store_index;
+
+  logic record_pending;
+  logic [7:0] record_count;
+
+  logic accept;
+  logic pass_done;
+  logic replace;
+  logic emit_read;
+  logic finish_transfer;
+  logic clear_now;
+  logic min_update;
+  // only the sign of the margin and the box bits of a slot are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] overlap_margin;
+  logic [63:0] ram_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic box_clk;
+  logic kept_clk;
+  logic width_clk;
+  logic product_clk;
+  logic area_clk;
+  logic min_clk;
+  logic count_clk;
+  logic used_clk;
+
+  function automatic logic [11:0] span(input logic [11:0] low, input logic [11:0] high);
+    logic [12:0] difference;
+    difference = {1'b0, high} - {1'b0, low};
+    return difference[12] ? 12'd0 : difference[11:0];
+  endfunction
+
+  function automatic logic [11:0] minimum(input logic [11:0] a, input logic [11:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic [11:0] maximum(input logic [11:0] a, input logic [11:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  assign nms_in_ready = state == IDLE;
+  assign accept = nms_in_valid && state == IDLE;
+  assign pass_done = compare_active && compare_entry.last;
+  assign replace = $signed(box.score) > $signed(min_score);
+  assign store_index = free_found ? free_index : min_index;
+  assign slot_index_used = slot_used[slot_index];
+
+  // control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      flush_pending <= 1'b0;
+      issue_active <= 1'b0;
+      issue_own <= 1'b0;
+      slot_index <= '0;
+      record_pending <= 1'b0;
+    end else begin
+      if (s1_frame_done) begin
+        flush_pending <= 1'b1;
+      end
+
+      if (issue_active) begin
+        if (issue_own) begin
+          issue_own <= 1'b0;
+        end else begin
+          slot_index <= slot_index + 1'b1;
+          if (slot_index == LAST_SLOT) begin
+            issue_active <= 1'b0;
+          end
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (nms_in_valid) begin
+            state <= SEARCH;
+            issue_active <= 1'b1;
+            issue_own <= 1'b1;
+          end else if (flush_pending) begin
+            state <= EMIT;
+            flush_pending <= 1'b0;
+          end
+        end
+
+        SEARCH: begin
+          if (pass_done) begin
+            state <= DECIDE;
+          end
+        end
+
+        DECIDE: begin
+          if (drop) begin
+            state <= IDLE;
+          end else if (hit_any) begin
+            state <= CLEAR;
+            issue_active <= 1'b1;
+          end else if (free_found || replace) begin
+            state <= STORE;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        CLEAR: begin
+          if (pass_done) begin
+            state <= STORE;
+          end
+        end
+
+        STORE: begin
+          state <= IDLE;
+        end
+
+        EMIT: begin
+          if (record_pending) begin
+            record_pending <= 1'b0;
+          end else if (record_ready) begin
+            record_pending <= slot_index_used;
+            slot_index <= slot_index + 1'b1;
+            if (slot_index == LAST_SLOT) begin
+              state <= FINISH;
+            end
+          end
+        end
+
+        FINISH: begin
+          if (record_pending) begin
+            record_pending <= 1'b0;
+          end else if (record_ready) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // frame window seen by the pixel input
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_open <= 1'b0;
+    end else if (frame_start) begin
+      frame_open <= 1'b1;
+    end else if (frame_sent) begin
+      frame_open <= 1'b0;
+    end
+  end
+
+  // arriving box
+  fdp_clock_gate u_box_gate (
+    .clk(clk),
+    .enable(accept || rst),
+    .test_enable(scan_en),
+    .gated_clk(box_clk)
+  );
+
+  always_ff @(posedge box_clk) begin
+    box <= nms_in_data;
+  end
+
+  // kept list
+  assign emit_read = state == EMIT && !record_pending && record_ready && slot_index_used;
+
+  fdp_sram_128x64 u_ram (
+    .clk(clk),
+    .ce((issue_active && !issue_own && slot_index_used) || state == STORE || emit_read),
+    .we(state == STORE),
+    .addr(state == STORE ? store_index : slot_index),
+    .wdata({5'd0, box}),
+    .rdata(ram_rdata)
+  );
+
+  assign finish_transfer = state == FINISH && !record_pending && record_ready;
+  assign clear_now = state == CLEAR && compare_active && compare_entry.used && compare_overlap;
+
+  fdp_clock_gate u_used_gate (
+    .clk(clk),
+    .enable(state == STORE || clear_now || finish_transfer || rst),
+    .test_enable(scan_en),
+    .gated_clk(used_clk)
+  );
+
+  always_ff @(posedge used_clk) begin
+    if (rst || finish_transfer) begin
+      slot_used <= '0;
+    end else if (state == STORE) begin
+      slot_used[store_index] <= 1'b1;
+    end else begin
+      slot_used[compare_entry.index] <= 1'b0;
+    end
+  end
+
+  // read stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      kept_active <= 1'b0;
+      width_active <= 1'b0;
+      product_active <= 1'b0;
+      compare_active <= 1'b0;
+    end else begin
+      read_active <= issue_active;
+      kept_active <= read_active;
+      width_active <= kept_active;
+      product_active <= width_active;
+      compare_active <= product_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_entry.own <= issue_own;
+    read_entry.used <= slot_index_used && !issue_own;
+    read_entry.last <= slot_index == LAST_SLOT && !issue_own;
+    read_entry.index <= slot_index;
+    kept_entry <= read_entry;
+    width_entry <= kept_entry;
+    product_entry <= width_entry;
+    compare_entry <= product_entry;
+  end
+
+  // kept box register; the own entry runs the arriving box through the pipeline for its area
+  fdp_clock_gate u_kept_gate (
+    .clk(clk),
+    .enable(read_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept <= read_entry.own ? box : nms_box_t'(ram_rdata[58:0]);
+  end
+
+  // widths
+  fdp_clock_gate u_width_gate (
+    .clk(clk),
+    .enable(kept_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(width_clk)
+  );
+
+  always_ff @(posedge width_clk) begin
+    kept_width <= span(kept.x0, kept.x1);
+    kept_height <= span(kept.y0, kept.y1);
+    inter_width <= span(maximum(kept.x0, box.x0), minimum(kept.x1, box.x1));
+    inter_height <= span(maximum(kept.y0, box.y0), minimum(kept.y1, box.y1));
+    width_at_least <= $signed(kept.score) >= $signed(box.score);
+  end
+
+  // products
+  fdp_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(width_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_inter <= inter_width * inter_height;
+    product_area_sum <= box_area + kept_width * kept_height;
+    product_at_least <= width_at_least;
+  end
+
+  // the own entry meets itself, so its intersection is its area
+  fdp_clock_gate u_area_gate (
+    .clk(clk),
+    .enable((width_active && width_entry.own) || rst),
+    .test_enable(scan_en),
+    .gated_clk(area_clk)
+  );
+
+  always_ff @(posedge area_clk) begin
+    box_area <= inter_width * inter_height;
+  end
+
+  // compare: 256*inter > tiou*(area_sum - inter), as (256 + tiou)*inter > tiou*area_sum
+  assign overlap_margin = cfg_tiou * product_area_sum - {1'b1, cfg_tiou} * product_inter;
+
+  always_ff @(posedge clk) begin
+    compare_overlap <= overlap_margin[33];
+    compare_at_least <= product_at_least;
+  end
+
+  // search results
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      drop <= 1'b0;
+      hit_any <= 1'b0;
+      free_found <= 1'b0;
+    end else if (state == SEARCH && compare_active && !compare_entry.own) begin
+      if (compare_entry.used && compare_overlap) begin
+        hit_any <= 1'b1;
+        if (compare_at_least) begin
+          drop <= 1'b1;
+        end
+      end
+      if (!free_found && (!compare_entry.used || compare_overlap)) begin
+        free_found <= 1'b1;
+        free_index <= compare_entry.index;
+      end
+    end
+  end
+
+  // lowest score, lowest index on ties
+  assign min_update = state == SEARCH && kept_active && kept_entry.used
+                      && $signed(kept.score) < $signed(min_score);
+
+  fdp_clock_gate u_min_gate (
+    .clk(clk),
+    .enable(accept || min_update || rst),
+    .test_enable(scan_en),
+    .gated_clk(min_clk)
+  );
+
+  always_ff @(posedge min_clk) begin
+    if (accept) begin
+      min_score <= 8'd127;
+      min_index <= '0;
+    end else begin
+      min_score <= kept.score;
+      min_index <= kept_entry.index;
+    end
+  end
+
+  // records
+  fdp_clock_gate u_count_gate (
+    .clk(clk),
+    .enable((state == IDLE && flush_pending) || emit_read || rst),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (state == IDLE) begin
+      record_count <= '0;
+    end else begin
+      record_count <= record_count + 1'b1;
+    end
+  end
+
+  assign record_last = state == FINISH && !record_pending;
+  assign record_valid = record_pending || record_last;
+  assign record_data = {record_last, cfg_frame, record_last ? {51'd0, record_count} : ram_rdata[58:0]};
+
+  assign nms_idle = state == IDLE && !flush_pending && !(|slot_used);
+
+  assert property (@(posedge clk) disable iff (rst) !(record_pending && !record_ready));
+  assert property (@(posedge clk) disable iff (rst) !(state == IDLE && slot_index != '0));
+  assert property (@(posedge clk) disable iff (rst) !(state == STORE && free_found && slot_used[store_index]));
+  assert property (@(posedge clk) disable iff (rst) !(s1_frame_done && (flush_pending || state == EMIT || state == FINISH)));
+  assert property (@(posedge clk) disable iff (rst) !(frame_start && frame_open));
+  assert property (@(posedge clk) disable iff (rst) !(s1_frame_done && !frame_open));
+
+endmodule
