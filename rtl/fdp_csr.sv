@@ -75,9 +75,14 @@ module fdp_csr
   logic waddr_clk;
   logic [3:0] wdata_clk;
 
-  // phase reference for the core; free running so that the core never loses the phase
+  // phase reference for the core. held at 0 in reset, where the core then sees a phase edge at every
+  // edge: nothing comes from the bank then, and core events that fall in the reset are dropped
   always_ff @(posedge clk) begin
-    phase_toggle <= !phase_toggle;
+    if (rst) begin
+      phase_toggle <= 1'b0;
+    end else begin
+      phase_toggle <= !phase_toggle;
+    end
   end
 
   // address and data capture
@@ -157,6 +162,8 @@ module fdp_csr
       request_write <= 1'b0;
       write_response <= 1'b0;
       read_response <= 1'b0;
+      csr_bresp <= 2'b00;
+      csr_rresp <= 2'b00;
     end else begin
       if (csr_awvalid && csr_awready) begin
         write_address_held <= 1'b1;

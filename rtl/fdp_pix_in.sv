@@ -59,7 +59,6 @@ module fdp_pix_in
   logic        head_clk;
   logic        tail_clk;
 
-  assign pix_tready = !tail_valid && !rst;
   assign push = pix_tvalid && pix_tready;
   assign head_load = pop ? (tail_valid || push) : (push && !head_valid);
   assign tail_load = push && head_valid && !pop;
@@ -132,6 +131,28 @@ module fdp_pix_in
   logic first_of_frame;
   logic take_descriptor;
   logic descriptor_blocked;
+
+  // frame boundary at the port
+  // the next frame's first descriptor must not transfer while the last frame's records are still due,
+  // so the port closes after the final beat of a tile whose descriptor has the last flag
+  logic port_last_tile;
+  logic port_frame_closed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_last_tile <= 1'b0;
+      port_frame_closed <= 1'b0;
+    end else if (push) begin
+      if (pix_tuser) begin
+        port_last_tile <= pix_tdata[63];
+        port_frame_closed <= pix_tlast && pix_tdata[63];
+      end else if (pix_tlast) begin
+        port_frame_closed <= port_last_tile;
+      end
+    end
+  end
+
+  assign pix_tready = !tail_valid && !rst && !(port_frame_closed && (frame_active || frame_open || frame_start));
 
   assign first_of_frame = !frame_active;
   // frame_open follows frame_start by one edge, so the pulse itself also holds the next frame back

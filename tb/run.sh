@@ -35,7 +35,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 sources=("${design[@]}" tb/fdp_tb.sv)
 if [[ ! -x $build/obj/fdp_tb ]] || [[ -n $(find "${sources[@]}" -newer "$build/obj/fdp_tb" 2>/dev/null) ]]; then
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     --x-initial unique --x-assign unique -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module fdp_tb -o fdp_tb --Mdir "$build/obj" \
     "${sources[@]}" -v "$cells" > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 fi
