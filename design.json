@@ -56,7 +56,29 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fdp_tb",
+    "files": [
+      "tb/fdp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=edges",
+      "+test=core_reset +seed=1",
+      "+test=ctrl_reset +seed=1",
+      "+test=both_resets +seed=1",
+      "+test=registers",
+      "+test=phases"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/fdp_model.py",
   "macros": [
