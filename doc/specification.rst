@@ -526,7 +526,7 @@ operands           a staging register at the source and an operand register at t
 accumulator        ``acc <= first ? product : acc + product`` in one cycle, product registered
 sequencer          count, choice and count update in one cycle
 tile read          SRAM output to the window registers through one 2:1 half select
-IoU                three pipeline stages: widths and areas, products, compare
+IoU                eight stages: bounds, widths, carry-save products, two adds, margin alike
 requantization     three stages: bias add and multiply, round and shift, ReLU and saturate
 =================  ==========================================================================
 

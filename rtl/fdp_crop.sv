@@ -313,7 +313,6 @@ module fdp_crop
   logic [7:0] stage4_upper [0:1];
   logic [7:0] stage4_lower [0:1];
   logic [7:0] stage4_row_weight;
-  logic [8:0] stage4_row_complement;
 
   fdp_clock_gate u_stage4_gate (
     .clk(clk),
@@ -328,12 +327,11 @@ module fdp_crop
       stage4_lower[l] <= resample_blend(stage3_lower_left[l], stage3_lower_delta[l], stage3_weight[l]);
     end
     stage4_row_weight <= stage3_row_weight;
-    stage4_row_complement <= 9'd256 - 9'(stage3_row_weight);
   end
 
   // stage 5: vertical pass into the crop word
   logic [15:0]  pixel_pair;
-  logic [16:0]  vertical_sum [0:1];
+  logic signed [8:0] vertical_delta [0:1];
   logic [239:0] pack;
   logic [3:0]   slot;
   logic [4:0]   word_count;
@@ -343,8 +341,8 @@ module fdp_crop
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      vertical_sum[l] = 17'(stage4_upper[l]) * 17'(stage4_row_complement) + 17'(stage4_lower[l]) * 17'(stage4_row_weight) + 17'd128;
-      pixel_pair[8*l +: 8] = vertical_sum[l][15:8];
+      vertical_delta[l] = $signed({1'b0, stage4_lower[l]}) - $signed({1'b0, stage4_upper[l]});
+      pixel_pair[8*l +: 8] = resample_blend(stage4_upper[l], vertical_delta[l], stage4_row_weight);
     end
   end
 

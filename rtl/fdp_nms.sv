@@ -51,6 +51,7 @@ module fdp_nms
 
   logic issue_active;
   logic issue_own;
+  logic [1:0] issue_own_count;
   logic [NMS_INDEX_BITS-1:0] slot_index;
   logic slot_index_used;
 
@@ -62,6 +63,15 @@ module fdp_nms
   /* verilator lint_off UNUSEDSIGNAL */
   nms_box_t kept;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic bound_active;
+  entry_t bound_entry;
+  logic [11:0] bound_x0;
+  logic [11:0] bound_y0;
+  logic [11:0] bound_x1;
+  logic [11:0] bound_y1;
+  logic [11:0] bound_width;
+  logic [11:0] bound_height;
+  logic bound_at_least;
   logic width_active;
   entry_t width_entry;
   logic [11:0] kept_width;
@@ -69,11 +79,39 @@ module fdp_nms
   logic [11:0] inter_width;
   logic [11:0] inter_height;
   logic width_at_least;
+  logic part_active;
+  entry_t part_entry;
+  logic [23:0] part_inter_sum;
+  logic [23:0] part_inter_carry;
+  logic [24:0] part_area_sum;
+  logic [24:0] part_area_carry;
+  logic part_at_least;
+  logic low_active;
+  entry_t low_entry;
+  logic [12:0] low_inter;
+  logic [11:0] low_inter_sum;
+  logic [11:0] low_inter_carry;
+  logic [12:0] low_area;
+  logic [12:0] low_area_sum;
+  logic [12:0] low_area_carry;
+  logic low_at_least;
   logic product_active;
   entry_t product_entry;
   logic product_at_least;
   logic [23:0] product_inter;
   logic [24:0] product_area_sum;
+  logic [23:0] inter_sum;
+  logic scale_active;
+  entry_t scale_entry;
+  logic scale_at_least;
+  logic [35:0] scaled_sum;
+  logic [35:0] scaled_carry;
+  logic fold_active;
+  entry_t fold_entry;
+  logic fold_at_least;
+  logic fold_carry_in;
+  logic [17:0] fold_sum;
+  logic [17:0] fold_carry;
   logic compare_active;
   entry_t compare_entry;
   logic compare_at_least;
@@ -97,16 +135,20 @@ module fdp_nms
   logic finish_transfer;
   logic clear_now;
   logic min_update;
-  // only the sign of the margin and the box bits of a slot are used
+  // only the box bits of a slot are used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [33:0] overlap_margin;
   logic [63:0] ram_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic box_clk;
   logic kept_clk;
+  logic bound_clk;
   logic width_clk;
+  logic part_clk;
+  logic low_clk;
+  logic fold_clk;
   logic product_clk;
+  logic scale_clk;
   logic area_clk;
   logic min_clk;
   logic count_clk;
@@ -116,6 +158,68 @@ module fdp_nms
     logic [12:0] difference;
     difference = {1'b0, high} - {1'b0, low};
     return difference[12] ? 12'd0 : difference[11:0];
+  endfunction
+
+  // rows reduced by 3:2 compressors to a sum row and a carry row, because the plain
+  // array multipliers and wide adders do not fit one cycle
+  localparam int ROWS = 18;
+  localparam int ROW_BITS = 36;
+
+  typedef logic [ROW_BITS-1:0] row_t;
+
+  function automatic logic [2*ROW_BITS-1:0] carry_save(input row_t row [0:ROWS-1], input int count);
+    row_t level [0:ROWS-1];
+    row_t next [0:ROWS-1];
+    int remaining;
+    level = row;
+    remaining = count;
+    for (int step = 0; step < 6; step++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        next[r] = '0;
+      end
+      for (int g = 0; g < ROWS/3; g++) begin
+        if (3*g + 2 < remaining) begin
+          next[2*g] = level[3*g] ^ level[3*g + 1] ^ level[3*g + 2];
+          next[2*g + 1] = ((level[3*g] & level[3*g + 1]) | (level[3*g] & level[3*g + 2])
+                          | (level[3*g + 1] & level[3*g + 2])) << 1;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (3*(remaining/3) + r < remaining) begin
+          next[2*(remaining/3) + r] = level[3*(remaining/3) + r];
+        end
+      end
+      level = next;
+      remaining = 2*(remaining/3) + remaining%3;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // twelve rows of an unsigned product and one addend row
+  function automatic logic [2*ROW_BITS-1:0] multiply(input logic [11:0] a, input logic [11:0] b,
+                                                     input logic [24:0] addend);
+    row_t row [0:ROWS-1];
+    for (int r = 0; r < ROWS; r++) begin
+      row[r] = '0;
+    end
+    for (int i = 0; i < 12; i++) begin
+      row[i] = b[i] ? ROW_BITS'(a) << i : '0;
+    end
+    row[12] = ROW_BITS'(addend);
+    return carry_save(row, 13);
+  endfunction
+
+  // (256 + tiou)*inter - tiou*area_sum - 1, at least zero exactly when the boxes overlap
+  function automatic logic [2*ROW_BITS-1:0] margin(input logic [7:0] tiou, input logic [23:0] inter,
+                                                   input logic [24:0] area_sum);
+    row_t row [0:ROWS-1];
+    for (int i = 0; i < 8; i++) begin
+      row[i] = tiou[i] ? ROW_BITS'(inter) << i : '0;
+      row[8 + i] = ~(tiou[i] ? ROW_BITS'(area_sum) << i : '0);
+    end
+    row[16] = ROW_BITS'(inter) << 8;
+    row[17] = ROW_BITS'(7);
+    return carry_save(row, 18);
   endfunction
 
   function automatic logic [11:0] minimum(input logic [11:0] a, input logic [11:0] b);
@@ -140,6 +244,7 @@ module fdp_nms
       flush_pending <= 1'b0;
       issue_active <= 1'b0;
       issue_own <= 1'b0;
+      issue_own_count <= '0;
       slot_index <= '0;
       record_pending <= 1'b0;
     end else begin
@@ -149,7 +254,10 @@ module fdp_nms
 
       if (issue_active) begin
         if (issue_own) begin
-          issue_own <= 1'b0;
+          issue_own_count <= issue_own_count - 1'b1;
+          if (issue_own_count == '0) begin
+            issue_own <= 1'b0;
+          end
         end else begin
           slot_index <= slot_index + 1'b1;
           if (slot_index == LAST_SLOT) begin
@@ -163,7 +271,10 @@ module fdp_nms
           if (nms_in_valid) begin
             state <= SEARCH;
             issue_active <= 1'b1;
+            // three own entries lead the slots, so that the box area is loaded before the
+            // first slot's area product adds it
             issue_own <= 1'b1;
+            issue_own_count <= 2'd2;
           end else if (flush_pending) begin
             state <= EMIT;
             flush_pending <= 1'b0;
@@ -286,15 +397,25 @@ module fdp_nms
     if (rst) begin
       read_active <= 1'b0;
       kept_active <= 1'b0;
+      bound_active <= 1'b0;
       width_active <= 1'b0;
+      part_active <= 1'b0;
+      low_active <= 1'b0;
       product_active <= 1'b0;
+      scale_active <= 1'b0;
+      fold_active <= 1'b0;
       compare_active <= 1'b0;
     end else begin
       read_active <= issue_active;
       kept_active <= read_active;
-      width_active <= kept_active;
-      product_active <= width_active;
-      compare_active <= product_active;
+      bound_active <= kept_active;
+      width_active <= bound_active;
+      part_active <= width_active;
+      low_active <= part_active;
+      product_active <= low_active;
+      scale_active <= product_active;
+      fold_active <= scale_active;
+      compare_active <= fold_active;
     end
   end
 
@@ -304,9 +425,14 @@ module fdp_nms
     read_entry.last <= slot_index == LAST_SLOT && !issue_own;
     read_entry.index <= slot_index;
     kept_entry <= read_entry;
-    width_entry <= kept_entry;
-    product_entry <= width_entry;
-    compare_entry <= product_entry;
+    bound_entry <= kept_entry;
+    width_entry <= bound_entry;
+    part_entry <= width_entry;
+    low_entry <= part_entry;
+    product_entry <= low_entry;
+    scale_entry <= product_entry;
+    fold_entry <= scale_entry;
+    compare_entry <= fold_entry;
   end
 
   // kept box register; the own entry runs the arriving box through the pipeline for its area
@@ -321,54 +447,158 @@ module fdp_nms
     kept <= read_entry.own ? box : nms_box_t'(ram_rdata[58:0]);
   end
 
+  // intersection bounds and kept extents
+  fdp_clock_gate u_bound_gate (
+    .clk(clk),
+    .enable(kept_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(bound_clk)
+  );
+
+  always_ff @(posedge bound_clk) begin
+    bound_x0 <= maximum(kept.x0, box.x0);
+    bound_y0 <= maximum(kept.y0, box.y0);
+    bound_x1 <= minimum(kept.x1, box.x1);
+    bound_y1 <= minimum(kept.y1, box.y1);
+    bound_width <= span(kept.x0, kept.x1);
+    bound_height <= span(kept.y0, kept.y1);
+    bound_at_least <= $signed(kept.score) >= $signed(box.score);
+  end
+
   // widths
   fdp_clock_gate u_width_gate (
     .clk(clk),
-    .enable(kept_active || rst),
+    .enable(bound_active || rst),
     .test_enable(scan_en),
     .gated_clk(width_clk)
   );
 
   always_ff @(posedge width_clk) begin
-    kept_width <= span(kept.x0, kept.x1);
-    kept_height <= span(kept.y0, kept.y1);
-    inter_width <= span(maximum(kept.x0, box.x0), minimum(kept.x1, box.x1));
-    inter_height <= span(maximum(kept.y0, box.y0), minimum(kept.y1, box.y1));
-    width_at_least <= $signed(kept.score) >= $signed(box.score);
+    kept_width <= bound_width;
+    kept_height <= bound_height;
+    inter_width <= span(bound_x0, bound_x1);
+    inter_height <= span(bound_y0, bound_y1);
+    width_at_least <= bound_at_least;
+  end
+
+  // products in carry-save form
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*ROW_BITS-1:0] inter_rows;
+  logic [2*ROW_BITS-1:0] area_rows;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign inter_rows = multiply(inter_width, inter_height, 25'd0);
+  assign area_rows = multiply(kept_width, kept_height, 25'(box_area));
+
+  fdp_clock_gate u_part_gate (
+    .clk(clk),
+    .enable(width_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part_inter_sum <= inter_rows[23:0];
+    part_inter_carry <= inter_rows[ROW_BITS +: 24];
+    part_area_sum <= area_rows[24:0];
+    part_area_carry <= area_rows[ROW_BITS +: 25];
+    part_at_least <= width_at_least;
+  end
+
+  // low twelve bits of the products
+  fdp_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(part_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_inter <= 13'(part_inter_sum[11:0]) + 13'(part_inter_carry[11:0]);
+    low_inter_sum <= part_inter_sum[23:12];
+    low_inter_carry <= part_inter_carry[23:12];
+    low_area <= 13'(part_area_sum[11:0]) + 13'(part_area_carry[11:0]);
+    low_area_sum <= part_area_sum[24:12];
+    low_area_carry <= part_area_carry[24:12];
+    low_at_least <= part_at_least;
   end
 
   // products
+  assign inter_sum = {low_inter_sum + low_inter_carry + 12'(low_inter[12]), low_inter[11:0]};
+
   fdp_clock_gate u_product_gate (
     .clk(clk),
-    .enable(width_active || rst),
+    .enable(low_active || rst),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product_inter <= inter_width * inter_height;
-    product_area_sum <= box_area + kept_width * kept_height;
-    product_at_least <= width_at_least;
+    product_inter <= inter_sum;
+    product_area_sum <= {low_area_sum + low_area_carry + 13'(low_area[12]), low_area[11:0]};
+    product_at_least <= low_at_least;
   end
 
   // the own entry meets itself, so its intersection is its area
   fdp_clock_gate u_area_gate (
     .clk(clk),
-    .enable((width_active && width_entry.own) || rst),
+    .enable((low_active && low_entry.own) || rst),
     .test_enable(scan_en),
     .gated_clk(area_clk)
   );
 
   always_ff @(posedge area_clk) begin
-    box_area <= inter_width * inter_height;
+    box_area <= inter_sum;
+  end
+
+  // margin in carry-save form
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*ROW_BITS-1:0] margin_rows;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign margin_rows = margin(cfg_tiou, product_inter, product_area_sum);
+
+  fdp_clock_gate u_scale_gate (
+    .clk(clk),
+    .enable(product_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scaled_sum <= margin_rows[ROW_BITS-1:0];
+    scaled_carry <= margin_rows[2*ROW_BITS-1:ROW_BITS];
+    scale_at_least <= product_at_least;
+  end
+
+  // low eighteen bits of the margin; only their carry is kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] margin_low;
+  logic [17:0] margin_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign margin_low = 19'(scaled_sum[17:0]) + 19'(scaled_carry[17:0]);
+
+  fdp_clock_gate u_fold_gate (
+    .clk(clk),
+    .enable(scale_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
+    fold_carry_in <= margin_low[18];
+    fold_sum <= scaled_sum[35:18];
+    fold_carry <= scaled_carry[35:18];
+    fold_at_least <= scale_at_least;
   end
 
   // compare: 256*inter > tiou*(area_sum - inter), as (256 + tiou)*inter > tiou*area_sum
-  assign overlap_margin = cfg_tiou * product_area_sum - {1'b1, cfg_tiou} * product_inter;
+  assign margin_high = fold_sum + fold_carry + 18'(fold_carry_in);
 
   always_ff @(posedge clk) begin
-    compare_overlap <= overlap_margin[33];
-    compare_at_least <= product_at_least;
+    compare_overlap <= !margin_high[17];
+    compare_at_least <= fold_at_least;
   end
 
   // search results

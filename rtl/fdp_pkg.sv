@@ -120,11 +120,12 @@ package fdp_pkg;
   localparam int CROP_FIRST_WORD = 20;
   localparam int CROP_WORDS = 18;
 
-  // one bilinear pass: (left*(256 - weight) + right*weight + 128) >> 8, with delta = right - left
+  // one bilinear pass with delta = right - left. The sign bit of delta is applied as -256*weight,
+  // so the multiply is 8x8 unsigned, and the sum is kept modulo 2^16 because the result fits.
   function automatic logic [7:0] resample_blend(logic [7:0] left, logic signed [8:0] delta, logic [7:0] weight);
-    logic signed [17:0] sum;
-    sum = $signed({2'b00, left, 8'd128}) + delta * $signed({1'b0, weight});
-    return 8'(sum >> 8);
+    logic [15:0] sum;
+    sum = {left - (delta[8] ? weight : 8'd0), 8'd128} + 16'(delta[7:0] * weight);
+    return sum[15:8];
   endfunction
 
 endpackage

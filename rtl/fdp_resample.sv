@@ -131,23 +131,23 @@ module fdp_resample
   // source rows against level rows
   logic [8:0]  source_row;
   logic [6:0]  level_row;
-  logic [21:0] row_position;
-  logic [21:0] next_row_position;
+  logic [20:0] row_position;
+  logic [20:0] next_row_position;
   logic        row_lower;
   logic        row_upper;
   logic        level_open;
 
-  assign next_row_position = row_position + 22'(step);
+  assign next_row_position = row_position + 21'(step);
   assign level_open = !level_row[6];
-  assign row_lower = level_open && {1'b0, source_row} == row_position[21:12] + 10'd1;
-  assign row_upper = level_open && ({1'b0, source_row} == row_position[21:12]
-                     || (row_lower && level_row != 7'd63 && {1'b0, source_row} == next_row_position[21:12]));
+  assign row_lower = level_open && {1'b0, source_row} == {1'b0, row_position[20:12]} + 10'd1;
+  assign row_upper = level_open && (source_row == row_position[20:12]
+                     || (row_lower && level_row != 7'd63 && source_row == next_row_position[20:12]));
 
   always_ff @(posedge clk) begin
     if (fill_start) begin
       source_row <= 9'd0;
       level_row <= 7'd0;
-      row_position <= {10'd0, phase_y};
+      row_position <= {9'd0, phase_y};
     end else if (take_pixels && px_row_end) begin
       source_row <= source_row + 9'd1;
       if (row_lower) begin
@@ -158,26 +158,28 @@ module fdp_resample
   end
 
   // columns of this beat
-  logic [21:0] column_position;
+  // 21 bits hold every position up to column 63, because a well-formed descriptor keeps
+  // ix(63) below 511. Positions beyond column 63 can wrap, and next_column masks them.
+  logic [20:0] column_position;
   logic [5:0]  beat;
   logic [6:0]  next_column;
-  logic [21:0] position [0:8];
+  logic [20:0] position [0:8];
   logic [8:0]  in_beat;
   logic [3:0]  count;
-  logic [21:0] advanced_position;
+  logic [20:0] advanced_position;
 
   always_comb begin
     position[0] = column_position;
-    position[1] = column_position + 22'(step);
-    position[2] = column_position + 22'({step, 1'b0});
-    position[3] = column_position + 22'(step_3);
-    position[4] = column_position + 22'({step, 2'b0});
-    position[5] = column_position + 22'(step_5);
-    position[6] = column_position + 22'({step_3, 1'b0});
-    position[7] = column_position + 22'(step_7);
-    position[8] = column_position + 22'({step, 3'b0});
+    position[1] = column_position + 21'(step);
+    position[2] = column_position + 21'({step, 1'b0});
+    position[3] = column_position + 21'(step_3);
+    position[4] = column_position + 21'({step, 2'b0});
+    position[5] = column_position + 21'(step_5);
+    position[6] = column_position + 21'({step_3, 1'b0});
+    position[7] = column_position + 21'(step_7);
+    position[8] = column_position + 21'({step, 3'b0});
     for (int k = 0; k < 8; k++) begin
-      in_beat[k] = position[k][21:15] == {1'b0, beat} && 8'(next_column) + 8'(k) < 8'd64;
+      in_beat[k] = position[k][20:15] == beat && 8'(next_column) + 8'(k) < 8'd64;
     end
     in_beat[8] = 1'b0;
     count = 4'd0;
@@ -190,10 +192,10 @@ module fdp_resample
     end
   end
 
-  // column position tracks ix + 1, so bits 21:15 give the beat that holds both neighbours
+  // column position tracks ix + 1, so bits 20:15 give the beat that holds both neighbours
   always_ff @(posedge clk) begin
     if (fill_start || (take_pixels && px_row_end)) begin
-      column_position <= {10'd1, phase_x};
+      column_position <= {9'd1, phase_x};
       beat <= 6'd0;
       next_column <= 7'd0;
     end else if (take_pixels) begin
