@@ -1,7 +1,7 @@
 package fdp_pkg;
 
   // lane count: 24, 32 or 40
-  localparam int LANES = 32;
+  localparam int LANES = 24;
 
   localparam int POSITIONS = LANES / 8;
   localparam int DRAIN_LANES = 4;

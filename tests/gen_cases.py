@@ -234,8 +234,9 @@ def write_case(name, layers, segments, info, patches=()):
     candidates = sum(segment.candidates for segment in segments)
     # budget at 24 lanes with a wide margin, plus weight loading and register work
     words[10] = int(3 * (tiles * 196 * 86 + candidates * 1400) + 400_000)
-    # the longest quiet stretch at the ports is about one tile with its crops
-    words[11] = int(1.5 * (196 * 86 + max(segment.busiest for segment in segments) * 1400)) + 30_000
+    # the longest quiet stretch at the ports is about two tiles with their crops: the last tile
+    # in stage one and the crops still queued from the tile before it
+    words[11] = int(1.5 * 2 * (196 * 86 + max(segment.busiest for segment in segments) * 1400)) + 30_000
     for key, value in info.items():
         words[key] = value
     (folder / "info.hex").write_text(hex_lines(words, 8))
