@@ -210,6 +210,13 @@ module fdp_tb;
   logic [64:0] record_held = '0;
   longint last_progress = 0;
 
+  // outputs held low around a reset pin change. In scan mode the pin acts at once.
+  function automatic bit reset_window(logic pin, int edge_count);
+    if (scan_mode)
+      return !pin;
+    return (!pin && edge_count >= 3) || (pin && edge_count <= 2);
+  endfunction
+
   logic [31:0] random_core = 32'h1234_5678;
   logic core_pin = 0;
   int core_edge = 0;
@@ -229,7 +236,7 @@ module fdp_tb;
     end else if (core_edge < 1_000_000) begin
       core_edge++;
     end
-    core_quiet = (!core_pin && core_edge >= 3) || (core_pin && core_edge <= 2);
+    core_quiet = reset_window(core_pin, core_edge);
     if (core_quiet && pix_tready)
       fail($sformatf("pix_tready high at core reset edge %0d (pin %0b)", core_edge, core_pin));
     if (core_quiet && cand_tvalid)
@@ -405,8 +412,8 @@ module fdp_tb;
     end else if (core_edge_seen < 1_000_000) begin
       core_edge_seen++;
     end
-    core_window = (!core_pin_seen && core_edge_seen >= 3) || (core_pin_seen && core_edge_seen <= 2);
-    core_open = core_pin_seen && core_edge_seen >= 3;
+    core_window = reset_window(core_pin_seen, core_edge_seen);
+    core_open = core_pin_seen && !core_window;
 
     if (clk_ctrl) begin
       if (rst_ctrl_n !== ctrl_pin) begin
@@ -415,7 +422,7 @@ module fdp_tb;
       end else if (ctrl_edge < 1_000_000) begin
         ctrl_edge++;
       end
-      ctrl_quiet = (!ctrl_pin && ctrl_edge >= 3) || (ctrl_pin && ctrl_edge <= 2);
+      ctrl_quiet = reset_window(ctrl_pin, ctrl_edge);
       if (ctrl_quiet && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid || csr_irq))
         fail($sformatf("register port active at control reset edge %0d (pin %0b)", ctrl_edge, ctrl_pin));
 
@@ -1118,6 +1125,7 @@ module fdp_tb;
 
   // (h) both resets, and resets in each cycle of a transfer
   task automatic run_both_resets();
+    scan_mode_reset();
     sweep_core_reset_over_commit();
     sweep_core_reset_over_threshold();
     sweep_ctrl_reset_over_threshold();
@@ -1128,6 +1136,27 @@ module fdp_tb;
     gap_permille = 50;
     gap_longest = 10;
     reset_in_traffic(1, 1, 30000);
+  endtask
+
+  // both resets in scan mode, with scan_en low
+  task automatic scan_mode_reset();
+    write(T1, 32'h5A);
+    write(WADDR, 77);
+    @(negedge clk_core);
+    scan_mode = 1;
+    core_cycles(4);
+    if (!(pix_tready && csr_awready && csr_wready && csr_arready))
+      fail("ports not ready before the scan-mode reset");
+    pulse_reset(1, 1, 4);
+    @(negedge clk_core);
+    if (!(pix_tready && csr_awready && csr_wready && csr_arready))
+      fail("ports not ready one cycle after the scan-mode reset");
+
+    // scan_mode stays high until both synchronizers hold the released pins, else it ends in a second reset
+    core_cycles(8);
+    scan_mode = 0;
+    expect_read(T1, 0);
+    expect_read(WADDR, 0);
   endtask
 
   // resets start at every core cycle from the request on
