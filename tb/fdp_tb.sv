@@ -221,6 +221,9 @@ module fdp_tb;
   logic core_pin = 0;
   int core_edge = 0;
   bit core_quiet;
+  // from a random start nothing is judged until the first reset has acted
+  bit core_reset_done = 0;
+  bit ctrl_reset_done = 0;
 
   always @(posedge clk_core) begin
     bit accepted;
@@ -237,13 +240,15 @@ module fdp_tb;
       core_edge++;
     end
     core_quiet = reset_window(core_pin, core_edge);
+    if (core_quiet)
+      core_reset_done = 1;
     if (core_quiet && pix_tready)
       fail($sformatf("pix_tready high at core reset edge %0d (pin %0b)", core_edge, core_pin));
     if (core_quiet && cand_tvalid)
       fail($sformatf("cand_tvalid high at core reset edge %0d (pin %0b)", core_edge, core_pin));
 
     // pixel stream
-    accepted = pix_tvalid && pix_tready && !core_quiet;
+    accepted = pix_tvalid && pix_tready && !core_quiet && core_reset_done;
     if (pix_first_due && core_pin && core_edge == 3) begin
       if (!accepted)
         fail("first beat after core reset not taken at edge 3");
@@ -277,7 +282,7 @@ module fdp_tb;
     // candidate stream
     if (!cand_tvalid && record_waiting && !core_quiet && core_pin)
       fail("cand_tvalid fell before its transfer");
-    if (cand_tvalid && !core_quiet) begin
+    if (cand_tvalid && !core_quiet && core_reset_done) begin
       record = {cand_tlast, cand_tdata};
       if (record_waiting && record !== record_held)
         fail($sformatf("record changed while waiting: %h then %h", record_held, record));
@@ -423,11 +428,13 @@ module fdp_tb;
         ctrl_edge++;
       end
       ctrl_quiet = reset_window(ctrl_pin, ctrl_edge);
+      if (ctrl_quiet)
+        ctrl_reset_done = 1;
       if (ctrl_quiet && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid || csr_irq))
         fail($sformatf("register port active at control reset edge %0d (pin %0b)", ctrl_edge, ctrl_pin));
 
       // protocol: one response for each request, held until taken
-      if (!ctrl_quiet) begin
+      if (!ctrl_quiet && ctrl_reset_done) begin
         if (csr_awvalid && csr_awready) writes_open++;
         if (csr_wvalid && csr_wready) data_open++;
         if (csr_arvalid && csr_arready) reads_open++;
