@@ -1,0 +1,44 @@
+SHELL = /bin/bash
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+RTL ?= rtl
+BUILD ?= build/flow
+VARIANT ?= base
+SIGNOFF_CONFIG ?= signoff/fdp.toml
+
+include flow/outline.mk
+
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+RESULTS = $(BUILD)/results/asap7/fdp/$(VARIANT)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD) \
+  FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  FDP_RTL=$(CURDIR)/$(RTL) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place early check-floorplan outline clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+check-floorplan: place
+	FDP_RESULTS=$(RESULTS) openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+outline:
+	@python3 scripts/outline.py $(BUILD)/reports/asap7/fdp/$(VARIANT)/synth_stat.txt $(FLOW_HOME)/platforms/asap7
+	@echo "OUTLINE_SYNTH_AREA=$(OUTLINE_SYNTH_AREA) OUTLINE_FLOPS=$(OUTLINE_FLOPS) give a core of $(OUTLINE_CORE_WIDTH) x $(OUTLINE_CORE_HEIGHT) um, die $(DIE_AREA)"
+
+clean-flow:
+	rm -rf $(BUILD)

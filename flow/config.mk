@@ -1,0 +1,67 @@
+export PLATFORM = asap7
+export DESIGN_NAME = fdp
+export DESIGN_NICKNAME = fdp
+
+FDP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FDP_RTL ?= $(FDP_ROOT)/rtl
+FDP_FAKERAMS = fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+FDP_KIT = $(FLOW_HOME)/platforms/asap7
+
+include $(FDP_ROOT)/flow/outline.mk
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+# The sram models only declare the macros' ports here: slang blackboxes every Liberty cell, and
+# the Liberty read for synthesis drops the macros' bus pins.
+export VERILOG_FILES = $(FDP_RTL)/fdp_pkg.sv $(filter-out %/fdp_pkg.sv,$(sort $(wildcard $(FDP_RTL)/*.sv))) \
+  $(foreach ram,$(FDP_FAKERAMS),$(FDP_ROOT)/tb/models/$(ram).sv)
+export SDC_FILE = $(FDP_ROOT)/constraints/fdp_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CORNER = WC
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export SYNTH_HIERARCHICAL = 1
+# every module is kept, the clock gate and reset synchronizer wrappers too
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# macros
+export ADDITIONAL_LEFS = $(foreach ram,$(FDP_FAKERAMS),$(FDP_KIT)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(FDP_FAKERAMS),$(FDP_KIT)/lib/NLDM/$(ram).lib)
+
+# repair corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export FDP_SCAN_FREE = 1
+export HOLD_SLACK_MARGIN = 10
+
+# floorplan
+export FOOTPRINT_TCL = $(FDP_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(FDP_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FDP_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(FDP_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(FDP_ROOT)/flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FDP_ROOT)/flow/scan_stitch.tcl
+
+# clock tree and routing
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FDP_ROOT)/flow/post_cts.tcl
+export FDP_SDC_FILE = $(SDC_FILE)
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FDP_ROOT)/flow/final_report.tcl
+
+# hooks that ORFS does not track
+ifneq ($(WORK_HOME),)
+FDP_RESULTS = $(WORK_HOME)/results/asap7/fdp/$(or $(FLOW_VARIANT),base)
+$(FDP_RESULTS)/2_1_floorplan.odb: $(FDP_ROOT)/flow/scan_swap.tcl $(FDP_ROOT)/flow/outline.mk
+$(FDP_RESULTS)/3_3_place_gp.odb: $(FDP_ROOT)/flow/scan_stitch.tcl
+$(FDP_RESULTS)/4_1_cts.odb: $(FDP_ROOT)/flow/post_cts.tcl
+endif
