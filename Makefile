@@ -31,7 +31,7 @@ place:
 	$(ORFS) place
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/fdp-early -j $(NUM_CORES)
 
 check-floorplan: place
 	FDP_RESULTS=$(RESULTS) openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
@@ -42,3 +42,5 @@ outline:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include verify.mk

@@ -1,0 +1,13 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at SS in the
+functional mode with ``scan_en`` held at 0, read with the parasitics of the
+stage reached. Hold, overflow and DRC are given once the stage reaches them.
+
+=====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
+run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow    DRC    area (um2, std cells / util)   record
+=====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
+r01    2e0db85     placement     -124.2           -7,885    n/a      0.19 (gpl)  n/a    13,778 / 55.1%                 r01_first_placement.rst
+=====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
