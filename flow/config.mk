@@ -11,13 +11,16 @@ include $(FDP_ROOT)/flow/outline.mk
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
-# The sram models only declare the macros' ports here: slang blackboxes every Liberty cell, and
-# the Liberty read for synthesis drops the macros' bus pins.
+# the sram models only declare the macros' ports here: slang blackboxes every Liberty cell, and
+# the Liberty read for synthesis drops the macros' bus pins
 export VERILOG_FILES = $(FDP_RTL)/fdp_pkg.sv $(filter-out %/fdp_pkg.sv,$(sort $(wildcard $(FDP_RTL)/*.sv))) \
   $(foreach ram,$(FDP_FAKERAMS),$(FDP_ROOT)/tb/models/$(ram).sv)
 export SDC_FILE = $(FDP_ROOT)/constraints/fdp_func.sdc
+# the functional sdc leaves scan_en free in the flow, so that shift paths get hold repair
+export FDP_SCAN_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export CORNER = WC
+# the first flavour gives the flops, ties and taps
 export ASAP7_USE_VT ?= RVT LVT SLVT
 export SYNTH_HIERARCHICAL = 1
 # every module is kept, the clock gate and reset synchronizer wrappers too
@@ -34,7 +37,6 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export FDP_SCAN_FREE = 1
 export HOLD_SLACK_MARGIN = 10
 
 # floorplan

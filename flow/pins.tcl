@@ -24,8 +24,8 @@ proc spread {names low high} {
   return $pairs
 }
 
-# Pins of all groups on one side are sorted by their wanted position and then pushed apart to the
-# minimum gap, so every group keeps its bit order. Positions snap to the pin layer's track grid.
+# pins of all groups on one side are sorted by their wanted position and then pushed apart to the
+# minimum gap, so every group keeps its bit order; positions snap to the pin layer's track grid.
 proc place_side {side pairs} {
   global die_width die_height
   set gap 0.48

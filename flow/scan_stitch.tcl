@@ -56,7 +56,7 @@ proc drop_tie {net} {
   if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
 }
 
-# Flops are cut into equal columns by x, one a chain. Each column runs down its west half and back up
+# flops are cut into equal columns by x, one a chain; each column runs down its west half and back up
 # its east half, so that a chain starts and ends at the north edge, where its ports are.
 proc columns {flops count} {
   set by_x [lsort -real -index 0 $flops]
@@ -117,7 +117,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     error "$in_port already drives logic"
   }
 
-  # Each chain gets its own scan enable buffer at its centre. Left to repair_design, the one net to
+  # each chain gets its own scan enable buffer at its centre; left to repair_design, the one net to
   # every flop became a string of ten buffers, 500 ps over the functional clock.
   set x 0
   set y 0

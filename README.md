@@ -54,7 +54,7 @@ placement and the power grid.
 Open: placed setup timing (three RTL paths, see `runs/r01_first_placement.rst`),
 the clock trees, routing, hold, IR drop, the scan flush simulation, the Vt step,
 the hand-off views and the full `signoff` run. Open items stand in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 ## Tools
 
