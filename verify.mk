@@ -2,7 +2,7 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model-test cases bench xcheck function ci picture
+.PHONY: model-test cases bench xcheck function ci picture scan-flush
 
 model-test:
 	python3 model/test_model.py
@@ -30,3 +30,9 @@ picture:
 	mkdir -p $(dir $(PICTURE))
 	ODB=$(PICTURE_ODB) BOXES=$(dir $(PICTURE))boxes.txt openroad -exit -no_splash scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes_file=$(dir $(PICTURE))boxes.txt -rd out_file=$(PICTURE) -rd width=900
+
+# scan shift through every chain of a placed or final database
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+
+scan-flush:
+	scripts/scan_flush.sh $(SCAN_ODB)

@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+# usage: liberty_models.py NETLIST MODELS_FOLDER OUTPUT
+import glob
+import gzip
+import os
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_]\w*)\s*\((.?)")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+
+
+def used_cells(netlist):
+    cells = {}
+    with open(netlist) as source:
+        for line in source:
+            match = INSTANCE.match(line)
+            if not match or match.group(1) in KEYWORDS:
+                continue
+            connected = match.group(3) not in ("", ")")
+            cells[match.group(1)] = cells.get(match.group(1), False) or connected
+    return cells
+
+
+def read_liberty(path, wanted, cells):
+    opener = gzip.open if path.endswith(".gz") else open
+    cell = pin = None
+    depth = 0
+    with opener(path, "rt") as source:
+        for line in source:
+            text = line.strip()
+            if depth == 1 and text.startswith("cell ("):
+                name = text[6:text.index(")")].strip().strip('"')
+                cell = name if name in wanted else None
+                if cell:
+                    cells[cell] = {"pins": [], "sequential": False}
+            elif cell and depth == 2:
+                if text.startswith("pin ("):
+                    pin = {"name": text[5:text.index(")")].strip().strip('"'), "direction": None, "function": None}
+                    cells[cell]["pins"].append(pin)
+                elif re.match(r"(ff|latch|ff_bank|latch_bank|statetable|clock_gating_integrated_cell)\b", text):
+                    cells[cell]["sequential"] = True
+            elif cell and pin and depth == 3:
+                match = re.match(r'(direction|function)\s*:\s*"?([^";]*)"?\s*;', text)
+                if match:
+                    pin[match.group(1)] = match.group(2).strip()
+            depth += line.count("{") - line.count("}")
+            if depth < 3:
+                pin = None
+            if depth < 2:
+                cell = None
+
+
+def expression(function):
+    if not re.fullmatch(r"[\w\s()!*+^]+", function):
+        raise ValueError(f"function '{function}' has an operator this script does not translate")
+    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    if text.strip() in ("0", "1"):
+        return "1'b" + text.strip()
+    return text
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: liberty_models.py NETLIST MODELS_FOLDER OUTPUT")
+    netlist, models, output = sys.argv[1:]
+    kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+
+    used = used_cells(netlist)
+    own = {os.path.basename(path)[:-3] for path in glob.glob(os.path.join(models, "*.sv"))}
+    wanted = {cell for cell in used if cell not in own}
+
+    libraries = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*_TT_nldm_2*.lib*")))
+    if not libraries:
+        sys.exit(f"liberty_models: no kit Liberty files in {kit}")
+    cells = {}
+    for library in libraries:
+        read_liberty(library, wanted - cells.keys(), cells)
+
+    errors = []
+    modules = []
+    for name in sorted(wanted):
+        # tap, fill and decap cells have no Liberty view and no connections
+        if name not in cells:
+            if used[name]:
+                errors.append(f"{name} is in no kit Liberty file and has no model in {models}")
+            else:
+                modules.append(f"module {name} ();\nendmodule\n")
+            continue
+        cell = cells[name]
+        if cell["sequential"]:
+            errors.append(f"{name} is sequential and needs a model in {models}")
+            continue
+        ports = []
+        body = []
+        for pin in cell["pins"]:
+            if pin["direction"] not in ("input", "output"):
+                errors.append(f"{name}/{pin['name']} has direction {pin['direction']}")
+                continue
+            ports.append(f"{pin['direction']} wire {pin['name']}")
+            if pin["direction"] == "output":
+                if not pin["function"]:
+                    errors.append(f"{name}/{pin['name']} has no function")
+                    continue
+                try:
+                    body.append(f"  assign {pin['name']} = {expression(pin['function'])};")
+                except ValueError as error:
+                    errors.append(f"{name}/{pin['name']}: {error}")
+        modules.append(f"module {name} ({', '.join(ports)});\n" + "\n".join(body) + "\nendmodule\n")
+
+    if errors:
+        for error in errors:
+            print(f"liberty_models: {error}", file=sys.stderr)
+        sys.exit(1)
+    with open(output, "w") as target:
+        target.write("\n".join(modules))
+    print(f"liberty_models: {len(modules)} cell models, {len(used) - len(wanted)} cells with models of their own")
+
+
+if __name__ == "__main__":
+    main()
