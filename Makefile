@@ -44,3 +44,4 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include verify.mk
+include scripts/measure.mk

@@ -1,0 +1,20 @@
+# inputs, the placed database by default
+MEASURE_ODB ?= $(RESULTS)/3_place.odb
+MEASURE_FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
+MEASURE_CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+MEASURE_SPEF ?=
+MEASURE_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -no_init -threads $(NUM_CORES)
+
+.PHONY: measure-vt measure-leakage measure-clocks measure-utilization
+
+measure-vt:
+	FDP_ODB=$(MEASURE_ODB) $(MEASURE_OPENROAD) scripts/vt_mix.tcl
+
+measure-leakage:
+	FDP_ODB=$(MEASURE_ODB) $(MEASURE_OPENROAD) scripts/leakage.tcl
+
+measure-clocks:
+	FDP_ODB=$(MEASURE_CLOCK_ODB) FDP_SPEF=$(MEASURE_SPEF) $(MEASURE_OPENROAD) scripts/clock_report.tcl
+
+measure-utilization:
+	FDP_ODB=$(MEASURE_ODB) FDP_FLOORPLAN_ODB=$(MEASURE_FLOORPLAN_ODB) $(MEASURE_OPENROAD) scripts/utilization.tcl
