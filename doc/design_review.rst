@@ -30,7 +30,7 @@ First review
      - serious
      - The candidate count covers a candidate from queue entry until its
        stage-two head result leaves the requantizer (Specification, Sequencer).
-     - bench run ``single`` (one candidate in the last tile of a frame, record
+     - bench run ``edges`` (one candidate in the last tile of a frame, record
        and frame end within a stated bound)
    * - DR-2
      - Lane counts that force one or two channels a position (odd counts, 26,
@@ -60,16 +60,16 @@ First review
      - serious
      - The sequencer reserves ``P`` slots before a head group's first tap and
        issues it only while queued plus reserved plus ``P`` is at most eight.
-     - bench run ``allpass`` (every window passes); RTL assertion that the queue
-       never overflows
+     - bench run ``workload`` (every window passes in its second frame); RTL
+       assertion that the queue never overflows
    * - DR-5
      - The candidate count sits behind a clock gate whose enable comes from
        registers that reset to 0, so from a random start a synchronous reset
        never reaches it.
      - serious
      - Every clock-gate enable is ORed with its domain's synchronized reset.
-     - bench resets from mid-traffic state; gate-level runs from random and
-       all-ones starts (sign-off gatesim, open)
+     - bench resets from mid-traffic state and from random starts; gate-level
+       runs from random and all-ones starts (sign-off gatesim, open)
    * - DR-6
      - With readies behind a two-flop synchronizer, a write can handshake after
        ``rst_ctrl_n`` falls while the bank is already in reset; after
@@ -79,7 +79,7 @@ First review
      - Each ready and the SLVERR select follow the synchronized reset of the
        logic behind them; the core's synchronized reset is exported to the bank.
        The Interface document gives the port behaviour in edges.
-     - bench runs ``reset_core``, ``reset_ctrl`` and ``reset_both`` (each reset
+     - bench runs ``core_reset``, ``ctrl_reset`` and ``both_resets`` (each reset
        alone in mid-traffic, an access in the first cycle after it ends)
    * - DR-7
      - ``clk_ctrl`` samples every other core edge, so a one-cycle core event can
@@ -148,7 +148,7 @@ Second review
      - The tile's first source pixel is the integer part of origin times step
        and the start phase its fraction (Specification, Start phase); the model
        follows it.
-     - model self-test (the 0 and 200 case gives 100); bench run ``random``
+     - model self-test (the 0 and 200 case gives 100); bench run ``traffic``
        with steps that are not whole numbers
    * - SR-2
      - Window and crop groups finishing a cycle apart would both move into the
@@ -156,8 +156,8 @@ Second review
      - serious
      - A full context moves to the result registers only when they are empty,
        and a job starts its next group only after its move.
-     - bench run ``random`` (jobs interleaved); RTL assertion that a move never
-       meets a busy result register
+     - bench run ``traffic`` (jobs interleaved); RTL assertion that no tap adds
+       into a full context
    * - SR-3
      - The plan did not say which of two overlapping boxes survives, nor what a
        full kept list does.
@@ -165,19 +165,19 @@ Second review
      - Drop on an overlapping kept box of equal or higher score, else replace
        every overlapped box; when full, replace the lowest score (lowest index
        on a tie) only if higher (Specification, Non-maximum suppression).
-     - model self-test; bench run ``allpass`` (full kept list)
+     - model self-test; bench run ``workload`` (full kept list)
    * - SR-4
      - A weight write answered OKAY at the edge where the core's reset begins is
        then lost.
      - serious
      - A core-register write is answered OKAY only after the core performed it,
        and SLVERR if the core's reset comes first.
-     - bench run ``reset_both`` (core reset in every cycle around a write, then
-       read-back)
+     - bench run ``both_resets`` (core reset in every cycle around a write,
+       then read-back)
    * - SR-5
      - A control reset cleared the thresholds that the core keeps using.
      - serious
      - Thresholds and shifts live in the core domain, reset by ``rst_core_n``
        only; read-back comes from them, and each frame captures them at its
        start.
-     - bench run ``reset_ctrl``
+     - bench run ``ctrl_reset``

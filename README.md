@@ -27,7 +27,7 @@ carries this file.
 | insertion delay | at most 350 ps, both clocks | no clock tree yet | open |
 | port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | in the SDC through `at_mean_arrival`; `--early` passes | met in constraints |
 | modes | functional, scan shift at 100 MHz | `fdp_func.sdc`, `fdp_shift.sdc`; shift not yet timed | open |
-| full scan | every flop on 16 chains | 13,440 scan flops on 16 chains (236 on clk_ctrl) | stitched; flush test open |
+| full scan | every flop on 16 chains | 13,440 scan flops on 16 chains (236 on clk_ctrl); `scripts/scan_flush.sh` passes on r01 | met at placement |
 | clock gating | throughout | 300 clock-gate wrappers on register groups | met in RTL |
 | outline | 3:2, 54% starting utilization | 246.24 x 164.16 um die, 54.5% at floorplan | met, not yet frozen |
 | routing layers | M1 to M7 signals, M8 and M9 power | set in the flow; not routed | open |
@@ -47,12 +47,13 @@ carries this file.
 
 Closed: the specification, interface document and review table; the reference
 model and its self-test; the full RTL at 24 lanes; the self-checking bench with
-nine runs; coverage and mutants; the four-state reset check; the constraints by
+nine runs; coverage and mutants; the four-state reset check; the scan flush
+simulation; the measurement scripts; the constraints by
 mode; the flow through detailed placement with scan stitching, macro and pin
 placement and the power grid.
 
 Open: placed setup timing (three RTL paths, see `runs/r01_first_placement.rst`),
-the clock trees, routing, hold, IR drop, the scan flush simulation, the Vt step,
+the clock trees, routing, hold, IR drop, the Vt step,
 the hand-off views and the full `signoff` run. Open items stand in
 `signoff/pending`.
 
