@@ -17,7 +17,9 @@
     "rtl/fdp_nms.sv",
     "rtl/fdp_pix_in.sv",
     "rtl/fdp_requant.sv",
+    "rtl/fdp_requant_lane.sv",
     "rtl/fdp_resample.sv",
+    "rtl/fdp_resample_columns.sv",
     "rtl/fdp_reset_sync.sv",
     "rtl/fdp_segment_queue.sv",
     "rtl/fdp_sequencer.sv",

@@ -41,30 +41,32 @@ NMS unit, which keeps up to 128 boxes a frame and emits them when the frame ends
 Units
 -----
 
-=====================  ==================================================================
-module                 function
-=====================  ==================================================================
-``fdp``                top level, clock and reset wrappers
-``fdp_pix_in``         AXI4-Stream skid buffer, descriptor decode and checks
-``fdp_resample``       horizontal then vertical bilinear scaling, 8 level pixels a cycle
-``fdp_tile_store``     four 256x64 SRAMs as two ping-pong halves, half ownership
-``fdp_window``         stage-one first-layer operands from the tile store
-``fdp_crop``           bilinear 24x24 crop of a candidate box into the feature store
-``fdp_weight_store``   two 256x128 SRAMs, word register, broadcast
-``fdp_mac_array``      ``LANES`` instances of ``fdp_lane`` and their control pipeline
-``fdp_lane``           int8 multiply, two 24-bit accumulator contexts, result register
-``fdp_requant``        bias, scale, round, ReLU and saturation, four lanes a cycle
-``fdp_feature_store``  64x256 SRAM, port arbiter, operand windows and write combining
-``fdp_sequencer``      window and crop jobs, issue choice, candidate count
-``fdp_box``            thresholds, box regression, clamping, candidate queue
-``fdp_nms``            IoU test by multiplication, kept list, frame-end emission
-``fdp_cand_out``       64-bit AXI4-Stream output with a skid buffer
-``fdp_csr``            AXI4-Lite slave on ``clk_ctrl``, staging and interrupt
-``fdp_core_regs``      core-side registers: thresholds, shifts, weight writes, status
-``fdp_clock_gate``     wrapper around the kit's integrated clock gate
-``fdp_reset_sync``     two-flop reset synchronizer with scan bypass
-``fdp_sram_*``         wrappers around the SRAM macros
-=====================  ==================================================================
+========================  ==================================================================
+module                    function
+========================  ==================================================================
+``fdp``                   top level, clock and reset wrappers
+``fdp_pix_in``            AXI4-Stream skid buffer, descriptor decode and checks
+``fdp_resample``          horizontal then vertical bilinear scaling, 8 level pixels a cycle
+``fdp_resample_columns``  source column positions, weights and count of each pixel beat
+``fdp_tile_store``        four 256x64 SRAMs as two ping-pong halves, half ownership
+``fdp_window``            stage-one first-layer operands from the tile store
+``fdp_crop``              bilinear 24x24 crop of a candidate box into the feature store
+``fdp_weight_store``      two 256x128 SRAMs, word register, broadcast
+``fdp_mac_array``         ``LANES`` instances of ``fdp_lane`` and their control pipeline
+``fdp_lane``              int8 multiply, two 24-bit accumulator contexts, result register
+``fdp_requant``           result drain, bias add and four ``fdp_requant_lane`` instances
+``fdp_requant_lane``      scale, round, ReLU and saturation of one drained lane
+``fdp_feature_store``     64x256 SRAM, port arbiter, operand windows and write combining
+``fdp_sequencer``         window and crop jobs, issue choice, candidate count
+``fdp_box``               thresholds, box regression, clamping, candidate queue
+``fdp_nms``               IoU test by multiplication, kept list, frame-end emission
+``fdp_cand_out``          64-bit AXI4-Stream output with a skid buffer
+``fdp_csr``               AXI4-Lite slave on ``clk_ctrl``, staging and interrupt
+``fdp_core_regs``         core-side registers: thresholds, shifts, weight writes, status
+``fdp_clock_gate``        wrapper around the kit's integrated clock gate
+``fdp_reset_sync``        two-flop reset synchronizer with scan bypass
+``fdp_sram_*``            wrappers around the SRAM macros
+========================  ==================================================================
 
 Tile protocol
 =============
@@ -541,7 +543,7 @@ accumulator        ``acc <= first ? product : acc + product`` in one cycle, prod
 sequencer          count, choice and count update in one cycle
 tile read          SRAM output to the window registers through one 2:1 half select
 IoU                eight stages: bounds, widths, carry-save products, two adds, margin alike
-requantization     three stages: bias add and multiply, round and shift, ReLU and saturate
+requantization     four stages: bias add, carry-save products, final add, shift and saturate
 =================  ==========================================================================
 
 The fakeram clock-to-output is 218 ps in its typical view, 240 ps with the 10%

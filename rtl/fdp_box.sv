@@ -340,10 +340,17 @@ module fdp_box
   logic [6:0]  width;
   logic [6:0]  height;
   logic [1:0]  feed_index;
+  logic [1:0]  load_index;
+  logic signed [7:0] load_offset;
+  logic [6:0]  load_size;
+  logic [6:0]  load_coordinate;
+  logic [10:0] load_origin;
+  logic        feed_clk;
   logic signed [7:0] feed_offset;
   logic [6:0]  feed_size;
   logic [6:0]  feed_coordinate;
   logic [10:0] feed_origin;
+  logic [15:0] feed_step;
 
   logic signed [15:0] offset_product;
   logic [6:0]  product_coordinate;
@@ -357,33 +364,51 @@ module fdp_box
   assign height = crop.bottom - crop.top;
   assign feed_index = fed[1:0];
 
+  // operands of the next coordinate, registered ahead of the multiplies
+  assign load_index = fed[2] ? 2'd0 : feed_index + 2'd1;
+
   always_comb begin
-    case (feed_index)
+    case (load_index)
       2'd0: begin
-        feed_offset = signed'(head_low[1]);
-        feed_size = width;
-        feed_coordinate = crop.left;
-        feed_origin = crop.ox;
+        load_offset = signed'(head_low[1]);
+        load_size = width;
+        load_coordinate = crop.left;
+        load_origin = crop.ox;
       end
       2'd1: begin
-        feed_offset = signed'(head_low[2]);
-        feed_size = height;
-        feed_coordinate = crop.top;
-        feed_origin = crop.oy;
+        load_offset = signed'(head_low[2]);
+        load_size = height;
+        load_coordinate = crop.top;
+        load_origin = crop.oy;
       end
       2'd2: begin
-        feed_offset = signed'(head_low[3]);
-        feed_size = width;
-        feed_coordinate = crop.right;
-        feed_origin = crop.ox;
+        load_offset = signed'(head_low[3]);
+        load_size = width;
+        load_coordinate = crop.right;
+        load_origin = crop.ox;
       end
       default: begin
-        feed_offset = signed'(head_high);
-        feed_size = height;
-        feed_coordinate = crop.bottom;
-        feed_origin = crop.oy;
+        load_offset = signed'(head_high);
+        load_size = height;
+        load_coordinate = crop.bottom;
+        load_origin = crop.oy;
       end
     endcase
+  end
+
+  fdp_clock_gate u_feed_gate (
+    .clk(clk),
+    .enable((two_take && res_half) || !fed[2] || rst),
+    .test_enable(scan_en),
+    .gated_clk(feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
+    feed_offset <= load_offset;
+    feed_size <= load_size;
+    feed_coordinate <= load_coordinate;
+    feed_origin <= load_origin;
+    feed_step <= crop.step;
   end
 
   always_ff @(posedge clk) begin
@@ -442,7 +467,7 @@ module fdp_box
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    step_product <= level_coordinate * crop.step;
+    step_product <= level_coordinate * feed_step;
     stage_index[2] <= stage_index[1];
   end
 

@@ -27,7 +27,6 @@ module fdp_requant
 );
 
   localparam int SUM_BITS = MAC_ACC_BITS + 1;
-  localparam int PRODUCT_BITS = SUM_BITS + 17;
   localparam int GROUP_BITS = DRAIN_LANES * MAC_ACC_BITS;
 
   logic advance;
@@ -50,12 +49,16 @@ module fdp_requant
   logic sum_half;
   logic sum_last;
 
+  logic partial_valid;
+  logic partial_clk;
+  logic [MAC_TAG_BITS-1:0] partial_tag;
+  logic partial_job;
+  logic [2:0] partial_position;
+  logic partial_half;
+  logic partial_last;
+
   logic product_valid;
   logic product_clk;
-  logic signed [PRODUCT_BITS-1:0] rounding;
-  logic signed [PRODUCT_BITS-1:0] product [DRAIN_LANES];
-  logic [4:0] product_shift;
-  logic product_relu;
   logic [MAC_TAG_BITS-1:0] product_tag;
   logic product_job;
   logic [2:0] product_position;
@@ -63,7 +66,6 @@ module fdp_requant
   logic product_last;
 
   logic output_clk;
-  logic [8*DRAIN_LANES-1:0] saturated;
 
   // every stage moves while the output is empty or taken
   assign advance = !res_valid || res_ready;
@@ -95,11 +97,13 @@ module fdp_requant
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
       res_valid <= 1'b0;
     end else if (advance) begin
       sum_valid <= result_full;
-      product_valid <= sum_valid;
+      partial_valid <= sum_valid;
+      product_valid <= partial_valid;
       res_valid <= product_valid;
     end
   end
@@ -127,47 +131,20 @@ module fdp_requant
     sum_last <= drain_last;
   end
 
-  // scale, with the rounding term folded into the multiply
-  fdp_clock_gate u_product_gate (
+  // scale, round, shift and saturate in each lane
+  fdp_clock_gate u_partial_gate (
     .clk(clk),
     .enable(advance && sum_valid || rst),
     .test_enable(scan_en),
-    .gated_clk(product_clk)
+    .gated_clk(partial_clk)
   );
 
-  assign rounding = sum_shift == 5'd0 ? '0 : PRODUCT_BITS'(1) << (sum_shift - 5'd1);
-
-  always_ff @(posedge product_clk) begin
-    for (int lane = 0; lane < DRAIN_LANES; lane++) begin
-      product[lane] <= PRODUCT_BITS'(sum[lane]) * PRODUCT_BITS'($signed({1'b0, sum_scale[lane]})) + rounding;
-    end
-    product_shift <= sum_shift;
-    product_relu <= sum_relu;
-    product_tag <= sum_tag;
-    product_job <= sum_job;
-    product_position <= sum_position;
-    product_half <= sum_half;
-    product_last <= sum_last;
-  end
-
-  // shift, relu and saturation
-  always_comb begin
-    for (int lane = 0; lane < DRAIN_LANES; lane++) begin
-      logic signed [PRODUCT_BITS-1:0] shifted;
-      logic negative;
-      shifted = product[lane] >>> product_shift;
-      negative = shifted[PRODUCT_BITS-1];
-      if (product_relu && negative) begin
-        saturated[8*lane +: 8] = 8'h00;
-      end else if (!negative && shifted[PRODUCT_BITS-2:7] != '0) begin
-        saturated[8*lane +: 8] = 8'h7f;
-      end else if (negative && shifted[PRODUCT_BITS-2:7] != '1) begin
-        saturated[8*lane +: 8] = 8'h80;
-      end else begin
-        saturated[8*lane +: 8] = shifted[7:0];
-      end
-    end
-  end
+  fdp_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(advance && partial_valid || rst),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
 
   fdp_clock_gate u_output_gate (
     .clk(clk),
@@ -176,8 +153,36 @@ module fdp_requant
     .gated_clk(output_clk)
   );
 
+  for (genvar lane = 0; lane < DRAIN_LANES; lane++) begin : g_lane
+    fdp_requant_lane u_lane (
+      .partial_clk(partial_clk),
+      .product_clk(product_clk),
+      .output_clk(output_clk),
+      .sum(sum[lane]),
+      .scale(sum_scale[lane]),
+      .shift(sum_shift),
+      .relu(sum_relu),
+      .data(res_data[8*lane +: 8])
+    );
+  end
+
+  always_ff @(posedge partial_clk) begin
+    partial_tag <= sum_tag;
+    partial_job <= sum_job;
+    partial_position <= sum_position;
+    partial_half <= sum_half;
+    partial_last <= sum_last;
+  end
+
+  always_ff @(posedge product_clk) begin
+    product_tag <= partial_tag;
+    product_job <= partial_job;
+    product_position <= partial_position;
+    product_half <= partial_half;
+    product_last <= partial_last;
+  end
+
   always_ff @(posedge output_clk) begin
-    res_data <= saturated;
     res_job <= product_job;
     res_tag <= product_tag;
     res_position <= product_position;

@@ -54,9 +54,6 @@ module fdp_resample
   logic [15:0] step;
   logic [11:0] phase_x;
   logic [11:0] phase_y;
-  logic [18:0] step_3;
-  logic [18:0] step_5;
-  logic [18:0] step_7;
   logic [10:0] origin_x;
   logic [10:0] origin_y;
   logic [2:0]  level;
@@ -75,9 +72,6 @@ module fdp_resample
     step <= px_data[15:0];
     phase_x <= px_phase_x;
     phase_y <= px_phase_y;
-    step_3 <= 19'(px_data[15:0]) * 19'd3;
-    step_5 <= 19'(px_data[15:0]) * 19'd5;
-    step_7 <= 19'(px_data[15:0]) * 19'd7;
     origin_x <= px_data[26:16];
     origin_y <= px_data[37:27];
     level <= px_data[58:56];
@@ -158,52 +152,23 @@ module fdp_resample
   end
 
   // columns of this beat
-  // 21 bits hold every position up to column 63, because a well-formed descriptor keeps
-  // ix(63) below 511. Positions beyond column 63 can wrap, and next_column masks them.
-  logic [20:0] column_position;
-  logic [5:0]  beat;
-  logic [6:0]  next_column;
-  logic [20:0] position [0:8];
-  logic [8:0]  in_beat;
-  logic [3:0]  count;
-  logic [20:0] advanced_position;
+  logic [2:0] column_offset [0:7];
+  logic [7:0] column_weight [0:7];
+  logic [3:0] count;
+  logic [5:0] first_column;
 
-  always_comb begin
-    position[0] = column_position;
-    position[1] = column_position + 21'(step);
-    position[2] = column_position + 21'({step, 1'b0});
-    position[3] = column_position + 21'(step_3);
-    position[4] = column_position + 21'({step, 2'b0});
-    position[5] = column_position + 21'(step_5);
-    position[6] = column_position + 21'({step_3, 1'b0});
-    position[7] = column_position + 21'(step_7);
-    position[8] = column_position + 21'({step, 3'b0});
-    for (int k = 0; k < 8; k++) begin
-      in_beat[k] = position[k][20:15] == beat && 8'(next_column) + 8'(k) < 8'd64;
-    end
-    in_beat[8] = 1'b0;
-    count = 4'd0;
-    advanced_position = position[0];
-    for (int k = 0; k < 8; k++) begin
-      if (in_beat[k]) begin
-        count = 4'(k + 1);
-        advanced_position = position[k + 1];
-      end
-    end
-  end
-
-  // column position tracks ix + 1, so bits 20:15 give the beat that holds both neighbours
-  always_ff @(posedge clk) begin
-    if (fill_start || (take_pixels && px_row_end)) begin
-      column_position <= {9'd1, phase_x};
-      beat <= 6'd0;
-      next_column <= 7'd0;
-    end else if (take_pixels) begin
-      column_position <= advanced_position;
-      beat <= beat + 6'd1;
-      next_column <= next_column + 7'(count);
-    end
-  end
+  fdp_resample_columns u_columns (
+    .clk(clk),
+    .tile_clk(tile_clk),
+    .descriptor_step(px_data[15:0]),
+    .restart(fill_start || (take_pixels && px_row_end)),
+    .advance(take_pixels),
+    .phase_x(phase_x),
+    .offset(column_offset),
+    .weight(column_weight),
+    .count(count),
+    .first(first_column)
+  );
 
   // stage 1: neighbour offsets and weights
   logic        stage1_load;
@@ -232,11 +197,11 @@ module fdp_resample
   always_ff @(posedge stage1_clk) begin
     stage1_window <= {px_data, stage1_window[71:64]};
     for (int k = 0; k < 8; k++) begin
-      stage1_offset[k] <= position[k][14:12];
-      stage1_weight[k] <= position[k][11:4];
+      stage1_offset[k] <= column_offset[k];
+      stage1_weight[k] <= column_weight[k];
     end
     stage1_count <= count;
-    stage1_first <= next_column[5:0];
+    stage1_first <= first_column;
     stage1_lower <= row_lower;
     stage1_upper <= row_upper;
     stage1_row <= level_row[5:0];
