@@ -329,9 +329,14 @@ module fdp_crop
     stage4_row_weight <= stage3_row_weight;
   end
 
-  // stage 5: vertical pass into the crop word
+  // stage 5: vertical pass
   logic [15:0]  pixel_pair;
   logic signed [8:0] vertical_delta [0:1];
+  logic         stage5_valid;
+  logic         stage5_clk;
+  logic [15:0]  stage5_pixels;
+
+  // stage 6: crop word
   logic [239:0] pack;
   logic [3:0]   slot;
   logic [4:0]   word_count;
@@ -346,17 +351,28 @@ module fdp_crop
     end
   end
 
-  assign word_complete = stage4_valid && slot == 4'd15;
+  fdp_clock_gate u_stage5_gate (
+    .clk(clk),
+    .enable(stage4_valid || rst),
+    .test_enable(scan_en),
+    .gated_clk(stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    stage5_pixels <= pixel_pair;
+  end
+
+  assign word_complete = stage5_valid && slot == 4'd15;
 
   fdp_clock_gate u_pack_gate (
     .clk(clk),
-    .enable(stage4_valid || rst),
+    .enable(stage5_valid || rst),
     .test_enable(scan_en),
     .gated_clk(pack_clk)
   );
 
   always_ff @(posedge pack_clk) begin
-    pack <= {pixel_pair, pack[239:16]};
+    pack <= {stage5_pixels, pack[239:16]};
   end
 
   fdp_clock_gate u_write_gate (
@@ -367,7 +383,7 @@ module fdp_crop
   );
 
   always_ff @(posedge write_clk) begin
-    crop_wr_data <= {pixel_pair, pack};
+    crop_wr_data <= {stage5_pixels, pack};
     crop_wr_addr <= 6'(CROP_FIRST_WORD) + 6'(word_count);
   end
 
@@ -376,6 +392,7 @@ module fdp_crop
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
       slot <= 4'd0;
       word_count <= 5'd0;
       crop_wr_valid <= 1'b0;
@@ -384,8 +401,9 @@ module fdp_crop
       stage2_valid <= stage1_issue;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
+      stage5_valid <= stage4_valid;
       crop_done <= 1'b0;
-      if (stage4_valid) begin
+      if (stage5_valid) begin
         slot <= slot + 4'd1;
       end
       if (word_complete) begin
