@@ -2,7 +2,7 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model-test cases bench xcheck function ci picture scan-flush
+.PHONY: model-test cases bench xcheck function ci picture scan-flush placed-timing
 
 model-test:
 	python3 model/test_model.py
@@ -36,3 +36,7 @@ SCAN_ODB ?= $(RESULTS)/3_place.odb
 
 scan-flush:
 	scripts/scan_flush.sh $(SCAN_ODB)
+
+# placed setup timing at SS by unit of the endpoint
+placed-timing:
+	RESULTS=$(RESULTS) openroad -exit -no_splash scripts/placed_timing.tcl

@@ -30,7 +30,7 @@ failing endpoints               130                  20
 SLVT, RVT share of cells        25.4%, 62.3%         29.6%, 61.6%
 ==============================  ===================  ===================
 
-From the project's STA script on the placed database::
+From `make placed-timing` (scripts/placed_timing.tcl) on the placed database::
 
    worst slack max -60.17
    tns max -806.67
