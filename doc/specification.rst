@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Haweswater-FDP face-detection region pruner
-==========================================
+===========================================
 
 Haweswater-FDP sits between the ISP and the NoC of the smart-camera SoC. It takes
 luma tiles from the ISP, resamples each tile to one pyramid level, scores every
@@ -340,17 +340,17 @@ A job runs its layers in a fixed order of loops: channel pass, output row,
 group of up to ``P`` positions along the row, tap. Positions of a group lie in
 one output row, so a group that passes the row's end leaves lanes idle.
 
-==========  =======================================================  ========================
-layer       loop                                                     operand source
-==========  =======================================================  ========================
-S1 conv1    one row r, groups of P of 16 columns, 16 taps              tile store
-S1 conv2    2 passes, one row, groups of P of 14 columns, 72 taps      feature store, conv1 rows
-S1 head     one row, groups of P of 14 columns, 16 taps                feature store, conv2 row
-S2 conv1    8 rows, groups of P of 8 columns, 9 taps                   feature store, crop
-S2 conv2    2 passes, 4 rows, groups of P of 4 columns, 32 taps        feature store, conv1 map
-S2 conv3    2 passes, 2 rows, groups of up to P of 2 columns, 64 taps  feature store, conv2 map
-S2 head     one position, 64 taps                                      feature store, conv3 map
-==========  =======================================================  ========================
+========  =========================================================  =========================
+layer     loop                                                       operand source
+========  =========================================================  =========================
+S1 conv1  one row r, groups of P of 16 columns, 16 taps              tile store
+S1 conv2  2 passes, one row, groups of P of 14 columns, 72 taps      feature store, conv1 rows
+S1 head   one row, groups of P of 14 columns, 16 taps                feature store, conv2 row
+S2 conv1  8 rows, groups of P of 8 columns, 9 taps                   feature store, crop
+S2 conv2  2 passes, 4 rows, groups of P of 4 columns, 32 taps        feature store, conv1 map
+S2 conv3  2 passes, 2 rows, groups of up to P of 2 columns, 64 taps  feature store, conv2 map
+S2 head   one position, 64 taps                                      feature store, conv3 map
+========  =========================================================  =========================
 
 The window job computes conv1 rows 0 and 1 of a tile, then for each window row
 ``r`` from 0 to 13: conv1 row ``r+2``, conv2 row ``r``, head row ``r``. A layer

@@ -2,13 +2,13 @@
 r02: placement after the timing fixes
 =====================================
 
-Run r01 missed placed timing by 124 ps in the requantizer. This run took the
-RTL with the requantizer split into four stages, the box unit's stage-two
-operands registered ahead of its multiplies, and the resampler's column loop
-shortened, through synthesis and placement with the flow of commit 0fef87a and
-the outline now in ``flow/outline.mk``. The RTL was the snapshot committed with
-this record, except that the resampler's step multiples were then moved from
-``fdp_resample`` into ``fdp_resample_columns`` without a change of logic.
+Run r01 missed placed timing by 124 ps in the requantizer. This run placed the
+RTL of commit d061a6b, with the requantizer split into four stages, the box
+unit's stage-two operands registered ahead of its multiplies, and the
+resampler's column loop in a module of its own, using the flow of commit
+0fef87a and the outline in ``flow/outline.mk``. An earlier trial of the same
+fixes, before the step multiples moved into ``fdp_resample_columns``, placed at
+-60.2 ps, all in the crop resampler; it is not counted as a run.
 
 .. image:: r02_placed.png
 
@@ -18,39 +18,48 @@ Results
 ==============================  ===================  ===================
 figure                          r01                  r02
 ==============================  ===================  ===================
-synthesized cells               97,190               97,807
-placed cells, taps aside        98,743               95,051
-scan flops                      13,440               13,877
+synthesized cells               97,190               96,984
+placed cells, taps aside        98,743               94,324
+scan flops                      13,440               13,893
 die (um)                        246.24 x 164.16      248.67 x 165.78
-utilization, placed             55.1%                53.6%
-global placement overflow       0.19                 0.19
-WNS at SS, func (ps)            -124.2               -60.2
-TNS at SS, func (ps)            -7,885               -807
-failing endpoints               130                  20
-SLVT, RVT share of cells        25.4%, 62.3%         29.6%, 61.6%
+utilization, placed             55.1%                53.4%
+global placement overflow       0.19                 0.20
+WNS at SS, func (ps)            -124.2               -19.6
+TNS at SS, func (ps)            -7,885               -337
+failing endpoints               130                  28
+SLVT, RVT share of cells        25.4%, 62.3%         29.1%, 62.0%
 ==============================  ===================  ===================
 
 From `make placed-timing` (scripts/placed_timing.tcl) on the placed database::
 
-   worst slack max -60.17
-   tns max -806.67
-   UNIT u_crop endpoints 20 worst -60.172256
+   worst slack max -19.58
+   tns max -337.16
+   UNIT u_mac_array endpoints 26 worst -19.578062
+   UNIT u_crop endpoints 2 worst -11.004697
 
 Cause and next fix
 ==================
 
-The requantizer, box unit and resampler paths now meet with 70 ps or more to
-spare. The 20 remaining endpoints are all in the crop resampler: its vertical
-blend (``stage4_upper`` through the 8x8 blend multiply) and the packing of the
-result into ``crop_wr_data`` are one stage, 920 ps of arrival against 860 ps
-required. Registering the blended pixels before the write word is packed cuts
-that path; it costs one cycle a crop row and no change of behaviour.
+The three paths of r01 now meet: the requantizer's product stages with 176 ps
+and more to spare, its bias add with 70 ps, the box unit's multiplies with
+106 ps and the resampler's column loop with 141 ps. Synthesis maps each module's
+adders for the module's deepest path, so giving the requantizer lanes and the
+column loop modules of their own also kept their adders from becoming ripple
+carries.
 
-Placed timing is therefore 13 ps outside the aim of 47 ps, and stays open.
+Placed timing is within the aim of 47 ps of the period. Two groups of endpoints
+still miss:
+
+* 26 lane accumulators, -19.6 ps, reached through the broadcast of the
+  pipelined job select (``stage4_job``) with about 410 ps of buffering. This is
+  the accumulator loop that stays as written; the fix belongs to placement
+  (the lanes around the weight SRAMs) and to a replicated select register.
+* 2 endpoints in the crop resampler, -11.0 ps, from its vertical blend into the
+  write word. Commit 5b89e17 registers the blend and is placed in the next run.
 
 Not checked
 ===========
 
-No clock tree, routing or hold repair was run. The Vt mix moved to 29.6% SLVT
-because repair used SLVT cells; the Vt step after closure has to bring it
-under 25%. Figures on SRAM paths rest on the typical-only fakeram views.
+No clock tree, routing or hold repair was run. The Vt mix is 29.1% SLVT, over
+the 25% limit, because repair used SLVT cells; the Vt step after closure has to
+bring it down. Figures on SRAM paths rest on the typical-only fakeram views.

@@ -10,5 +10,5 @@ stage reached. Hold, overflow and DRC are given once the stage reaches them.
 run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow    DRC    area (um2, std cells / util)   record
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
 r01    2e0db85     placement     -124.2           -7,885    n/a      0.19 (gpl)  n/a    13,778 / 55.1%                 r01_first_placement.rst
-r02    d061a6b     placement     -60.2            -807      n/a      0.19 (gpl)  n/a    13,625 / 53.6%                 r02_timing_fixes.rst
+r02    d061a6b     placement     -19.6            -337      n/a      0.20 (gpl)  n/a    13,551 / 53.4%                 r02_timing_fixes.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
