@@ -37,7 +37,7 @@ commit that carries this file.
 | window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | met |
 | crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327 cycles at 24 lanes (budget 1,365) | met |
 | bit exactness | records equal the reference model | nine bench runs pass | met |
-| coverage | 90% lines and branches | 99.83% lines, 98.83% branches | met |
+| coverage | 90% lines and branches | 99.83% lines, 98.85% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | met |
 | four-state reset | no control output unknown after reset | `scripts/xcheck.sh` passes | met |
 | size | about 50,000 placed cells | 94,324 placed cells at 24 lanes (r02) | over the estimate, see the specification |
