@@ -4,16 +4,18 @@ r04: clock trees, repair and routing on the full design
 
 This run took the RTL of commit 5b89e17 (unchanged since, and frozen) from
 r03's placed database through the clock trees, post-tree repair, global
-routing and most of detailed routing, with the flow of commit 10f79ce. Later flow commits only renamed the
-clk_ctrl delay nets and added the final hook's renaming of nets named like an
-instance, which a rebuild would show in names alone. Detailed routing ran all
-64 passes at 10 threads in 3 h 36 min and left two M4 spacing violations. Fill
-and the final stage were still running when this record was written, so there
-is no GDS, SPEF or whole ``signoff`` run from it yet. The tree and
-post-tree scripts were built in this run; earlier trials on the same
-placement are summarized below.
+routing, detailed routing, fill and the final stage to GDS, with the flow of
+commit 10f79ce. Later flow commits only renamed the clk_ctrl delay nets and
+added the final hook's renaming of nets named like an instance, which a
+rebuild would show in names alone. Detailed routing ran all 64 passes at 10
+threads in 3 h 36 min and left two M4 spacing violations. The final stage
+wrote the database, DEF and netlist, and its extraction and drop analysis were
+stopped unfinished; the GDS was merged afterwards from that DEF
+(``do-gds``), and ``signoff`` extracts its own parasitics. The whole
+``signoff`` run in both modes and the project's checks on the final database
+are in the last two sections.
 
-.. image:: r04_global_route.png
+.. image:: r04_final.png
 
 Clock trees
 ===========
@@ -109,25 +111,91 @@ with 0.6 on M2, 0.45 on M3, 0.2 on M4 and 0.1 above cut the demand on M2 from
 309,328 to 196,580 and on M3 from 316,535 to 255,437, with no overflow; it has
 not been detail-routed.
 
+Sign-off run
+============
+
+``signoff run signoff/fdp.toml -D build=build/flow-r04/results/asap7/fdp/base
+--record -j 8`` on the final database, GDS and synthesised netlist took 47
+minutes and ended::
+
+   SIGNOFF FAIL fdp (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions, record; open: routing, ir, slack, clocks, electrical
+
+Every group under "failed" failed only because the pending list still named
+it (``nothing fails under the pending row``); those rows are now removed, so
+each of them passes on this run. Five groups hold real misses, each listed
+in ``signoff/pending``:
+
+=============  ===================================================================  =====================================================
+group          miss                                                                 next step
+=============  ===================================================================  =====================================================
+slack          hold at FF -4.7 ps on 3 endpoints, at SS and TT -1.0 and -0.01 ps,    a 15 ps hold margin in the flow, since the routed
+               all from ``csr_wdata[2]`` into ``u_csr/request_wdata[2]``             leaf arrivals differ from the estimate
+clocks         port registers on clk_core up to 59.2 ps from the mean at SS          delay the ungated registers to the gated ones' arrival
+               (47.2 ps allowed, 11 of 239); 4 clock pins at 64.8 ps slew at TT      and give slow clock nets stronger drivers
+electrical     128 scan enable pins over 320 ps of slew, worst 376 ps at SS,         repair with a 20% slew margin, since routing slowed
+               all behind one ``BUFx24`` driving 92 loads in the resampler           the net that placement parasitics passed
+ir             VDD drop 2.81% (17.7 mV) at the NMS memory on the east edge           M7 to M9 straps at half the pitch, so that one crosses
+                                                                                    the memories on the east edge
+routing        two M4 spacing violations at the pins of ``u_tile_store/u_ram1``     the larger M2 and M3 global-route adjustments; else an
+               and ``u_ram3``                                                       ECO reroute of the two nets
+=============  ===================================================================  =====================================================
+
+Timing from the run, in ns (``timing/MODE/CORNER`` of the output folder):
+
+======  ======  ==========  ==========
+mode    corner  setup WNS   hold WNS
+======  ======  ==========  ==========
+func    SS      +0.0315     -0.0010
+func    TT      +0.1703     -0.0000
+func    FF      +0.2259     -0.0047
+shift   SS      +1.5191     -0.0010
+shift   TT      +1.6575     -0.0000
+shift   FF      +1.7291     -0.0047
+======  ======  ==========  ==========
+
+Setup passes at every corner, with 31.5 ps to spare at SS, better than the
+flow's own +0.4 ps at global route. The hold misses are one input port path
+with a single buffer (26 ps at FF). Its input delay counts from the
+reference register ``u_csr/request_wdata[0]``, whose clock arrives at 163 ps
+with the early derate, while the capturing register's arrives at 188 ps with
+the late one, through the same clock gate but another leaf buffer. The recorded figures are in
+``runs/signoff.csv``: 58,276 timed endpoints, 4 exceptions, wire length
+499,380 um, power 70.5 mW at SS.
+
 Project checks
 ==============
 
+All on the final database, with the SPEF that the sign-off run extracted
+where parasitics are needed.
+
 ==========================  =====================================================================
-check                       result on this run's databases
+check                       result
 ==========================  =====================================================================
-utilization                 PASS, 54.25% at floorplan, 56.33% at global route, die 248.67 x 165.78 um
-vt_mix                      FAIL, SLVT 30.17%, LVT 8.37%, RVT 61.46% at global route
-leakage at TT               1.418 mW at global route (cells 0.387, SRAMs 1.031)
-scan flush                  PASS, 16 chains of 911 or 912 flops, tree stage, nets renamed as in the final hook
-clock report                FAIL, see above
+clock report                FAIL, see below
+utilization                 PASS, 54.25% at floorplan, 56.33% final, die 248.67 x 165.78 um
+vt_mix                      FAIL, SLVT 30.17%, LVT 8.37%, RVT 61.46% of 101,817 cells
+leakage at TT               1.418 mW (cells 0.387, SRAMs 1.031), before the Vt step
+scan flush                  PASS, 15 clk_core chains of 911 or 912 flops and one clk_ctrl chain
+                            of 236, final netlist
+four-state reset check      PASS (RTL)
+views                       ``make views`` wrote GDS, LEF, netlist, SPEF, Liberty at SS and FF
+                            and both SDCs from the final database
 ==========================  =====================================================================
 
-``signoff`` groups run on the global-route database, with its nets renamed as
-the final report hook does (not a sign-off): equiv (123 s), rtl (613 s) and
-crossings pass, structure passes once the AXI4-Lite constant and unread bits
-are listed, placement passes, and gatesim passes on the synthesised and the
-global-route netlists (2,141 s). Timing, layout and deck checks need the routed layout.
+The clock report with the routed SPEF::
 
-Not run to the end: fill and the final stage, GDS, the final netlist, SPEF and
-views, and the whole ``signoff`` run in both modes. The fakeram views are
-typical-only, so every SRAM path figure is an estimate.
+   func   SS  clk_core  ungated registers 1349 from 197.0 to 235.1, gated registers 12327 from 257.0 to 338.6, macros 8 from 220.2 to 248.1
+   func   SS  clk_ctrl  ungated registers 17 from 226.4 to 230.8, gated registers 221 from 280.0 to 296.1
+   func   SS  clocks    mean insertion delays differ by 9.7 ps (clk_core 275.6, clk_ctrl 285.3), at most 30 ps
+   func   SS  result    missed: clk_core skew 141.7 ps over 60 ps; clk_ctrl skew 69.7 ps over 60 ps
+   func   TT  result    missed: clk_core skew 111.6 ps over 60 ps; 27 clk_core clock pins over 60 ps slew, worst 79.6 ps
+
+Routed wires are faster than the placement estimate: the latest pin is at
+338.6 ps against 409.3 ps, within the 350 ps limit, and the means are 9.7 ps
+apart. Skew is still the gap between ungated and gated registers. The slow
+edges are at the inputs of the tree's leaf buffers, driven by ``BUFx12f``
+cells with fanouts of 9 or 10.
+
+Not run: the flow's own extraction and drop analysis in the final stage,
+which were stopped. The fakeram views are typical-only, so every SRAM path
+figure is an estimate.

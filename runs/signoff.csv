@@ -1,0 +1,18 @@
+name,figure,value
+fdp,bench_crop_cycles,1327.53
+fdp,bench_lanes,24
+fdp,bench_window_cycles,78.14
+fdp,cell_area_um2,14547.4
+fdp,core_area_um2,39452.8
+fdp,crop_rate,0.972312
+fdp,die_area_um2,41224.5
+fdp,excepted_endpoints,0
+fdp,exceptions,4
+fdp,hold_slack_ns,-0.004652
+fdp,period_ns,0.943
+fdp,power_mw,70.5196
+fdp,setup_slack_ns,0.031469
+fdp,synth_cells,97482
+fdp,timed_endpoints,58276
+fdp,window_rate,0.915703
+fdp,wire_length_um,499380

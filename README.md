@@ -10,7 +10,7 @@ sets thresholds and loads weights over AXI4-Lite. The block is one flat ASAP7
 hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 1.06 GHz.
 
-![Layout at global route, run r04](runs/r04_global_route.png)
+![Placed and routed layout of run r04, cells coloured by unit](runs/r04_final.png)
 
 The design is **not signed off**. It has clock trees, post-tree repair and
 routing. Detailed routing ended with two M4 spacing violations, and the final
