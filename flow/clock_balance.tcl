@@ -1,36 +1,148 @@
 set block [ord::get_db_block]
 
-# the control clock has a few hundred registers and a short tree, so it is delayed at its root
-# until its mean insertion delay matches the core clock's, because paths between the two are
-# single-cycle paths
-proc fdp_mean_arrival {clock} {
-  set sum 0.0
-  set count 0
+# register and macro clock pins of a clock, grouped by the leaf net that drives them, with their late arrivals
+proc fdp_leaf_arrivals {clock} {
+  set leaves [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
-    if {[lsearch [get_name [get_property $pin clocks]] $clock] < 0} continue
     if {![get_property $pin is_register_clock]} continue
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[lsearch [get_name [get_property $pin clocks]] $clock] < 0} continue
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || $arrival < -1e30} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $arrival
   }
-  return [expr {$sum / $count}]
+  return $leaves
 }
 
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+proc fdp_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc fdp_is_sink {pin} {
+  if {[$pin getIoType] ne "INPUT"} { return 0 }
+  set master [[$pin getInst] getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]}]
+}
+
+proc fdp_place_among {inst pins} {
+  set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+  set ys [lmap pin $pins { lindex [$pin getAvgXY] 2 }]
+  $inst setLocation [expr {int([fdp_mean $xs])}] [expr {int([fdp_mean $ys])}]
+  $inst setPlacementStatus PLACED
+}
+
+# outputs of the clock network's buffers and gates, each with its load pins
+proc fdp_clock_drivers {clock} {
+  set result {}
+  set drivers [get_property [get_clocks $clock] sources]
+  while {[llength $drivers]} {
+    set driver [lindex $drivers 0]
+    set drivers [lrange $drivers 1 end]
+    set loads {}
+    set iterator [$driver connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set load [$iterator next]
+      if {![$load is_load] || [$load is_hierarchical] || [$load is_top_level_port]} continue
+      lappend loads $load
+      set inst [$load instance]
+      if {![regexp {^(BUF|INV|HB|ICG)} [get_property $inst ref_name]]} continue
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[$output net] ne "NULL"} { lappend drivers $output }
+      }
+    }
+    $iterator finish
+    if {![$driver is_top_level_port]} { lappend result [list $driver $loads] }
+  }
+  return $result
+}
+
+# a buffer and a copy of it share its loads, split across their wider spread
+proc fdp_split_driver {inst} {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm Y] getNet]
+  set loads [lmap pin [$net getITerms] { expr {[$pin getIoType] eq "INPUT" ? [list $pin {*}[lrange [$pin getAvgXY] 1 2]] : [continue]} }]
+  if {[llength $loads] < 2} { return 0 }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$width > $height ? 1 : 2}] $loads]
+  set half [expr {[llength $loads] / 2}]
+
+  set index [incr ::fdp_clock_splits]
+  set copy [odb::dbInst_create $block [$inst getMaster] clock_split_$index]
+  set copy_net [odb::dbNet_create $block clock_split_net_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load [lrange $loads $half end] {
+    set pin [lindex $load 0]
+    $pin disconnect
+    $pin connect $copy_net
+  }
+  fdp_place_among $inst [lmap load [lrange $loads 0 [expr {$half - 1}]] { lindex $load 0 }]
+  fdp_place_among $copy [lmap load [lrange $loads $half end] { lindex $load 0 }]
+  return 1
+}
+
+# routing slows the clock edges by a fifth or so, so a clock net whose loads see more than 50 ps at
+# the slow corner gets the next stronger driver, or a second one once the strongest is in place
+set ::fdp_stronger {
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+  ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+}
+proc fdp_repair_clock_slew {} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set swapped 0
+    set split 0
+    foreach clock {clk_core clk_ctrl} {
+      foreach entry [fdp_clock_drivers $clock] {
+        lassign $entry driver loads
+        set worst 0.0
+        foreach load $loads { set worst [expr {max($worst, [get_property $load slew_max])}] }
+        if {$worst <= 50.0} continue
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $::fdp_stronger $master]} {
+          $inst swapMaster [[ord::get_db] findMaster [dict get $::fdp_stronger $master]]
+          incr swapped
+        } elseif {[string match BUF* $master] && [fdp_split_driver $inst]} {
+          incr split
+        } else {
+          puts [format "clock slew %.1f ps behind %s, left as it is" $worst [get_full_name $driver]]
+        }
+      }
+    }
+    puts "clock slew round $round: $swapped drivers made stronger, $split split"
+    if {$swapped + $split == 0} break
+    estimate_parasitics -placement
+  }
+}
+
+set ::fdp_clock_delays 0
+set ::fdp_clock_splits 0
+fdp_repair_clock_slew
+
+# the gated branches hold nine registers in ten and arrive last, so the ungated branches and the
+# control clock are delayed to the 90th percentile of clk_core's register arrivals
+set arrivals [lsort -real [concat {*}[dict values [fdp_leaf_arrivals clk_core]]]]
+set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+puts [format "clock balance target %.1f ps" $target]
+
+# the control clock's tree is short, so it is first delayed at its root until its latest leaf nears the target
+set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set port_buffer [$block findInst clk_ctrl_port_buffer]
 set root [[$port_buffer findITerm Y] getNet]
-set core_mean [fdp_mean_arrival clk_core]
-set index 0
-while {1} {
-  set ctrl_mean [fdp_mean_arrival clk_ctrl]
-  puts [format "mean insertion: clk_core %.1f ps, clk_ctrl %.1f ps after %d delay stages" $core_mean $ctrl_mean $index]
-  set stages [expr {int(($core_mean - $ctrl_mean) / 15.0)}]
-  if {$stages <= 0 || $index >= 40} break
+for {set round 1} {$round <= 4} {incr round} {
+  set latest [tcl::mathfunc::max {*}[lmap values [dict values [fdp_leaf_arrivals clk_ctrl]] { fdp_mean $values }]]
+  set stages [expr {int(($target - $latest) / 20.0)}]
+  puts [format "clk_ctrl latest leaf %.1f ps, %d root stages added" $latest [expr {max(0, $stages)}]]
+  if {$stages <= 0} break
   for {set count 0} {$count < $stages} {incr count} {
-    incr index
-    set buffer [odb::dbInst_create $block $master clk_ctrl_delay$index]
-    set net [odb::dbNet_create $block clk_ctrl_delayed$index]
+    set index [incr ::fdp_clock_delays]
+    set buffer [odb::dbInst_create $block $root_master clock_delay_$index]
+    set net [odb::dbNet_create $block clock_delayed_$index]
     $net setSigType CLOCK
     foreach pin [$root getITerms] {
       if {[$pin getIoType] ne "INPUT"} continue
@@ -44,3 +156,43 @@ while {1} {
   }
   estimate_parasitics -placement
 }
+
+# then each leaf more than 15 ps early gets a chain of delay buffers ahead of its registers and
+# macros; the first stage drives them all and costs about twice a later one
+proc fdp_delay_leaf {net master} {
+  set block [ord::get_db_block]
+  set index [incr ::fdp_clock_delays]
+  set buffer [odb::dbInst_create $block $master clock_delay_$index]
+  set delayed [odb::dbNet_create $block clock_delayed_$index]
+  $delayed setSigType CLOCK
+  set sinks [lmap pin [$net getITerms] { expr {[fdp_is_sink $pin] ? $pin : [continue]} }]
+  foreach pin $sinks {
+    $pin disconnect
+    $pin connect $delayed
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  fdp_place_among $buffer $sinks
+  return $delayed
+}
+
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+for {set round 1} {$round <= 6} {incr round} {
+  set inserted 0
+  foreach clock {clk_core clk_ctrl} {
+    dict for {name values} [fdp_leaf_arrivals $clock] {
+      set missing [expr {$target - [fdp_mean $values]}]
+      if {$missing < 15.0} continue
+      set net [$block findNet $name]
+      for {set count 0} {$count < max(1, int($missing / 25.0))} {incr count} {
+        set net [fdp_delay_leaf $net $master]
+        incr inserted
+      }
+    }
+  }
+  puts "clock balance round $round: $inserted delay buffers"
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+}
+
+fdp_repair_clock_slew

@@ -37,7 +37,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# routed leaf arrivals came out up to 25 ps apart from the estimate, and 10 ps left an input port 4.7 ps short
+export HOLD_SLACK_MARGIN = 15
+# routing slowed a 92-load scan enable net from within its 320 ps limit to 376 ps
+export SLEW_MARGIN = 20
 
 # floorplan
 export FOOTPRINT_TCL = $(FDP_ROOT)/flow/pins.tcl

@@ -156,11 +156,14 @@ set_propagated_clock [all_clocks]
 set liberty $views/fdp_$step.lib
 write_timing_model -library_name fdp_$step -cell_name fdp $liberty
 
-# opensta writes the cell area without the closing semicolon that the Liberty syntax asks for
+# opensta writes the standard cells' area, without the closing semicolon; a hard macro's area is its outline
+set die [[ord::get_db_block] getDieArea]
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [format %.3f [expr {[$die dx] * [$die dy] / double($unit * $unit)}]]
 set channel [open $liberty]
 set text [read $channel]
 close $channel
-if {[regsub -line {^(\s*area : [0-9.]+)\s*;?\s*$} $text {\1;} text] != 1} { fail "$liberty has no cell area" }
+if {[regsub -line {^(\s*area : )[0-9.]+\s*;?\s*$} $text "\\1$outline;" text] != 1} { fail "$liberty has no cell area" }
 set channel [open $liberty w]
 puts -nonewline $channel $text
 close $channel
