@@ -476,21 +476,31 @@ tree is built after placement, in this order:
 #. Every clock gate becomes ``ICGx2`` in SLVT, because each one drives a
    subtree of its own.
 #. A clock gate whose registers spread over more than 40 um is cloned once for
-   each 40 um tile of its registers, and every gate is moved among its
-   registers. A gate that feeds a whole lane array otherwise puts a die-wide
-   subtree behind it, which sets the insertion delay of every branch.
+   each 40 um tile that holds at least four of its registers, and every gate is
+   moved among its registers. A gate that feeds a whole lane array otherwise
+   puts a die-wide subtree behind it, which sets the insertion delay of every
+   branch.
 #. The SRAM clock pins are taken off the root, so the tree builder does not
    build them a macro tree of their own. After the tree is built, each one is
    connected to the nearest leaf net of the register tree, so every SRAM is
    clocked with the registers around it.
-#. ``clk_ctrl``, whose tree is short, is delayed at its root until its mean
-   insertion delay matches that of ``clk_core``.
+#. Every clock net whose loads see more than 50 ps of slew at SS on placement
+   parasitics gets the next stronger driver, or a second driver once it has
+   the strongest buffer. Routing slows clock edges by about a fifth.
+#. The target is the 90th percentile of the ``clk_core`` register arrivals,
+   which falls among the gated branches. ``clk_ctrl`` is delayed at its root
+   until its latest leaf is near the target. Then every leaf net of either
+   clock whose registers arrive more than 12 ps early on average gets a chain
+   of ``BUFx4`` delay buffers between its driver and its registers and SRAMs.
+   The slew repair and the leaf balancing are run once more, since stronger
+   drivers speed up some leaves.
 
-The tree uses the strong SLVT buffers (``BUFx12f``, ``BUFx8``, ``BUFx4``) and is
-routed on M4 to M7, whose resistance is about a third of the platform's
-default clock-wire estimate. The gated branches are not balanced against the
-ungated ones, because the tree builder's balancing buffers pushed every branch
-past 350 ps.
+The tree builder uses the strong SLVT buffers (``BUFx12f``, ``BUFx8``,
+``BUFx4``), and the tree is routed on M4 to M7, whose resistance is about a
+third of the platform's default clock-wire estimate. The tree builder does
+not balance the gated branches against the ungated ones
+(``-no_insertion_delay``), because its balancing buffers pushed every branch
+past 350 ps. The leaf balancing above does that job with shorter chains.
 
 The tree must meet these limits at SS, FF and TT in both modes. The project's
 clock report measures them on the final layout and fails on any miss.

@@ -157,7 +157,7 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# then each leaf more than 15 ps early gets a chain of delay buffers ahead of its registers and
+# then each leaf more than 12 ps early gets a chain of delay buffers ahead of its registers and
 # macros; the first stage drives them all and costs about twice a later one
 proc fdp_delay_leaf {net master} {
   set block [ord::get_db_block]
@@ -176,23 +176,29 @@ proc fdp_delay_leaf {net master} {
   return $delayed
 }
 
-set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-for {set round 1} {$round <= 6} {incr round} {
-  set inserted 0
-  foreach clock {clk_core clk_ctrl} {
-    dict for {name values} [fdp_leaf_arrivals $clock] {
-      set missing [expr {$target - [fdp_mean $values]}]
-      if {$missing < 15.0} continue
-      set net [$block findNet $name]
-      for {set count 0} {$count < max(1, int($missing / 25.0))} {incr count} {
-        set net [fdp_delay_leaf $net $master]
-        incr inserted
+proc fdp_balance_leaves {target} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  for {set round 1} {$round <= 6} {incr round} {
+    set inserted 0
+    foreach clock {clk_core clk_ctrl} {
+      dict for {name values} [fdp_leaf_arrivals $clock] {
+        set missing [expr {$target - [fdp_mean $values]}]
+        if {$missing < 12.0} continue
+        set net [$block findNet $name]
+        for {set count 0} {$count < max(1, int($missing / 25.0))} {incr count} {
+          set net [fdp_delay_leaf $net $master]
+          incr inserted
+        }
       }
     }
+    puts "clock balance round $round: $inserted delay buffers"
+    if {$inserted == 0} break
+    estimate_parasitics -placement
   }
-  puts "clock balance round $round: $inserted delay buffers"
-  if {$inserted == 0} break
-  estimate_parasitics -placement
 }
 
+# the stronger drivers of the last slew repair speed up some leaves, which are balanced once more
+fdp_balance_leaves $target
 fdp_repair_clock_slew
+fdp_balance_leaves $target

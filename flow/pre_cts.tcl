@@ -49,7 +49,7 @@ foreach clock {clk_core clk_ctrl} {
 # sets the insertion delay of every other branch, so it is cloned once for each 40 um tile of its
 # registers and each copy stands among its own registers
 set tile [expr {40 * $unit}]
-set smallest 8
+set smallest 4
 set clones 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
