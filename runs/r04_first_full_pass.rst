@@ -140,6 +140,17 @@ routing        two M4 spacing violations at the pins of ``u_tile_store/u_ram1`` 
                and ``u_ram3``                                                       ECO reroute of the two nets
 =============  ===================================================================  =====================================================
 
+The passing layout groups carry notes that limit what they show. The kit
+has no antenna rules, so antenna passes without a rule to check. ASAP7 has
+no LVS deck: lvs traced the GDS's metal and vias to the cells' pins and
+extracted no device, and the SRAMs are black boxes taken as their LEF pins.
+drc ran the deck on 85 of the die's 425 windows and left 33,775 markers in
+18 rules that stock blocks break too. Power and drop take the SRAMs' power
+from the specification's estimates, and the activity comes from a run
+without cell delays, so glitch power is left out. The equivalence run
+compares outputs with ``scan_en`` and ``scan_mode`` at 0 and leaves the scan
+outputs out.
+
 Timing from the run, in ns (``timing/MODE/CORNER`` of the output folder):
 
 ======  ======  ==========  ==========

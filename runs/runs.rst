@@ -4,8 +4,9 @@ Runs
 
 Each row is one run of the flow on the full design. Timing is at SS in the
 functional mode with ``scan_en`` held at 0, read with the parasitics of the
-stage reached, except r04's, which is the flow's own with ``scan_en`` free.
-Hold, overflow and DRC are given once the stage reaches them.
+stage reached. r04's figures are from its whole ``signoff`` run on the final
+layout; its hold figure is the worst at FF. Hold, overflow and DRC are given
+once the stage reaches them.
 
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
 run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow    DRC    area (um2, std cells / util)   record
@@ -13,5 +14,5 @@ run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow   
 r01    2e0db85     placement     -124.2           -7,885    n/a      0.19 (gpl)  n/a    13,778 / 55.1%                 r01_first_placement.rst
 r02    d061a6b     placement     -19.6            -337      n/a      0.20 (gpl)  n/a    13,551 / 53.4%                 r02_timing_fixes.rst
 r03    5b89e17     placement     +18.6            0         n/a      0.19 (gpl)  n/a    13,591 / 53.5%                 r03_crop_register.rst
-r04    5b89e17     routing       +0.4 (grt)       0         met      0 (grt)     2      14,547 / 56.3%                 r04_first_full_pass.rst
+r04    5b89e17     sign-off      +31.5            0         -4.7     0 (grt)     2      14,547 / 56.3%                 r04_first_full_pass.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================

@@ -12,13 +12,15 @@ hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 
 ![Placed and routed layout of run r04, cells coloured by unit](runs/r04_final.png)
 
-The design is **not signed off**. It has clock trees, post-tree repair and
-routing. Detailed routing ended with two M4 spacing violations, and the final
-stage had not finished, so there is no GDS, final netlist, SPEF, hand-off view
-or whole `signoff` run. Layout figures below
-come from run r04 (RTL commit 5b89e17, flow commit 10f79ce, see
-`runs/r04_first_full_pass.rst`) unless a row names r03; bench and sign-off
-function figures come from the commit that carries this file.
+The design is **not signed off**. Run r04 went through every stage to GDS,
+and its whole `signoff` run in both modes (`func` and `shift`) ended
+`SIGNOFF FAIL` with five groups open: slack (hold at FF, -4.7 ps on one
+input port), clocks (port-register skew and clock slew), electrical (scan
+enable slew), ir (2.81% drop on VDD) and routing (two M4 spacing violations).
+Every other group passes on r04. Layout figures below come from r04 (RTL
+commit 5b89e17, flow commit 10f79ce, record in `runs/r04_first_full_pass.rst`,
+sign-off output in `runs/signoff.csv`) unless a row names another run; bench
+and function figures come from the commit that carries this file.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
@@ -34,31 +36,33 @@ named in its commit.
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| core clock | 943 ps at SS with OCV | WNS +0.4 ps, TNS 0 after global route, flow's timing (r04) | open until routed and extracted |
-| control clock | 1,886 ps, edge-aligned | no violating path after global route (r04) | open until routed |
-| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff --early` sdc passes | met in constraints |
-| hold | at SS and FF | repaired with a 10 ps margin at global route (r04) | open until routed |
-| insertion delay | at most 350 ps, both clocks | clk_core 409.3 ps latest, 329.7 ps mean at SS, placement parasitics (r04) | missed |
-| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 165.3 ps, clk_ctrl 70.5 ps, means 41.1 ps apart at SS (r04) | missed |
-| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | in the SDC through `at_mean_arrival`, read again after the tree | met in constraints |
-| modes | functional, scan shift at 100 MHz | `fdp_func.sdc`, `fdp_shift.sdc`; shift not yet timed by `signoff` | open |
-| full scan | every flop on 16 chains | 13,910 scan flops; `scripts/scan_flush.sh` passes on r04's tree-stage netlist | met before routing |
+| core clock | 943 ps at SS with OCV | setup WNS +31.5 ps at SS, TNS 0, `signoff` (r04) | met |
+| control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` (r04) | met |
+| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes (r04) | met |
+| hold | at SS and FF | -4.7 ps at FF, -1.0 ps at SS, one input port (`csr_wdata[2]`), `signoff` (r04) | missed |
+| insertion delay | at most 350 ps, both clocks | clk_core 338.6 ps latest, clk_ctrl 296.1 ps at SS, routed SPEF (r04) | met |
+| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 141.7 ps, clk_ctrl 69.7 ps at SS; means 9.7 ps apart (r04) | missed |
+| clock slew | 60 ps at TT at every tree pin | 27 pins over, worst 79.6 ps (r04) | missed |
+| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | in the SDC through `at_mean_arrival`; port registers up to 59.2 ps from the mean (47.2 ps allowed) in `signoff` clocks (r04) | missed |
+| modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,519 ps at SS (r04) | met |
+| full scan | every flop on 16 chains | 13,910 scan flops; `scripts/scan_flush.sh` passes on r04's final netlist | met |
 | clock gating | throughout | 216 gates in RTL, 329 after cloning (r04) | met |
-| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.33% at global route | met, frozen |
-| routing layers | M1 to M7 signals, M8 and M9 power | set in the flow; routed on M2 to M7, two M4 spacing violations left after 64 passes (r04) | open until routed |
-| static IR drop | 2% per rail at SS | not run | open |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 30.17%, RVT 61.46% at global route (r04) | missed (Vt step later) |
-| TT leakage before and after the Vt step | reported | 1.418 mW at global route (r04), before the Vt step | open |
+| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.33% final (r04) | met, frozen |
+| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing: two M4 spacing violations at two tile memory pins (r04) | missed |
+| static IR drop | 2% per rail at SS | VDD 2.81% (17.7 mV) at the NMS memory, `signoff` ir (r04) | missed |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 30.17%, RVT 61.46% (r04 final) | missed (Vt step later) |
+| TT leakage before and after the Vt step | reported | 1.418 mW (r04 final), before the Vt step | open |
 | window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | met |
 | crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327 cycles at 24 lanes (budget 1,365) | met |
 | bit exactness | records equal the reference model | nine bench runs pass | met |
 | coverage | 90% lines and branches | 99.83% lines, 98.85% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | met |
 | four-state reset | no control output unknown after reset | `scripts/xcheck.sh` passes | met |
-| gate-level bench | on the synthesised and final netlists | passes on the synthesised and the global-route netlists (r04); no final netlist | open |
-| equivalence | final netlist against the synthesised one and the RTL | equiv and rtl pass on r04's global-route netlist | open until routed |
-| size | about 50,000 placed cells | 101,817 cells at global route at 24 lanes (r04) | over the estimate, see the specification |
-| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | `make views` written; not built, no routed database | open |
+| gate-level bench | on the synthesised and final netlists | `signoff` gatesim passes on both (r04) | met |
+| equivalence | final netlist against the synthesised one and the RTL | `signoff` equiv and rtl pass (r04) | met |
+| DRC and LVS | no error class beyond a stock block's | `signoff` drc and lvs pass (r04); ASAP7 has no LVS deck, see the run record | met |
+| size | about 50,000 placed cells | 101,817 cells at 24 lanes (r04) | over the estimate, see the specification |
+| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | `make views` wrote all of them from r04's final database | met for r04 |
 
 ## Status
 
@@ -66,15 +70,15 @@ Closed: the specification, interface document and review table; the reference
 model and its self-test; the full RTL at 24 lanes, frozen; the self-checking
 bench with nine runs; coverage and mutants; the four-state reset check; the
 scan flush simulation; the measurement scripts, each seen to fail on a bad
-input; the constraints by mode; the flow through global routing with scan
-stitching, macro and pin placement, the power grid, the clock trees and
-post-tree repair.
+input; the constraints by mode; the flow to GDS with scan stitching, macro
+and pin placement, the power grid, the clock trees, post-tree repair and
+routing; the hand-off views; a whole `signoff` run.
 
-Open: detailed routing (its first pass left 26,472 violations, mostly on M2,
-and took 52 minutes; two M4 spacing violations remained after all 64 passes),
-fill, GDS, the final netlist, SPEF and views, the whole
-`signoff` run in both modes, IR drop, the clock limits (insertion delay and
-skew), and the Vt step. Every open item stands in `signoff/pending`.
+Open: the five `signoff` groups above, the clock skew and slew in the
+project's clock report, and the Vt step. Every open item stands in
+`signoff/pending`. The flow after r04 balances the clock leaves, repairs
+slow clock nets, halves the pitch of the M7 to M9 power straps and raises the
+hold and slew margins; run r05 carries these changes.
 
 ## Tools
 
