@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FDP_RTL=$(CURDIR)/$(RTL) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route finish early check-floorplan outline clean-flow
+.PHONY: synth floorplan place cts route finish eco early check-floorplan outline clean-flow
 
 synth:
 	$(ORFS) synth
@@ -38,6 +38,21 @@ route:
 
 finish:
 	$(ORFS) finish
+
+# post-route repair on extracted wires, then the final stage and GDS, in a flow variant of its own
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(BUILD)/results/asap7/fdp/$(ECO_VARIANT)
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_input.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_input.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  FDP_ROUTE_DRC=$(CURDIR)/$(BUILD)/reports/asap7/fdp/$(VARIANT)/5_route_drc.rpt
+	@test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: the repair wrote no database" >&2; exit 1; }
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/fdp-early -j $(NUM_CORES)

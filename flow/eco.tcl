@@ -1,0 +1,81 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_input.odb eco_input.sdc
+set block [ord::get_db_block]
+
+# the port budgets follow the routed tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(FDP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# every corner reads the extracted wires; one read serves only the first corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_before.spef
+write_spef $spef
+foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# the pins and places of every net, to find the nets that the repair touches
+proc fdp_net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach pin [$net getITerms] {
+      lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName] {*}[[$pin getInst] getLocation] [[$pin getInst] getOrient]
+    }
+    dict set shapes [$net getName] $pins
+  }
+  return $shapes
+}
+
+remove_fillers
+set before [fdp_net_shapes]
+global_route -start_incremental
+
+# slew and capacitance first, then hold at both corners; 5 ps of margin, since the wires are extracted
+repair_design_helper
+repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# routed nets whose pins changed or moved lose their wires, and so do the nets in the routed
+# database's remaining violations, so that the router takes them again
+set rerouted 0
+dict for {name pins} [fdp_net_shapes] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+set report $::env(FDP_ROUTE_DRC)
+if {![file isfile $report]} { error "no router violation report at $report" }
+set channel [open $report]
+foreach line [split [read $channel] "\n"] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "router violation on net $name, which the database does not hold" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    puts "eco: $name rerouted for a router violation"
+  }
+}
+close $channel
+puts "eco: $rerouted nets rerouted"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
