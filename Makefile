@@ -49,6 +49,8 @@ eco:
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_input.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	mkdir -p $(BUILD)/reports/asap7/fdp/$(ECO_VARIANT)
+	cp $(BUILD)/reports/asap7/fdp/$(VARIANT)/scan_chains.txt $(BUILD)/reports/asap7/fdp/$(ECO_VARIANT)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  FDP_ROUTE_DRC=$(CURDIR)/$(BUILD)/reports/asap7/fdp/$(VARIANT)/5_route_drc.rpt
 	@test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: the repair wrote no database" >&2; exit 1; }
