@@ -2,6 +2,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
 set block [ord::get_db_block]
 
+# names as the final stage writes them, so that the SPEF and the netlist agree
+source [file join [file dirname [info script]] final_report.tcl]
+
 # the port budgets follow the routed tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FDP_SDC_FILE)

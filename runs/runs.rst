@@ -15,4 +15,5 @@ r01    2e0db85     placement     -124.2           -7,885    n/a      0.19 (gpl) 
 r02    d061a6b     placement     -19.6            -337      n/a      0.20 (gpl)  n/a    13,551 / 53.4%                 r02_timing_fixes.rst
 r03    5b89e17     placement     +18.6            0         n/a      0.19 (gpl)  n/a    13,591 / 53.5%                 r03_crop_register.rst
 r04    5b89e17     sign-off      +31.5            0         -4.7     0 (grt)     2      14,547 / 56.3%                 r04_first_full_pass.rst
+r05    5b89e17     global route  +0.3 (grt)       0         met      0 (grt)     n/a    15,102 / 57.7%                 r05_clock_balance.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
