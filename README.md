@@ -95,9 +95,9 @@ kit under `$FLOW_HOME/platforms/asap7` is used.
 | `make bench` | the nine bench runs in Verilator |
 | `make function` | `signoff run` on the function group |
 | `make place`, `make cts`, `make route`, `make finish` | the flow in `build/flow` up to that stage |
-| `make eco` | the post-route repair on extracted wires with an incremental reroute, then the final stage and GDS, in the flow variant `eco` |
+| `make eco` | the post-route repair on extracted wires with an incremental reroute, then the final stage and GDS, in the flow variant `eco`; its reroute does not work yet (r04's run record) |
 | `make views` | the hand-off views from the final database into `build/views` |
-| `make signoff` | the flow to GDS, the ECO, the views, the whole `signoff` run on the ECO's database, then the project's own measurements; fails unless every step passes |
+| `make signoff` | the flow to GDS, the views, the whole `signoff` run, then the project's own measurements; fails unless every step passes |
 | `make measure-clocks`, `measure-utilization`, `measure-vt`, `measure-leakage`, `scan-flush` | the project's own measurements, one at a time |
 | `make picture` | the layout picture |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
