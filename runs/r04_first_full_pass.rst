@@ -210,3 +210,24 @@ cells with fanouts of 9 or 10.
 Not run: the flow's own extraction and drop analysis in the final stage,
 which were stopped. The fakeram views are typical-only, so every SRAM path
 figure is an estimate.
+
+ECO trial
+=========
+
+``make eco`` (``flow/eco.tcl``) ran on this run's filled database at 12
+threads. It extracted the wires, read the SPEF at both corners and reported
+setup +31.5 ps and hold -8.4 ps (the sign-off run: +31.5 and -4.7). It then
+repaired 83 slew misses with 91 buffers in 82 nets, which covers the scan
+enable branch, and 11 hold endpoints with 5 buffers. Detailed placement and
+the changed pins left 1,113 nets to reroute, among them the two nets of the
+M4 spacing violations.
+
+The incremental detailed route did not work. Its first pass reported 959,567
+violations at 30%, after 12.6 minutes, with 38.5 GB in use and rising on a
+48 GB machine, and it was stopped. The repaired database therefore has no
+routing, and the stage is not part of ``make signoff``. An earlier attempt
+stopped when it reached the router, because ``detailed_route`` no longer
+takes the routing layers as arguments. Why nearly every wire reads as a violation has not been
+found; the next attempt starts from the router's report of that pass and a
+smaller patch (the hold and slew buffers alone, without the placement's
+moves).

@@ -78,7 +78,13 @@ Open: the five `signoff` groups above, the clock skew and slew in the
 project's clock report, and the Vt step. Every open item stands in
 `signoff/pending`. The flow after r04 balances the clock leaves, repairs
 slow clock nets, halves the pitch of the M7 to M9 power straps and raises the
-hold and slew margins; run r05 carries these changes.
+hold and slew margins. Run r05 (`runs/r05_clock_balance.rst`) carries these
+changes through global routing: setup +0.3 ps, no overflow, and about half
+of r04's clock spread on the same estimate. Its detailed routing kept r04's
+pace of about 3.5 hours and was stopped, so r05 has no sign-off figures. A
+post-route ECO stage (`make eco`) repairs slew and hold on extracted wires,
+but its incremental reroute failed on r04's database and it is not yet part
+of `make signoff`.
 
 ## Tools
 
