@@ -227,7 +227,9 @@ violations at 30%, after 12.6 minutes, with 38.5 GB in use and rising on a
 48 GB machine, and it was stopped. The repaired database therefore has no
 routing, and the stage is not part of ``make signoff``. An earlier attempt
 stopped when it reached the router, because ``detailed_route`` no longer
-takes the routing layers as arguments. Why nearly every wire reads as a violation has not been
-found; the next attempt starts from the router's report of that pass and a
-smaller patch (the hold and slew buffers alone, without the placement's
-moves).
+takes the routing layers as arguments. The router's log shows the likely cause: it read 879,603
+guides, which is every net's, and routed all 100,000 nets again over their
+existing wires. The next attempt hands the router guides for the rerouted
+nets alone, or destroys every wire and reroutes from the kept guides, and
+tries a smaller patch (the hold and slew buffers without the placement's
+moves of their neighbours).
