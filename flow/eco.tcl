@@ -46,14 +46,12 @@ check_placement -verbose
 
 # routed nets whose pins changed or moved lose their wires, and so do the nets in the routed
 # database's remaining violations, so that the router takes them again
-set rerouted 0
+set rerouted [dict create]
 dict for {name pins} [fdp_net_shapes] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set rerouted $name 1
 }
 set report $::env(FDP_ROUTE_DRC)
 if {![file isfile $report]} { error "no router violation report at $report" }
@@ -63,19 +61,16 @@ foreach line [split [read $channel] "\n"] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
     if {$net eq "NULL"} { error "router violation on net $name, which the database does not hold" }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set rerouted [$net getName] 1
     puts "eco: $name rerouted for a router violation"
   }
 }
 close $channel
-puts "eco: $rerouted nets rerouted"
+puts "eco: [dict size $rerouted] nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -227,9 +227,13 @@ violations at 30%, after 12.6 minutes, with 38.5 GB in use and rising on a
 48 GB machine, and it was stopped. The repaired database therefore has no
 routing, and the stage is not part of ``make signoff``. An earlier attempt
 stopped when it reached the router, because ``detailed_route`` no longer
-takes the routing layers as arguments. The router's log shows the likely cause: it read 879,603
-guides, which is every net's, and routed all 100,000 nets again over their
-existing wires. The next attempt hands the router guides for the rerouted
-nets alone, or destroys every wire and reroutes from the kept guides, and
-tries a smaller patch (the hold and slew buffers without the placement's
-moves of their neighbours).
+takes the routing layers as arguments. The router's log showed that it read 879,603
+guides, every net's. A second attempt cleared the guides of every net
+outside the 1,215 rerouted ones (46,364 guides were left) and gave the same
+picture: 959,600 violations at 30% of the first pass after 21.5 minutes, at
+37 GB, and it was stopped too. So the guides are not the cause, and the
+violations lie among shapes that the repair did not touch. The next attempt
+reads the router's violation report after a few minutes of the pass
+(``-droute_end_iter 1``) to see which shapes it flags, and tries a smaller
+patch (the hold and slew buffers without the placement's moves of their
+neighbours).
