@@ -231,8 +231,8 @@ takes the routing layers as arguments. The router's log showed that it read 879,
 guides, every net's. A second attempt cleared the guides of every net
 outside the 1,215 rerouted ones (46,364 guides were left) and gave the same
 picture: 959,600 violations at 30% of the first pass after 21.5 minutes, at
-37 GB, and it was stopped too. So the guides are not the cause, and the
-violations lie among shapes that the repair did not touch. The next attempt
+37 GB, and it was stopped too. So the guides are not the cause, and which
+shapes the router flags has not been read. The next attempt
 reads the router's violation report after a few minutes of the pass
 (``-droute_end_iter 1``) to see which shapes it flags, and tries a smaller
 patch (the hold and slew buffers without the placement's moves of their
