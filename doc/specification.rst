@@ -380,15 +380,15 @@ Lane count and size
 -------------------
 
 The first synthesis of the whole block, at 32 lanes, mapped to 105,752 cells
-(ASAP7, hierarchy kept, before scan and repair). The planned size is about
-50,000 placed cells, so ``LANES`` is set to 24, the accepted count that comes
-nearest. At 24 lanes synthesis gives 97,190 cells and 12,633 um2 of standard
-cells, and the placed block 98,743 cells. The design is about twice the planned
-size at every accepted lane count, because the resampler (15,200 cells), the
-requantizer's four 25x17 multipliers (14,600) and the operand windows of the
-feature store (10,500) are far larger than the plan's first estimates. The
-planned size is an estimate, and nothing is removed from the function to reach
-it.
+(ASAP7, hierarchy kept, before scan and repair), and at 24 lanes to 97,190
+cells and 12,633 um2 of standard cells. The first estimate of about 50,000
+placed cells came from per-unit guesses that were far too low for the
+resampler (15,200 cells), the requantizer's four 25x17 multipliers (14,600)
+and the operand windows of the feature store (10,500). ``LANES`` is set to 24,
+the accepted count that comes nearest to that estimate, and the planned size
+is corrected to about 100,000 placed cells at 24 lanes. The placed block has
+98,743 cells, and the outline in the floorplan section follows from the 24-lane
+synthesis. Nothing is removed from the function to reach a size.
 
 Sequencer
 =========

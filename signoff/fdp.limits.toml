@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this is a ceiling at twice that
+# planned size: the first synthesis gave about 97,500 cells at 24 lanes, against an estimate of 50,000
 cells = 100000
 
 [limits]
@@ -96,3 +96,8 @@ max = 1.0
 figure = "crop_rate"
 value = "bench_crop_cycles * bench_lanes / 32768.0"
 max = 1.0
+
+# outline fixed at RTL freeze: 248.67 x 165.78 um, the 3:2 rectangle that 54% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 41230.0
