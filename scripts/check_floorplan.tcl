@@ -93,6 +93,35 @@ foreach inst $macros {
       $orientation [um $block [$box xMin]] [um $block [$box yMin]] [lmap gap $gaps {format %.1f $gap}]]
 }
 
+# stacked memories: a wire to the upper memory's lowest M4 pin keeps the wide-metal spacing from
+# the lower memory's M4 obstruction
+set m4 [[$block getTech] findLayer M4]
+set crowded {}
+foreach upper $macros {
+  set upper_box [$upper getBBox]
+  set lowest ""
+  foreach mterm [[$upper getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m4 && ($lowest eq "" || [$shape yMin] < $lowest)} { set lowest [$shape yMin] }
+      }
+    }
+  }
+  set spacing [$m4 getSpacing [[$upper getMaster] getWidth] [[$upper getMaster] getWidth]]
+  foreach lower $macros {
+    if {$lower eq $upper} continue
+    set lower_box [$lower getBBox]
+    if {[$lower_box xMax] <= [$upper_box xMin] || [$lower_box xMin] >= [$upper_box xMax]} continue
+    set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+    if {$gap < 0 || $gap > $spacing} continue
+    if {$gap + $lowest < $spacing} {
+      lappend crowded [format "%s %.3f um above %s" [$upper getName] [um $block $gap] [$lower getName]]
+    }
+  }
+}
+verdict stack_gaps [expr {[llength $crowded] == 0}] "lowest pins clear of the memory below; too close: $crowded"
+
 # keep-outs: no row or cell within the halo of a memory
 set intrusions {}
 foreach macro $macros {
