@@ -14,11 +14,24 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# mesh up to the supply pins on M9; at a 21.6 um pitch the NMS memory on the east edge had no M9
-# strap over it and dropped 2.8%, so every memory now has straps of all three layers across it
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+# mesh up to the supply pins on M9, with the straps centred so that the first and last pair of each
+# layer stand at the core edges; r04's M8 and M9 straps stopped 20 um short of the east edge, and
+# the NMS memory there dropped 2.8%
+set core [[ord::get_db_block] getCoreArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set mesh_pitch 10.8
+proc centred_offset {span width spacing pitch} {
+  set pair [expr {2 * $width + $spacing}]
+  set count [expr {int(($span - $pair) / $pitch) + 1}]
+  return [format %.3f [expr {($span - $pair - ($count - 1) * $pitch) / 2}]]
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $mesh_pitch \
+  -offset [centred_offset $core_width 0.544 0.544 $mesh_pitch]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch \
+  -offset [centred_offset $core_height 1.6 1.6 $mesh_pitch]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch \
+  -offset [centred_offset $core_width 1.6 1.6 $mesh_pitch]
 # V6 cuts at the default pitch break the deck's 45 nm spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
