@@ -117,24 +117,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     error "$in_port already drives logic"
   }
 
-  # each chain gets its own scan enable buffer at its centre; left to repair_design, the one net to
-  # every flop became a string of ten buffers, 500 ps over the functional clock.
-  set x 0
-  set y 0
-  foreach inst $members {
-    set box [$inst getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set enable_buffer [new_buffer "scan_enable_buffer_$index" scan_en BUFx16f_ASAP7_75t_R]
-  $enable_buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-  [$enable_buffer findITerm A] connect $enable
-  set chain_enable [new_net "scan_enable_$index"]
-  [$enable_buffer findITerm Y] connect $chain_enable
-
   foreach inst $members {
     [$inst findITerm SI] connect $previous
-    [$inst findITerm SE] connect $chain_enable
+    [$inst findITerm SE] connect $enable
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
       set previous [new_net "[$inst getName]_scan"]
@@ -168,3 +153,5 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 close $report
 utl::info FLW 933 "stitched $chain_count scan chains, [llength [dict get $domains clk_ctrl]] control and [llength [dict get $domains clk_core]] core flops"
+
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
