@@ -55,13 +55,13 @@ export PDN_TCL = $(FDP_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FDP_ROOT)/flow/scan_stitch.tcl
 
-# clock tree: srams hang on the register tree, strong fast buffers keep the insertion delay under 350 ps
+# clock tree: pre_cts makes the leaf level (a gate copy or a buffer beside every cluster of registers
+# and every memory clock pin), and the tree builder balances the trunk from each port buffer to those
+# cells alone, with strong fast buffers
 export PRE_CTS_TCL = $(FDP_ROOT)/flow/pre_cts.tcl
-# the gates stand among their registers and are left unbalanced, since the balancing buffers
-# pushed every branch past 350 ps
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
-  -macro_clustering_max_diameter 40 -macro_clustering_size 10 -no_insertion_delay
+  -clk_nets {clk_core_root clk_ctrl_root} -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FDP_ROOT)/flow/post_cts.tcl
 export FDP_SDC_FILE = $(SDC_FILE)
@@ -77,7 +77,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 ifneq ($(WORK_HOME),)
 FDP_RESULTS = $(WORK_HOME)/results/asap7/fdp/$(or $(FLOW_VARIANT),base)
 $(FDP_RESULTS)/2_1_floorplan.odb: $(FDP_ROOT)/flow/scan_swap.tcl $(FDP_ROOT)/flow/outline.mk
-$(FDP_RESULTS)/3_3_place_gp.odb: $(FDP_ROOT)/flow/scan_stitch.tcl
-$(FDP_RESULTS)/4_1_cts.odb: $(FDP_ROOT)/flow/pre_cts.tcl $(FDP_ROOT)/flow/sram_clocks.tcl $(FDP_ROOT)/flow/clock_balance.tcl $(FDP_ROOT)/flow/post_cts.tcl
+$(FDP_RESULTS)/3_3_place_gp.odb: $(FDP_ROOT)/flow/scan_stitch.tcl $(FDP_ROOT)/flow/scan_enable_tree.tcl $(FDP_ROOT)/flow/clusters.tcl
+$(FDP_RESULTS)/4_1_cts.odb: $(FDP_ROOT)/flow/pre_cts.tcl $(FDP_ROOT)/flow/clusters.tcl $(FDP_ROOT)/flow/clock_balance.tcl $(FDP_ROOT)/flow/post_cts.tcl
 $(FDP_RESULTS)/5_1_grt.odb: $(FDP_ROOT)/flow/pre_global_route.tcl
 endif

@@ -1,4 +1,3 @@
-source [file join [file dirname [info script]] sram_clocks.tcl]
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

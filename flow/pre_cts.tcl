@@ -1,19 +1,10 @@
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
-# clock wires are routed on M4 to M7, about a third of the resistance that the platform assumes
-set_wire_rc -clock -layer M5
-
-# the tree builder would balance the srams as a macro tree of their own, clocked well before the
-# registers, so their clock pins come off the root here and join the register tree afterwards
-set ::fdp_sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend ::fdp_sram_clocks [list [$inst getName] [[$pin getNet] getName]]
-  $pin disconnect
-}
-puts "sram clock pins taken off the root: [llength $::fdp_sram_clocks]"
+# clock wires are routed on M4 to M7 with wider spacing than the platform assumes; on r04's final
+# database the M6 estimate read arrivals 8.6 ps above the routed ones on average, and the platform's
+# default 53 ps above
+set_wire_rc -clock -layer M6
 
 # the gates are synthesised as the kit's smallest ICG and drive a subtree each, so they become
 # the fast, stronger flavour before the tree is built
@@ -45,86 +36,110 @@ foreach clock {clk_core clk_ctrl} {
   $buffer setPlacementStatus PLACED
 }
 
-# a clock gate whose registers spread across the die puts a whole-die subtree behind it, which
-# sets the insertion delay of every other branch, so it is cloned once for each 40 um tile of its
-# registers and each copy stands among its own registers
-set tile [expr {40 * $unit}]
-set smallest 4
-set clones 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set output [$gate findITerm GCLK]
-  set net [$output getNet]
+source [file join [file dirname [info script]] clusters.tcl]
+
+# The tree is built in two levels. The leaf level is made here: the registers of every clock gate
+# are split into clusters of at most 24 within 12 um, and each cluster gets its own copy of the gate
+# at its centre, driving its registers directly. Ungated registers get a buffer of their own in the
+# same way, and each memory's clock pin gets one beside it. Every register and memory clock pin then
+# sits exactly one cell below the trunk, which the tree builder balances from the port buffer to
+# those cells' clock inputs.
+set leaf_count 24
+set leaf_span 12
+proc input_sinks {net} {
   set sinks {}
   foreach pin [$net getITerms] {
     if {[$pin getIoType] eq "INPUT"} { lappend sinks [list $pin {*}[lrange [$pin getAvgXY] 1 2]] }
   }
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  # a gate stands among its registers, so that its output wire is short
-  if {$width <= $tile && $height <= $tile} {
-    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $gate setLocation [expr {int($cx)}] [expr {int($cy)}]
-    continue
-  }
+  return $sinks
+}
 
-  # group the registers by tile, small groups joining the nearest large one
-  set groups [dict create]
-  foreach sink $sinks {
-    lassign $sink pin x y
-    dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" $sink
+# scan enable leaf nets by location, for the gate copies' test enables
+set enable_leaves {}
+foreach net [$block getNets] {
+  if {![string match scan_enable_l1_* [$net getName]]} continue
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { lappend enable_leaves [list $net {*}[lrange [$pin getAvgXY] 1 2]] }
   }
-  set large [dict filter $groups script {key members} { expr {[llength $members] >= $smallest} }]
-  if {[dict size $large] < 2} continue
-  set centres [dict create]
-  dict for {key members} $large {
-    set cx [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 1 }]] / [llength $members]}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 2 }]] / [llength $members]}]
-    dict set centres $key [list $cx $cy]
-  }
-  dict for {key members} $groups {
-    if {[dict exists $large $key]} continue
-    foreach sink $members {
-      lassign $sink pin x y
-      set nearest ""
-      dict for {other centre} $centres {
-        set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-          set nearest $other
-          set best $distance
-        }
-      }
-      dict lappend large $nearest $sink
+}
+proc nearest_net {nets x y} {
+  set best ""
+  foreach entry $nets {
+    lassign $entry net nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
+  return $best
+}
 
-  # the first group keeps the original gate
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
   set index 0
-  dict for {key members} $large {
-    lassign [dict get $centres $key] cx cy
+  foreach cluster [split_clusters [input_sinks $net] $leaf_count $leaf_span] {
+    lassign [cluster_centre $cluster] x y
     if {$index == 0} {
       set copy $gate
     } else {
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
-      foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      foreach pin {CLK ENA} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      set enable [nearest_net $enable_leaves $x $y]
+      if {$enable eq ""} { set enable [[$gate findITerm SE] getNet] }
+      [$copy findITerm SE] connect $enable
       set copy_net [odb::dbNet_create $block "[$net getName]_clone$index"]
       $copy_net setSigType CLOCK
       [$copy findITerm GCLK] connect $copy_net
-      foreach sink $members {
-        set pin [lindex $sink 0]
+      foreach member $cluster {
+        set pin [lindex $member 0]
         $pin disconnect
         $pin connect $copy_net
       }
-      incr clones
+      incr copies
     }
-    $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr index
   }
-  puts [format "%s cloned into %d copies over %.0f x %.0f um" [$gate getName] $index \
-    [expr {$width / double($unit)}] [expr {$height / double($unit)}]]
 }
-puts "clock gate copies added: $clones"
+
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set leaf_buffers 0
+foreach clock {clk_core clk_ctrl} {
+  set root [$block findNet ${clock}_root]
+  set registers {}
+  set memories {}
+  foreach sink [input_sinks $root] {
+    set master [[[lindex $sink 0] getInst] getMaster]
+    if {[$master isBlock]} {
+      lappend memories $sink
+    } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+      lappend registers $sink
+    }
+  }
+  set clusters [split_clusters $registers $leaf_count $leaf_span]
+  foreach memory $memories { lappend clusters [list $memory] }
+  set index 0
+  foreach cluster $clusters {
+    lassign [cluster_centre $cluster] x y
+    set name [expr {[llength $cluster] == 1 && [[[[lindex $cluster 0 0] getInst] getMaster] isBlock] ? "${clock}_memory_leaf_$index" : "${clock}_leaf_$index"}]
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    [$buffer findITerm A] connect $root
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    foreach member $cluster {
+      set pin [lindex $member 0]
+      $pin disconnect
+      $pin connect $leaf
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+    incr index
+  }
+}
+puts "leaf level: $copies gate copies, $leaf_buffers leaf buffers"
