@@ -231,3 +231,41 @@ At 32 lanes the array scores a window position in at most 64 cycles and refines
 a crop in at most 1,024, both scaling as 32/``LANES``. The figures hold over
 back-to-back full 64x64 tiles with steps of 4.0 or less, where neither the input
 nor the tile size limits the rate.
+
+Mutation results
+================
+
+The sign-off mutant check leaves four survivors in its default draw. None of
+them changes a record, a register value or a response, and none can be told
+from the design at the ports and registers above, so no bench run answers
+them.
+
+======  ==================================  ==================================================
+mutant  change                              reason it cannot be seen
+======  ==================================  ==================================================
+28      chip enable of the stage-two        The SRAM also reads while idle. The word register
+        weight SRAM (``u_weight_store``     takes this SRAM's output only in the cycle after a
+        ``.u_ram1``) held high              stage-two weight read, which enables the SRAM
+                                            anyway, so the extra reads are never used. Writes
+                                            are unchanged.
+98      the NMS search issues four more     An own entry compares the arriving box with
+        own entries after every slot        itself and is left out of the result, so only the
+        (``u_nms.issue_own``)               length of a pass changes. A search takes about 650
+                                            cycles instead of 140, and a box that also clears
+                                            slots about 1,300 instead of 280. That is still
+                                            less than the 1,327 cycles of a crop at 24 lanes,
+                                            so the crop rate and every record stay the same.
+                                            Only the frame-end record can leave about 500
+                                            cycles later for each pass after the last crop,
+                                            and this document sets no bound on that delay.
+102     window reads of the tile SRAMs      A window fetch in flight when the core reset takes
+        enabled during the core reset       effect reads a tile SRAM once more. A read leaves
+        (``u_tile_store.window_hit``)       the SRAM unchanged, it is not marked valid during
+                                            the reset, and every later read replaces the SRAM
+                                            output before that output is used.
+105     the crop job's high bias register   The register also takes the scale and low-bias
+        loaded with every parameter word    words of a channel pass. The high-bias word always
+        of its job (``u_mac_array``         comes last of the three, and the parameters are
+        ``.g_job[1]``)                      used only after it, when the group's sums move to
+                                            the requantizer.
+======  ==================================  ==================================================
