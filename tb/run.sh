@@ -3,7 +3,8 @@
 #   tb/run.sh workload
 #   tb/run.sh traffic +seed=2
 #   tb/run.sh all
-# FDP_RTL replaces the design sources (a list of files), FDP_TB_BUILD the build folder.
+# FDP_RTL replaces the design sources (a list of files), FDP_TB_BUILD the build folder,
+# FDP_TB_JOBS the number of runs at a time (3).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -57,11 +58,30 @@ run_one() {
 }
 
 if [[ ${1:-all} == all ]]; then
-  failed=0
-  for run in "${runs[@]}"; do
-    read -r -a args <<< "$run"
-    run_one "${args[@]}" || failed=1
+  parallel=${FDP_TB_JOBS:-3}
+  start=$(date +%s.%N)
+  rm -f "$build"/status.* "$build"/result.*
+  for index in "${!runs[@]}"; do
+    while [[ $(jobs -rp | wc -l) -ge $parallel ]]; do
+      wait -n || true
+    done
+    read -r -a args <<< "${runs[$index]}"
+    {
+      status=0
+      run_one "${args[@]}" || status=$?
+      echo $status > "$build/status.$index"
+    } > "$build/result.$index" 2>&1 &
   done
+  wait
+
+  failed=0
+  total=0
+  for index in "${!runs[@]}"; do
+    cat "$build/result.$index"
+    [[ $(cat "$build/status.$index" 2>/dev/null) == 0 ]] || failed=1
+    total=$(echo "$total + $(awk '{print $3; exit}' "$build/result.$index")" | bc)
+  done
+  printf '%d runs, %.1f s of run time, %.1f s in all\n' "${#runs[@]}" "$total" "$(echo "$(date +%s.%N) - $start" | bc)"
   exit $failed
 fi
 test=$1

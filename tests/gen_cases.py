@@ -282,14 +282,19 @@ def workload(layers, shifts):
     tiles = [good_tile(image, ox, oy, step, level=int(step != 4096), frame=3) for ox, oy, step in window_spots]
     first = Frame(tiles + [malformed_tile(frame=3, last=True)], quiet, SYNC | MEASURE_WINDOW)
 
-    crop_spots = [(0, 0), (56, 0), (112, 0)]
+    crop_spots = [(0, 0), (56, 0)]
     busy = replace(base, t1=-128, t2=-128, tiou=255)
     tiles = [good_tile(image, ox, oy, 4096, frame=4) for ox, oy in crop_spots]
-    second = Frame(tiles + [malformed_tile(frame=4, last=True)], busy, SYNC | MEASURE_CROP)
+    # the third tile only holds the input until the first half is released, which ends the crop
+    # span. One beat short, it fills like a good tile up to its last beat and is then dropped,
+    # so its windows and crops are not run.
+    third = good_tile(image, 112, 0, 4096, frame=4)
+    third = third[:-2] + [(0, 1, third[-2][2])]
+    second = Frame(tiles + [third, malformed_tile(frame=4, last=True)], busy, SYNC | MEASURE_CROP)
 
     segment = run_segment(Segment(attach([first, second], layers)))
     assert segment.table[0]["count"] == 1, "the window frame must pass no window"
-    assert segment.final_error == fdp.ERROR_DESC
+    assert segment.final_error == fdp.ERROR_DESC | fdp.ERROR_LENGTH
     check_full_list(image, crop_spots, layers, busy)
     write_case("workload", layers, [segment], {})
 
