@@ -467,49 +467,57 @@ lost.
 Clock trees
 -----------
 
-Both clocks are built from their ports to one target insertion delay of about
-250 ps at SS, so the block balances with its neighbours on the same root. The
-tree is built after placement, in this order:
+Both clocks are built from their ports to one insertion delay of about 300 ps
+at SS, within the 350 ps cap, so that the block balances with its neighbours
+on the same root. Each tree has two levels, a trunk and a leaf level, and
+every register and SRAM clock pin sits exactly one cell below the trunk.
 
-#. A ``BUFx12f`` is placed at each clock port, so the long wire to the root of
-   the tree is not driven by the weak driver that the port budgets assume.
-#. Every clock gate becomes ``ICGx2`` in SLVT, because each one drives a
-   subtree of its own.
-#. A clock gate whose registers spread over more than 40 um is cloned once for
-   each 40 um tile that holds at least four of its registers, and every gate is
-   moved among its registers. A gate that feeds a whole lane array otherwise
-   puts a die-wide subtree behind it, which sets the insertion delay of every
-   branch.
-#. The SRAM clock pins are taken off the root, so the tree builder does not
-   build them a macro tree of their own. After the tree is built, each one is
-   connected to the nearest leaf net of the register tree, so every SRAM is
-   clocked with the registers around it.
-#. Every clock net whose loads see more than 50 ps of slew at SS on placement
-   parasitics gets the next stronger driver, or a second driver once it has
-   the strongest buffer. Routing slows clock edges by about a fifth.
-#. The target is the 90th percentile of the ``clk_core`` register arrivals,
-   which falls among the gated branches. ``clk_ctrl`` is delayed at its root
-   until its latest leaf is near the target. Then every leaf net of either
-   clock whose registers arrive more than 12 ps early on average gets a chain
-   of ``BUFx4`` delay buffers between its driver and its registers and SRAMs.
-   The slew repair and the leaf balancing are run once more, since stronger
-   drivers speed up some leaves.
+Leaf level
+   The registers of every clock gate are split, by halving their spread along
+   its longer side, into clusters of at most 24 registers within 12 um. Each
+   cluster gets its own copy of the gate (``ICGx2`` in SLVT) at its centre,
+   which drives its registers directly. Ungated registers are clustered the
+   same way and each cluster gets a ``BUFx4f``. Each SRAM clock pin gets a
+   ``BUFx4f`` of its own beside it. A copy's test enable comes from the
+   nearest leaf of the ``scan_en`` tree, and its functional enable from the
+   original gate's enable, which repair then buffers.
 
-The tree builder uses the strong SLVT buffers (``BUFx12f``, ``BUFx8``,
-``BUFx4``), and the tree is routed on M4 to M7, whose resistance is about a
-third of the platform's default clock-wire estimate. The tree builder does
-not balance the gated branches against the ungated ones
-(``-no_insertion_delay``), because its balancing buffers pushed every branch
-past 350 ps. The leaf balancing above does that job with shorter chains.
+Root and trunk
+   A ``BUFx12f`` stands inside the north edge at each clock port, so the trunk
+   is not driven by the weak driver that the port budgets assume. The tree
+   builder balances the trunk from that buffer to the leaf cells' clock inputs
+   alone (``-clk_nets`` on the two root nets), with the SLVT ``BUFx12f``,
+   ``BUFx8`` and ``BUFx4``. On ``clk_core`` the trunk is six buffers deep to
+   about 1,780 leaf cells. It does not see the leaf nets, so it builds nothing
+   below a gate. Clock nets are routed on M4 to M7.
+
+Trim
+   After the trunk, a clock net whose loads see more than 50 ps of slew at SS
+   gets a stronger driver, or a second one once it has the strongest buffer.
+   The target is the 90th percentile of the ``clk_core`` register arrivals.
+   ``clk_ctrl``, whose trunk is two buffers deep, is delayed at its root by
+   ``BUFx12f`` stages until its latest leaf is near the target. Every leaf
+   whose registers arrive more than 12 ps early on average then gets a chain
+   of ``BUFx4`` delay buffers between its driver and its registers, and the
+   slew repair and leaf trim run once more.
+
+The trees are judged at the tree stage with placement parasitics and the M6
+wire resistance for clock nets. On r04's final layout that estimate read the
+register arrivals 8.6 ps later than the routed parasitics on average (5th to
+95th percentile 1.3 to 14.4 ps), against 53 ps later with the platform's
+default clock-wire resistance, so the tree stage's figures are a slightly
+pessimistic forecast of the routed ones.
 
 The tree must meet these limits at SS, FF and TT in both modes. The project's
-clock report measures them on the final layout and fails on any miss.
+clock report measures them on the final layout with extracted parasitics and
+fails on any miss.
 
 =============================================  ==========================================
 quantity                                       limit
 =============================================  ==========================================
-insertion delay, latest clock pin              350 ps
+insertion delay, latest clock pin              350 ps at SS
 skew within one clock, registers and SRAMs     60 ps
+registers on port paths, from the mean         47.2 ps (5% of the period), sign-off's rule
 difference of the two clocks' mean insertion   30 ps, since paths between them are
                                                single-cycle 943 ps paths
 slew at every clock-network pin                60 ps at TT, the pin's Liberty limit at
@@ -584,6 +592,35 @@ of the array, pins facing the two halves of the lanes, because the word register
 to lane register hop crosses up to about 75 um. The feature and NMS SRAMs stand
 near the east edge. Macros lie flush with the core edge or at least 14 um from
 it, so that no short row loses its taps.
+
+Power grid
+----------
+
+========  ===============================  =====================================================
+layer     shapes                           role
+========  ===============================  =====================================================
+M1, M2    0.018 um rails on every row       standard-cell supply
+M5        0.12 um straps, 5.4 um pitch      cross the SRAMs' M4 supply pins and the rails' vias
+M6        0.288 um straps, 5.4 um pitch     spread the current between the M5 straps
+M7        0.544 um straps, 10.8 um pitch    carry the current between M6 and M8, which run the
+                                            same way
+M8, M9    1.6 um straps, 10.8 um pitch      the mesh; the M9 straps are the block's supply pins
+========  ===============================  =====================================================
+
+Each strap layer above M6 holds one VDD and one VSS strap in every 10.8 um,
+and the mesh is centred on the core, so the outer straps of M7, M8 and M9
+stand within 3 um of both core edges. At a 21.6 um pitch the last M8 and M9
+straps stopped 20 um short of the east edge, and the NMS SRAM there dropped
+2.81% at SS (r04).
+
+M7 is a signal layer that also carries straps. A strap blocks every track
+within the wide-metal spacing (0.072 um) plus half a wire of its edges, so one
+pair blocks 1.44 um of each 10.8 um, which is 13% of the M7 tracks (0.064 um
+pitch). The global router's M7 demand is far below what is left: in r05 it used
+0.25% of M7's capacity, and detailed routing put 1,365 um of signal wire on
+M7, against 112,902 um on M2. The straps could be narrower or farther apart,
+but the IR limit of 2% (12.6 mV) at SS, with the SRAM powers of the
+requirements, is the tighter constraint, and M7 is not short of tracks.
 
 Critical paths
 ==============

@@ -112,7 +112,11 @@ if {$mode eq "shift"} {
 
 source $kit/setRC.tcl
 if {$spef_path eq ""} {
+  # before routing, clock wires take M6's resistance, which read routed arrivals 8.6 ps late on
+  # average on r04's final layout
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
+  row parasitics "placement estimate, clock wires at M6 resistance"
 } else {
   read_spef $spef_path
 }
