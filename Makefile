@@ -43,7 +43,7 @@ finish:
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(BUILD)/results/asap7/fdp/$(ECO_VARIANT)
 
-eco:
+eco: finish
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_input.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_input.sdc

@@ -36,13 +36,33 @@ proc fdp_net_shapes {} {
 
 remove_fillers
 set before [fdp_net_shapes]
+set before_masters [dict create]
+foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 
 # slew and capacitance first, then hold at both corners; 5 ps of margin, since the wires are extracted
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed [$inst getName] }
+}
 repair_design_helper
 repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
+
+# only new and resized cells may move, so that the wires of every other net stay valid
+set locked 0
+foreach name $placed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [dict exists $before_masters $name] && [dict get $before_masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  incr locked
+}
 detailed_placement
+foreach name $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 check_placement -verbose
+puts "eco: $locked cells held in place"
 
 # routed nets whose pins changed or moved lose their wires, and so do the nets in the routed
 # database's remaining violations, so that the router takes them again
@@ -69,6 +89,7 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "eco: [dict size $rerouted] nets rerouted"
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/eco_preroute.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
