@@ -73,3 +73,4 @@ include verify.mk
 include scripts/measure.mk
 include scripts/views.mk
 include scripts/signoff.mk
+include scripts/vt.mk

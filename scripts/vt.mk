@@ -1,0 +1,26 @@
+# the Vt step on the routed database, in a flow variant of its own
+VT_VARIANT ?= vt
+VT_RESULTS = $(BUILD)/results/asap7/fdp/$(VT_VARIANT)
+VT_LOGS = $(BUILD)/logs/asap7/fdp/$(VT_VARIANT)
+VT_REPORTS = $(BUILD)/reports/asap7/fdp/$(VT_VARIANT)
+VT_INPUT ?= $(RESULTS)/6_final.odb
+VT_INPUT_SDC ?= $(dir $(VT_INPUT))6_1_fill.sdc
+VT_SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+VT_SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+
+.PHONY: vt-step
+
+vt-step:
+	@for file in $(VT_INPUT) $(VT_INPUT_SDC) $(VT_SPEF_SS) $(VT_SPEF_FF); do \
+	  test -s $$file || { echo "vt-step: no $$file" >&2; exit 1; }; \
+	done
+	mkdir -p $(VT_RESULTS) $(VT_LOGS) $(VT_REPORTS)
+	rm -f $(addprefix $(VT_RESULTS)/6_final.,odb def v gds sdc) $(VT_RESULTS)/6_1_merged.gds
+	cp $(VT_INPUT) $(VT_RESULTS)/vt_input.odb
+	cp $(VT_INPUT_SDC) $(VT_RESULTS)/6_final.sdc
+	set -o pipefail; FLOW_HOME=$(FLOW_HOME) FDP_VT_INPUT=$(VT_RESULTS)/vt_input.odb \
+	  FDP_VT_SPEF_SS=$(VT_SPEF_SS) FDP_VT_SPEF_FF=$(VT_SPEF_FF) \
+	  FDP_VT_RESULTS=$(VT_RESULTS) FDP_VT_REPORT=$(VT_REPORTS)/vt_swap.rpt \
+	  openroad -exit -no_splash -no_init -threads $(NUM_CORES) flow/vt_swap.tcl 2>&1 | tee $(VT_LOGS)/6_vt_swap.log
+	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) do-gds
+	@test -s $(VT_RESULTS)/6_final.gds || { echo "vt-step: no GDS written" >&2; exit 1; }
