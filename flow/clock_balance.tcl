@@ -107,7 +107,7 @@ proc fdp_repair_clock_slew {} {
         if {[dict exists $::fdp_stronger $master]} {
           $inst swapMaster [[ord::get_db] findMaster [dict get $::fdp_stronger $master]]
           incr swapped
-        } elseif {[string match BUF* $master] && [fdp_split_driver $inst]} {
+        } elseif {[string match BUF* $master] && ![string match *_port_buffer [$inst getName]] && [fdp_split_driver $inst]} {
           incr split
         } else {
           puts [format "clock slew %.1f ps behind %s, left as it is" $worst [get_full_name $driver]]
