@@ -565,6 +565,15 @@ of 16 chains, each within one clock domain, stitched by location after
 placement. Every register group with an enable has a clock-gate wrapper whose
 test enable is ``scan_en``.
 
+With ``scan_en`` held at 1, OpenSTA passes no rising edge through an ``ICG``
+cell, so the flow's own reports leave the registers behind clock gates
+unclocked in the ``shift`` mode. Sign-off times them. In r04's sign-off run
+the ``shift`` mode at SS gave a clock arrival to 13,914 register clock pins,
+which is every flop (13,910 scan flops and the four reset synchronizer flops).
+Every one of the 27,782 data pins in its list was timed (13,872 D and 13,910
+SI pins). The 8 other entries of its register list are the SRAM clock pins.
+Why 42 flops have no D pin in that list was not read further.
+
 Floorplan
 =========
 
