@@ -1,0 +1,418 @@
+===========================
+Haweswater-FDP integration
+===========================
+
+Haweswater-FDP is delivered as one flat ASAP7 hard macro with eight SRAM
+macros inside. It is placed between the ISP, which abuts its west edge, and
+the NoC bridge to its east. The host port, both clocks, the resets and the
+scan ports enter from the north. The design to be handed off is run r06, which
+has reached global routing. Figures that only a routed layout gives are
+therefore taken from r04, the last run that went through every stage, and
+each figure below names the run that produced it.
+
+Outline
+=======
+
+==========================  ==========================================================
+item                        value
+==========================  ==========================================================
+die (block outline)         248.67 x 165.78 um
+origin                      lower-left corner of the die, (0, 0) in the LEF and the GDS
+core                        2.16 um inside the die on every side, 244.35 x 161.46 um
+abstract class              ``CLASS BLOCK``, no symmetry declared
+orientation                 R0
+layers                      signals on M1 to M7, supply on M8 and M9
+==========================  ==========================================================
+
+The block is placed in R0, so the pixel edge faces the ISP, the candidate edge
+faces the NoC bridge and the host port faces north. A rotation by 90 degrees is
+not possible, because the side pins are on M4 and the north pins on M5, each in
+its preferred direction, and the M9 supply straps run north to south. The
+abstract obstructs every metal layer from M1 to M9 over the whole outline, so
+the top routes nothing across the block and reaches the signal pins at the
+die edge only.
+
+The SRAMs stand at fixed places inside the block (r06, lower-left corners in
+um from the block origin). Each keeps orientation R0 or MY, because its pins
+are on one vertical edge on M4.
+
+===============================  ================  ===========  ==================
+instance                         master            orientation  lower-left corner
+===============================  ================  ===========  ==================
+``u_tile_store/u_ram0/u_ram``    fakeram_256x64    MY           20.160, 101.664
+``u_tile_store/u_ram1/u_ram``    fakeram_256x64    MY           20.160, 59.616
+``u_tile_store/u_ram2/u_ram``    fakeram_256x64    R0           56.880, 101.664
+``u_tile_store/u_ram3/u_ram``    fakeram_256x64    R0           56.880, 59.616
+``u_weight_store/u_ram0/u_ram``  fakeram_256x128   R0           126.710, 59.616
+``u_weight_store/u_ram1/u_ram``  fakeram_256x128   MY           143.430, 59.616
+``u_feature_store/u_ram/u_ram``  fakeram7_64x256   R0           213.260, 96.864
+``u_nms/u_ram/u_ram``            fakeram7_128x64   R0           229.790, 75.216
+===============================  ================  ===========  ==================
+
+Pin map
+=======
+
+Every signal pin lies on the die edge. Pins on the west and east edges are
+M4 shapes 0.288 um deep and 0.024 um wide, and pins on the north edge are M5
+shapes of the same size turned upright. Pin centres lie on the 0.048 um track
+grid of M4 and M5, offset 0.012 um from the origin, and neighbouring pins are
+at least 0.48 um apart. The south edge has no pins. Coordinates are pin
+centres in um along the edge, measured from the origin. They were read from
+r06's database and are the same in r04, since both runs placed the pins with
+the same script.
+
+========================  =====  =====  ===================  ==============================================
+group                     edge   layer  span along the edge  order from the low end
+========================  =====  =====  ===================  ==============================================
+pixel stream ``pix_*``    west   M4     y 13.260 to 96.156   ``pix_tvalid``, ``pix_tready``, ``pix_tuser``,
+                                                             ``pix_tlast``, ``pix_tdata[0]`` to ``[63]``
+candidates ``cand_*``     east   M4     y 4.956 to 49.740    ``cand_tvalid``, ``cand_tready``,
+                                                             ``cand_tlast``, ``cand_tdata[0]`` to ``[63]``
+host port ``csr_*``       north  M5     x 7.740 to 99.468    write address, write data and strobes, write
+                                                             response, read address, read data and
+                                                             response, ``csr_irq``
+clocks and resets         north  M5     x 109.404 to         see the table below
+                                        129.324
+scan chains               north  M5     x 7.260 to 241.404   one ``scan_in``, ``scan_out`` pair per chain
+========================  =====  =====  ===================  ==============================================
+
+Within the host port each channel keeps the AXI4-Lite order of valid, ready,
+then its buses (``csr_awvalid``, ``csr_awready``, ``csr_awaddr``, then
+``csr_wvalid``, ``csr_wready``, ``csr_wdata``, ``csr_wstrb`` and so on). Every
+bus runs from bit 0 at the low end of its span (south on the west and east
+edges, west on the north edge) to its top bit.
+
+The clock, reset and test-control pins stand together near the middle of the
+north edge.
+
+==============  ========
+pin             x (um)
+==============  ========
+``clk_ctrl``    109.404
+``rst_ctrl_n``  113.388
+``scan_mode``   117.564
+``scan_en``     121.356
+``rst_core_n``  125.340
+``clk_core``    129.324
+==============  ========
+
+Each scan pair stands above its own chain, one pair in every sixteenth of the
+die width, so chains 0 to 5 fall among the host port pins and chain 7 among
+the clock and reset pins.
+
+=====  ========  ============  =============
+chain  clock     scan_in x     scan_out x
+=====  ========  ============  =============
+0      clk_ctrl  7.260         8.268
+1      clk_core  22.812        23.820
+2      clk_core  38.364        39.372
+3      clk_core  53.964        54.924
+4      clk_core  69.564        70.524
+5      clk_core  85.212        86.172
+6      clk_core  100.524       101.532
+7      clk_core  116.076       117.084
+8      clk_core  131.628       132.588
+9      clk_core  147.132       148.140
+10     clk_core  162.684       163.692
+11     clk_core  178.236       179.244
+12     clk_core  193.788       194.796
+13     clk_core  209.292       210.300
+14     clk_core  224.844       225.852
+15     clk_core  240.396       241.404
+=====  ========  ============  =============
+
+Clocks
+======
+
+==========  =======================  ===================  ============================
+clock       functional period        scan shift period    domain
+==========  =======================  ===================  ============================
+clk_core    943 ps (1.06 GHz)        10 ns                pixel and candidate streams,
+                                                          the array, scan chains 1 to 15
+clk_ctrl    1,886 ps                 10 ns                host port, scan chain 0
+==========  =======================  ===================  ============================
+
+Both clocks must come from one root in the SoC clock controller, synchronous
+and with rising edges aligned, ``clk_ctrl`` at exactly half the rate of
+``clk_core``. Paths between the two domains are timed as single-cycle 943 ps
+paths and have no synchronizer. The Specification limits the difference of
+the two clocks' mean insertion delays to 30 ps, and any offset between the
+edges at the two clock ports adds to that difference, so the top must deliver
+the two ports edge-aligned. Its allowance for an offset between the ports is
+not set and is open. The constraints use 28 ps of setup and 8 ps of hold
+uncertainty and a 5% derate on cells and nets. Note that the sign-off limits
+carry the control period as 1.887 ns, while the constraints define it at
+exactly twice the core period.
+
+Each clock port drives a ``BUFx12f`` placed just inside the north edge, which
+is the root of that clock's tree. The port budgets assume a
+``BUFx4_ASAP7_75t_R`` driving every input, the clock ports included, and with
+that driver the slew at the ``clk_core`` port buffer is 58.4 ps at TT against
+the Specification's 60 ps (r06, tree-stage estimate). The top's clock driver
+must therefore give a slew at the clock ports no slower than that driver's.
+
+Insertion delay
+---------------
+
+The figures below come from the project's clock report on r06's tree-stage
+database, with placement parasitics and the M6 wire resistance for clock
+nets, in the functional mode. They are estimates until r06's routed sign-off
+replaces them. Arrivals are late arrivals with the 5% derate. The range
+covers every clock pin of the tree, the clock-gate inputs included, while the
+mean and the skew cover the register and SRAM clock pins.
+
+==========  ======  ====================  ===============  ==========
+clock       corner  insertion delay (ps)  mean (ps)        skew (ps)
+==========  ======  ====================  ===============  ==========
+clk_core    SS      246.2 to 326.6        301.3            38.3
+clk_ctrl    SS      257.4 to 313.3        298.4            22.3
+clk_core    FF      151.1 to 202.6        186.5            27.0
+clk_ctrl    FF      167.8 to 201.8        192.3            15.1
+==========  ======  ====================  ===============  ==========
+
+The means differ by 2.8 ps at SS and 5.8 ps at FF. On r04's routed layout the
+same estimate read the register arrivals 8.6 ps later than the extracted
+parasitics on average (the Specification, Clock trees), so the routed figures
+are expected to be slightly earlier. The routed figures of r04 (the r04 run
+record, Project checks) belong to an earlier tree, whose gated registers sat
+one subtree deeper than the ungated ones, and do not apply to the hand-off.
+
+For balancing, the top takes the mean as the block's latency behind each
+clock port. The port budgets count from the mean arrival at the registers,
+and the Liberty views carry the insertion delay on each clock pin as minimum
+and maximum clock-tree path arcs.
+
+Port budgets
+============
+
+The budgets below are the Specification's, as given in the sign-off limits and
+set in the functional constraints. Delays are in ps and give the share of the
+cycle that is spent outside the block, as maximum and minimum. The block was
+closed with a ``BUFx4_ASAP7_75t_R`` driving every input and with the load
+shown on every output.
+
+====================  ======================================  ========  ========  ========  =========
+interface             ports                                   clock     input     output    load (fF)
+====================  ======================================  ========  ========  ========  =========
+pixel stream          ``pix_*``                               clk_core  380, 0    380, 0    5
+candidate stream      ``cand_*``                              clk_core  470, 0    470, 0    10
+host port             ``csr_*``                               clk_ctrl  950, 0    950, 0    5
+core reset            ``rst_core_n``                          clk_core  380, 0
+control reset         ``rst_ctrl_n``                          clk_ctrl  380, 0
+test, chains 1 to 15  ``scan_en``, ``scan_mode``,             clk_core  380, 0    470, 0    5
+                      ``scan_in[15:1]``, ``scan_out[15:1]``
+test, chain 0         ``scan_in[0]``, ``scan_out[0]``         clk_ctrl  380, 0    470, 0    5
+====================  ======================================  ========  ========  ========  =========
+
+The pixel budget leaves the least time outside the block because the ISP
+abuts it, and the candidate budget allows for the longer way to the NoC
+bridge. In the
+functional mode ``scan_en`` and ``scan_mode`` are held low. In the scan shift
+mode both clocks run at 10 ns and every port has 4,000 ps (40% of the shift
+period) outside the block, on the clock of its own domain.
+
+Every delay counts from the mean clock arrival at the block's registers. The
+constraints set each one against the register whose clock arrives nearest the
+mean of its clock at every corner (``at_mean_arrival``), so each budget is
+the time that the top may spend between that mean clock arrival and the
+block's pin.
+Registers on port paths must lie within 47.2 ps of that mean (5% of the core
+period), a limit of the Specification that r04 missed and that stands among
+the open items. Both constraint files source ``/opt/signoff/sdc.tcl`` of the
+installed ``signoff`` command, which defines ``at_mean_arrival``, so a
+top-level timer that reads them needs that file too.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_ctrl_n`` are active low and belong to ``clk_core``
+and ``clk_ctrl`` respectively. Each pin passes through a two-flop synchronizer
+in its own domain, after which every register resets synchronously. The
+clock of a reset's domain must therefore run while the reset is asserted. The
+pins are timed as inputs of their own clock with the budget above.
+
+==============  ======================================  ===============================================
+reset           clears                                  keeps
+==============  ======================================  ===============================================
+rst_core_n      every core pipeline, the candidate      the SRAM contents, including the weights
+                queue, the kept list, the error flags
+                and the core registers
+rst_ctrl_n      the AXI4-Lite slave, the weight         the core, which keeps running with its
+                staging registers, the interrupt        thresholds, shifts and weights
+                enable and status
+==============  ======================================  ===============================================
+
+Each reset must be held low for at least four ``clk_core`` cycles, which is
+two ``clk_ctrl`` cycles. Either reset can be asserted alone. While the core is
+in reset ``pix_tready`` and ``cand_tvalid`` are low and the host port answers
+accesses to core registers with SLVERR. While the control side is in reset
+the host port's ready signals are low. The edge at which each port stops and
+resumes is given in the Interface document, Resets at the ports. In
+``scan_mode`` the synchronizers are bypassed and the reset pins act directly.
+
+Supplies
+========
+
+The block has one supply domain, with VDD and VSS. The standard cells and the
+eight SRAMs connect to the same two nets, and the block has no other supply
+pin. The supply pins are the M9 straps of the block's grid, which run north to
+south over the core height (y 2.151 to 163.629 um). Each strap is 1.6 um wide,
+and each net has one strap every 10.8 um, 23 of each, centred on the core so
+that the outer straps stand within 3 um of both core edges. In r06 the VSS
+straps are centred at x = 3.135 + 10.8k um and the VDD straps at
+x = 6.335 + 10.8k um, for k = 0 to 22. The top connects to every one of them.
+
+========  ===================  ==========  ========================================
+layer     width (um)           pitch (um)  role
+========  ===================  ==========  ========================================
+M1, M2    0.018                every row   standard-cell rails
+M5        0.12                 5.4         vertical, crosses the SRAMs' M4 supply pins
+M6        0.288                5.4         horizontal
+M7        0.544                10.8        vertical
+M8        1.6                  10.8        horizontal
+M9        1.6                  10.8        vertical, the supply pins
+========  ===================  ==========  ========================================
+
+Static IR drop
+--------------
+
+The Specification limits the static drop to 2% per rail (12.6 mV) at SS,
+measured from the block's M9 pins to the cells. The analysis takes the
+activity from a bench run without cell delays, so glitch power is left out,
+and the following SRAM powers, which are estimates.
+
+=================  =========  ==========================  ==========
+master             instances  unit                        power
+=================  =========  ==========================  ==========
+fakeram_256x64     4          tile store                  3 mW each
+fakeram_256x128    2          weight store                5 mW each
+fakeram7_64x256    1          feature store               5 mW
+fakeram7_128x64    1          kept list of the NMS unit   2 mW
+=================  =========  ==========================  ==========
+
+In a hierarchy the drops of the levels add, so the IR limit is shared out
+between them. The block takes 2% for its own grid, from its M9 pins down. The
+top must hold its own drop to the block's M9 pins within the chip's total
+budget less that 2%. The chip's total is set at the top and is not known
+here.
+
+================================================  ====================  ==================================
+figure                                            VDD drop              source
+================================================  ====================  ==================================
+r04, grid at 21.6 um above M6                     2.81% (17.7 mV)       sign-off, at the NMS SRAM
+r04 layout, grid at 10.8 um                       1.23%                 trial, r05 run record,
+                                                                        Power grid
+r06                                               open                  routed sign-off not run
+================================================  ====================  ==================================
+
+The r05 figure is a trial with OpenROAD's grid analysis on r04's routed
+database, not a sign-off figure. r06 carries the 10.8 um grid.
+
+Vt mix and leakage
+==================
+
+At hand-off at most 25% of the cells may be SLVT and at least 35% must be
+RVT. The mix is reached by a Vt step on the closed, routed database
+(``make vt-step``), which exchanges cells for others of the same footprint and
+touches no port, pin, wire, placement or clock tree. Its own sign-off
+configuration holds these frozen, so the outline, pin map and clock figures
+in this document stand after it. The step has not yet been applied to a
+closed database, so the hand-off mix and the leakage after it are open.
+
+The last measured figures are r04's, on its final database before the Vt
+step.
+
+============================  =====================================
+figure                        r04
+============================  =====================================
+SLVT share of cells           30.17%
+LVT share of cells            8.37%
+RVT share of cells            61.46%
+cells counted                 101,817
+leakage at TT                 1.418 mW (cells 0.387, SRAMs 1.031)
+============================  =====================================
+
+Hand-off views
+==============
+
+=====================================  ===============================================================
+file                                   contents
+=====================================  ===============================================================
+``fdp.gds``                            the block's layout, with the SRAMs as empty cells
+``fdp.lef``                            abstract with every signal pin, VDD and VSS as the M9 straps,
+                                       and obstructions on M1 to M9 over the outline
+``fdp.v``                              netlist without fill, decap and tap cells
+``fdp_ss.lib``, ``fdp_ff.lib``         timing model of cell ``fdp`` at SS and at FF
+``fdp_ss.spef``, ``fdp_ff.spef``       extracted parasitics of every routed net
+``fdp_func.sdc``, ``fdp_shift.sdc``    constraints of the functional and scan shift modes
+=====================================  ===============================================================
+
+``make views`` writes all of them from the final database and its GDS into
+``build/views`` (``VIEWS_ODB`` and ``VIEWS_DIR`` select others), and
+``make signoff`` writes them from the database that it signs off. The target
+fails on a database with an unrouted signal net, and on an abstract, netlist
+or Liberty file that lacks a port or its arcs. The abstract, the netlist and
+the parasitics are written in one session. Each Liberty corner is then
+written in a session of its own, from that corner's cell libraries and SPEF
+and the functional constraints with ``scan_en`` held at 0 and the clocks
+propagated. The constraints' driving cells are left out when the model is
+written, because the model would otherwise add the port driver's delay to
+every arc of the clock ports. The top therefore models its own drivers. The
+target checks that each model has a pin for every port and setup, hold and
+clock-to-output arcs, and it sets the cell area to the outline's. ASAP7 has one set of extraction rules, so ``fdp_ff.spef`` is a
+copy of the SS extraction.
+
+Timing is signed off in both modes at SS, TT and FF with extracted parasitics,
+and the views carry the SS and FF corners. The views of r04 were written and
+checked this way. The hand-off set will be written from r06 after its routed
+sign-off and the Vt step, and is open.
+
+Estimates
+---------
+
+The kit's SRAMs have a typical view only and no layout, so every figure that
+rests on them is an estimate:
+
+* The timing of every path into or out of an SRAM, at every corner. The
+  constraints cover it with a doubled derate (10%) on the SRAM cells.
+* The slew limit at the SRAM clock pins (227 ps), which is the views' default.
+* The power, the static IR drop and the SRAM share of the leakage, which use
+  the estimated SRAM powers and the typical leakage.
+* DRC and LVS inside the SRAM outlines, which see only the SRAMs' LEF pins and
+  obstructions, since the GDS holds no SRAM layout.
+
+The chip's own layout receives the SRAMs as empty cells as well. The clock
+figures of r06 are estimates for a second reason, since they come from the
+tree stage with placement parasitics.
+
+Open items
+==========
+
+The design is not signed off. Each item below stands in the pending list of
+the sign-off configuration or in the README's open list, with the last figure
+and the run that measured it.
+
+=========================  ===================================================  ==========================================
+item                       last figure                                          state
+=========================  ===================================================  ==========================================
+routed sign-off of r06     r06 reached global routing                           detailed routing, the final stage, the
+                                                                                views and the ``signoff`` run are open
+routing                    two M4 spacing violations at the pins of             r06 leaves one M4 pitch between stacked
+                           ``u_tile_store/u_ram1`` and ``u_ram3`` (r04)         memories, not yet routed
+hold                       -4.7 ps at FF, -1.0 ps at SS, from ``csr_wdata[2]``  the post-route ECO repairs hold on
+                           into ``u_csr/request_wdata[2]`` (r04)                extracted wires, and its incremental
+                                                                                reroute has not yet completed
+port registers             up to 59.2 ps from the ``clk_core`` mean at SS,      r06's two-level tree, to be judged on the
+                           11 of 239, against 47.2 ps (r04)                     routed layout
+clock skew                 ``clk_core`` 141.7 ps, ``clk_ctrl`` 69.7 ps at SS,   r06 estimate 38.3 and 22.3 ps, routed
+                           against 60 ps (r04)                                  figure open
+clock slew                 27 tree pins over 60 ps at TT, worst 79.6 ps (r04)   r06 estimate 58.4 ps worst, routed
+                                                                                figure open
+scan enable slew           128 pins over 320 ps at SS, worst 376 ps (r04)       r06 builds ``scan_en`` as a tree by
+                                                                                location, not yet routed
+static IR drop             VDD 2.81% (17.7 mV) at the NMS SRAM (r04)            r06's grid at 10.8 um, figure open
+Vt mix                     SLVT 30.17%, RVT 61.46% (r04)                        Vt step after timing closes
+leakage after the Vt step  1.418 mW at TT before the step (r04)                 open
+hand-off views of r06      written for r04 only                                 open
+clock port offset          not set                                              open, set at the top
+=========================  ===================================================  ==========================================
