@@ -9,10 +9,9 @@ proc note {text} {
   puts "vt: $text"
 }
 
-# slow and fast liberty, every flavour and the memories
+# fast and slow liberty, every flavour and the memories
 set kit $::env(FLOW_HOME)/platforms/asap7
 source $kit/liberty_suppressions.tcl
-suppress_message STA 1111
 set memories {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
 foreach corner {SS FF} {
   set libraries($corner) {}
@@ -25,9 +24,15 @@ foreach corner {SS FF} {
   }
   foreach memory $memories { lappend libraries($corner) $kit/lib/NLDM/$memory.lib }
 }
-foreach library [lsort -unique [concat $libraries(SS) $libraries(FF)]] {
+
+# the kit's RVT FF library gives XOR, XNOR and HA cells a non-unate arc that its SS library lacks
+# (STA-1111). FF is read first, so that hold at FF times every arc of its own library.
+suppress_message STA 1111
+foreach library [concat $libraries(FF) $libraries(SS)] {
   if {![file isfile $library]} { error "no Liberty at $library" }
+  if {[info exists read($library)]} continue
   read_liberty $library
+  set read($library) 1
 }
 
 read_db $::env(FDP_VT_INPUT)
@@ -60,12 +65,13 @@ set_propagated_clock [all_clocks]
 # input delays, so its record is cleared first
 set ::clock_arrival::referenced {}
 set_mode shift
+define_scene shift_ss -mode shift -liberty $libraries(SS) -spef $spef_name(SS)
 define_scene shift_ff -mode shift -liberty $libraries(FF) -spef $spef_name(FF)
 read_sdc -mode shift $root/constraints/fdp_shift.sdc
 set_propagated_clock [all_clocks]
 
 # with scan_en held at 1 the clock gates pass no rising edge in OpenSTA and their registers go untimed.
-# The case analysis is lifted, so that shift hold covers every register, functional inputs too.
+# The case analysis is lifted, so that shift timing covers every register, functional inputs too.
 unset_case_analysis [get_ports scan_en]
 
 sta::redirect_string_begin
@@ -73,7 +79,7 @@ report_parasitic_annotation
 note "parasitics: [string map {"\n" " "} [string trim [sta::redirect_string_end]]]"
 
 # timing figures
-set checks {{func_ss max setup} {func_ss min hold} {func_ff min hold} {shift_ff min hold}}
+set checks {{func_ss max setup} {func_ss min hold} {func_ff min hold} {shift_ss max setup} {shift_ss min hold} {shift_ff min hold}}
 
 proc timing {} {
   set figures {}
@@ -103,14 +109,15 @@ proc timing_lines {figures} {
   return $lines
 }
 
-# a batch is kept only if setup at SS keeps its start, every hold check stays at or above the lower
-# of its start and zero with no more total negative slack, and no violation count rises
+# a batch is kept only if functional setup at SS keeps its start, every other check stays at or above
+# the lower of its start and zero with no more total negative slack, and no violation count rises.
+# Shift setup at 100 MHz has a wide margin, so it is held to zero and not to its start.
 proc acceptable {figures} {
   foreach check $::checks {
     lassign $check scene side
     set worst [dict get $figures $scene,$side worst]
     set floor [dict get $::start $scene,$side worst]
-    if {$side eq "min"} { set floor [expr {min(0.0, $floor)}] }
+    if {"$scene $side" ne "func_ss max"} { set floor [expr {min(0.0, $floor)}] }
     if {$worst < $floor - 0.01} { return 0 }
     if {[dict get $figures $scene,$side tns] < [dict get $::start $scene,$side tns] - 0.01} { return 0 }
   }
@@ -213,11 +220,11 @@ proc short_of {flavour} {
   expr {[share R] < $::rvt_target}
 }
 
-# targets with margin under the specification's 25% SLVT and over its 35% RVT
+# the specification's limits, and the targets with margin inside them
 set slvt_max 25.0
 set rvt_min 35.0
-set slvt_target [expr {[info exists ::env(FDP_VT_SLVT_TARGET)] ? $::env(FDP_VT_SLVT_TARGET) : 20.0}]
-set rvt_target [expr {[info exists ::env(FDP_VT_RVT_TARGET)] ? $::env(FDP_VT_RVT_TARGET) : 40.0}]
+set slvt_target $::env(FDP_VT_SLVT_TARGET)
+set rvt_target $::env(FDP_VT_RVT_TARGET)
 # cells under 60 ps of setup slack at SS, about 6% of the core period, count as near-critical
 set guard 60.0
 set batch_size 2000
@@ -258,7 +265,7 @@ set counts_after [flavours]
 note "after: [flavour_line $counts_after]"
 foreach line [timing_lines $finish] { note "after: $line" }
 report_checks -path_delay min -scenes {func_ff shift_ff} -format end -group_path_count 3
-report_checks -path_delay max -scenes func_ss -format end -group_path_count 3
+report_checks -path_delay max -scenes {func_ss shift_ss} -format end -group_path_count 3
 note "$rejected cells rejected in batches under $min_batch cells, setup guard $guard ps"
 set total [tcl::mathop::+ {*}[dict values $counts_after]]
 set met [expr {100.0 * [dict get $counts_after SL] / $total <= $slvt_max && 100.0 * [dict get $counts_after R] / $total >= $rvt_min}]

@@ -7,6 +7,9 @@ VT_INPUT ?= $(RESULTS)/6_final.odb
 VT_INPUT_SDC ?= $(dir $(VT_INPUT))6_1_fill.sdc
 VT_SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 VT_SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+# shares in percent, 5 points inside the specification's limits of 25 and 35
+VT_SLVT_TARGET ?= 20
+VT_RVT_TARGET ?= 40
 
 .PHONY: vt-step
 
@@ -20,6 +23,7 @@ vt-step:
 	cp $(VT_INPUT_SDC) $(VT_RESULTS)/6_final.sdc
 	set -o pipefail; FLOW_HOME=$(FLOW_HOME) FDP_VT_INPUT=$(VT_RESULTS)/vt_input.odb \
 	  FDP_VT_SPEF_SS=$(VT_SPEF_SS) FDP_VT_SPEF_FF=$(VT_SPEF_FF) \
+	  FDP_VT_SLVT_TARGET=$(VT_SLVT_TARGET) FDP_VT_RVT_TARGET=$(VT_RVT_TARGET) \
 	  FDP_VT_RESULTS=$(VT_RESULTS) FDP_VT_REPORT=$(VT_REPORTS)/vt_swap.rpt \
 	  openroad -exit -no_splash -no_init -threads $(NUM_CORES) flow/vt_swap.tcl 2>&1 | tee $(VT_LOGS)/6_vt_swap.log
 	$(ORFS) FLOW_VARIANT=$(VT_VARIANT) do-gds
