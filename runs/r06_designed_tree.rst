@@ -1,0 +1,137 @@
+==========================================================
+r06: designed clock tree, scan-enable tree, memory spacing
+==========================================================
+
+This run takes the frozen RTL (commit 5b89e17, r05's synthesised netlist) from
+the floorplan with every fix for r04's sign-off misses that could be justified
+before routing. Flow commits 2df008f to a6fbe2c.
+
+==================  ====================================================  =====================================================
+r04 miss            cause                                                 change in r06
+==================  ====================================================  =====================================================
+routing             a wire to the upper tile memory's lowest M4 pin ran   one M4 pitch (0.048 um) between stacked memories,
+                    0.048 um from the lower memory's obstruction, where   derived in ``flow/macros.tcl`` from the pin and the
+                    wide metal needs 0.072 um                              spacing rule; the floorplan check holds it
+ir                  the last M8 and M9 straps stopped 20 um short of      M7 to M9 at 10.8 um, centred on the core, so the
+                    the east edge, at the NMS memory                      outer straps stand within 3 um of both edges
+electrical          one enable buffer per scan chain, each chain a        ``scan_en`` built as a tree by location after
+                    column of the die; repair left a ``BUFx24`` with      stitching: 13,934 pins, 597 leaf ``BUFx4f`` cells of
+                    92 loads over 60 um                                   at most 32 pins within 14 um, four levels
+clocks              gated registers sat one gate and a subtree deeper     a leaf level of gate copies and buffers, one per
+                    than ungated ones, and the tree builder balanced      24 registers within 12 um, with the tree builder
+                    neither                                               balancing only the trunk to them
+slack (hold, input  the flow froze each port's reference register at the  the post-route ECO reads the constraints again on
+port)               tree stage, and sign-off picks its own on the         extracted wires and repairs hold there (not part of
+                    routed layout                                         this run's base flow)
+==================  ====================================================  =====================================================
+
+Clock tree estimate
+===================
+
+On r04's final layout the register clock arrivals were computed with
+placement parasitics and different clock-wire resistances, and compared with
+the routed arrivals from sign-off's SS parasitics (13,914 register clock pins):
+
+====================================  =================  ==============  ================
+clock-wire estimate                   mean over routed   5th to 95th     latest pin
+====================================  =================  ==============  ================
+platform default                      +53.3 ps           +44 to +70      409.3 ps
+M5 layer                              +19.0 ps           +13 to +24      366.2 ps
+M6 layer                              +8.6 ps            +1.3 to +14.4   352.8 ps
+routed (sign-off SPEF)                                                   338.6 ps
+====================================  =================  ==============  ================
+
+The tree stage and the project's clock report now use the M6 estimate.
+
+Tree stage
+==========
+
+``pre_cts.tcl`` made 1,388 gate copies and 200 leaf buffers (8 of them for
+the SRAM clock pins). The tree builder built a six-level trunk to 1,780 leaf
+cells of ``clk_core`` and a two-level trunk to 24 of ``clk_ctrl``. Arrivals at
+SS with the M6 estimate, before and after the trim (a trial of the same
+scripts on r05's placement gave the first column):
+
+=====================================  ======================  ======================
+clock pins                             before the trim         after the trim (r06)
+=====================================  ======================  ======================
+``clk_core`` trunk to the leaf cells   252.3 to 278.8          246.2 to 279.1
+``clk_core`` registers                 268.1 to 334.7          288.3 to 326.6
+``clk_core`` SRAMs                     310.3 to 320.2          299.6 to 320.6
+``clk_ctrl`` registers                 103.7 to 128.0         291.0 to 313.3
+=====================================  ======================  ======================
+
+The trim added 8 root stages to ``clk_ctrl`` and 1,532 ``BUFx4`` delay buffers
+under early leaves (1,368, 89 and 75 in three rounds). The project's clock
+report on the tree stage's database::
+
+   func   SS  clk_core  15267 sinks (13676 registers, 8 macros, 1583 gates)  insertion 246.2 min 326.6 max  mean 301.3  skew 38.3
+   func   SS  clk_ctrl    259 sinks (238 registers, 0 macros, 21 gates)  insertion 257.4 min 313.3 max  mean 298.4  skew 22.3
+   func   SS  clocks    mean insertion delays differ by 2.8 ps (clk_core 301.3, clk_ctrl 298.4), at most 30 ps
+   func   TT  clk_core  slew 21131 pins, worst 58.4 ps at clk_core_port_buffer/A, 0 over 60 ps
+   func   SS  result    met
+
+Every limit is met on the estimate, with 23 ps of insertion and 22 ps of skew
+to spare. Two weak points remain. The trunk itself spreads 33 ps, and the
+delay buffers are as many as in r05, because the leaf delay still varies with
+each cluster's load. The slew at the ``clk_core`` port buffer's input is
+58.4 ps at TT, within 2 ps of its limit.
+
+Post-tree repair placed 2,850 hold buffers (r05: 1,424) and left setup met and
+hold 14.1 ps (margin 15) on placement parasitics.
+
+Global route
+============
+
+================================  ===============  ===============
+figure                            r05              r06
+================================  ===============  ===============
+overflow                          0                0
+setup WNS after repair (ps)       +0.3             -0.5 (one endpoint)
+hold after repair (ps)            met, margin 15   +15.0, margin 15
+hold buffers at global route      not counted      461
+instances                         113,061          108,591
+utilization                       57.7%            56.7%
+M2 / M3 / M7 usage                49.3 / 34.6 /    49.3 / 34.9 /
+                                  0.25%            0.27%
+================================  ===============  ===============
+
+Detailed routing started from this database without further change, since
+the global route had no overflow and its one setup miss of 0.5 ps is well
+inside what r04 gained from extraction (+31.5 ps at sign-off).
+
+Detailed routing
+================
+
+Detailed routing ran at 11 threads and ended clean after five passes, in
+68 minutes with pin access (r04: 3 h 36 min at 10 threads, r05 stopped after
+66 minutes in its second pass). It wrote a violation report after every pass.
+
+=====  =====================  =============  =====================  =============
+pass   r04 violations         r04 minutes    r06 violations         r06 minutes
+=====  =====================  =============  =====================  =============
+0      26,472                 52             20,267                 18.5
+1      2,489                  79             1,621                  27.1
+2      1,345                  37             730                    10.1
+3      18                     16             5                      3.1
+4      5                      2              0                      0.1
+5-63   2 (M4, tile memories)  about 25       (not run)
+=====  =====================  =============  =====================  =============
+
+The first pass's violations have the same mix as in r04 and r05 (M2
+end-of-line keep-out 6,075, M2 recheck 5,175, M3 recheck 3,124, M2 shorts
+1,149), but the pass took 3 CPU hours instead of 8 in r05, and each tenth
+of the die took the same time (1.4 to 2.8 minutes), where r05's grew from
+1.4 to 8 minutes towards the north, over the memories and the register
+bank. The second pass's 1,621 violations are spread over the whole die, with
+no bin of 20 um holding more than 71; most are M2 end-of-line keep-out (564)
+and rechecks on M2 and M3.
+
+Three changes touch the north half, and the run did not separate them. The
+largest difference that the databases show is in the non-default rules:
+r05 routed 720 clock nets (2,405 pins) with the tree builder's double
+spacing, one set for every gate's own subtree, against 6 nets in r06, where
+the tree builder builds only the trunk's root. The ``scan_en`` tree also
+replaced 16 column-long enable nets of about 100 pins each, and the stacked
+memories no longer abut. The removed tail of passes 5 to 63 is due to the
+memory gap alone.
