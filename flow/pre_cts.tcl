@@ -126,7 +126,7 @@ foreach clock {clk_core clk_ctrl} {
   foreach cluster $clusters {
     lassign [cluster_centre $cluster] x y
     set name [expr {[llength $cluster] == 1 && [[[[lindex $cluster 0 0] getInst] getMaster] isBlock] ? "${clock}_memory_leaf_$index" : "${clock}_leaf_$index"}]
-    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
     [$buffer findITerm A] connect $root
     set leaf [odb::dbNet_create $block $name]
     $leaf setSigType CLOCK

@@ -12,7 +12,7 @@ proc buffer_clusters {clusters master level} {
   set index 0
   foreach cluster $clusters {
     lassign [cluster_centre $cluster] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_enable_l${level}_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_enable_buffer_l${level}_$index"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [new_net "scan_enable_l${level}_$index"]
