@@ -1,20 +1,22 @@
-# the flow to GDS, the post-route ECO, the hand-off views, the signoff command, then the project's own
-# measurements, all on the ECO's database
+# the flow to GDS, the post-route ECO and its sign-off, the Vt step and its sign-off, the hand-off
+# views from the Vt step's database, then the project's own measurements
 SIGNOFF_OUT ?= build/signoff/fdp
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
-FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
-SIGNOFF_STEPS = signoff-run measure-clocks measure-utilization measure-vt measure-leakage scan-flush xcheck
+SIGNOFF_VT_OUT ?= build/signoff/fdp_vt
+ECO_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_ODB = $(VT_RESULTS)/6_final.odb
+FINAL_SPEF = $(SIGNOFF_VT_OUT)/parasitics/SS.spef
+SIGNOFF_STEPS = signoff-run vt-step signoff-vt views-final measure-clocks measure-utilization measure-vt \
+  measure-leakage-before measure-leakage scan-flush xcheck
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-vt views-final measure-leakage-before
 
 # every step runs even after a failure, so that one run lists every miss
 signoff: eco
-	$(MAKE) --no-print-directory views VIEWS_ODB=$(FINAL_ODB)
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step MEASURE_ODB=$(FINAL_ODB) MEASURE_CLOCK_ODB=$(FINAL_ODB) \
-	    MEASURE_SPEF=$(FINAL_SPEF) SCAN_ODB=$(FINAL_ODB) || failed="$$failed $$step"; \
+	    MEASURE_SPEF=$(FINAL_SPEF) SCAN_ODB=$(FINAL_ODB) VT_INPUT=$(ECO_ODB) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
@@ -24,3 +26,16 @@ signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -D build=$(ECO_RESULTS) --out $(SIGNOFF_OUT) -j $(NUM_CORES) --record 2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'
+
+signoff-vt:
+	@mkdir -p $(dir $(SIGNOFF_VT_OUT))
+	signoff run signoff/fdp_vt.toml -D base=$(ECO_RESULTS) -D start=$(ECO_ODB) -D vt=$(VT_RESULTS) \
+	  --out $(SIGNOFF_VT_OUT) -j $(NUM_CORES) 2>&1 | tee $(SIGNOFF_VT_OUT).log; \
+	tail -1 $(SIGNOFF_VT_OUT).log | grep -q '^SIGNOFF PASS'
+
+views-final:
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(FINAL_ODB)
+
+# TT leakage of the ECO's database, before the Vt step
+measure-leakage-before:
+	$(MAKE) --no-print-directory measure-leakage MEASURE_ODB=$(ECO_ODB)
