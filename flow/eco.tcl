@@ -48,10 +48,27 @@ foreach inst [$block getInsts] {
 repair_design_helper
 repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
 
-# only new and resized cells may move, so that the wires of every other net stay valid
+# each clock port buffer stands inside its pin; the tree builder of r06 had moved the clk_core
+# buffer 83 um inward, which left the port's weak driver on that wire with 83 ps of slew at TT
+set core [$block getCoreArea]
+set moved {}
+foreach clock {clk_core clk_ctrl} {
+  set buffer [$block findInst ${clock}_port_buffer]
+  set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($buffer_x - $x) + abs($buffer_y - $y) <= [ord::microns_to_dbu 5.0]} continue
+  $buffer setLocation $x $y
+  lappend moved [$buffer getName]
+  puts "eco: $clock port buffer moved inside its pin"
+}
+
+# only new, resized and moved cells may move, so that the wires of every other net stay valid
 set locked 0
 foreach name $placed {
   set inst [$block findInst $name]
+  if {$name in $moved} continue
   if {$inst eq "NULL" || [dict exists $before_masters $name] && [dict get $before_masters $name] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   incr locked
