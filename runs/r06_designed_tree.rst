@@ -135,3 +135,73 @@ the tree builder builds only the trunk's root. The ``scan_en`` tree also
 replaced 16 column-long enable nets of about 100 pins each, and the stacked
 memories no longer abut. The removed tail of passes 5 to 63 is due to the
 memory gap alone.
+
+Sign-off
+========
+
+The whole ``signoff`` run on r06's final database (flow variant ``base``, both
+modes, 53 minutes at ``-j 8``) ended ``SIGNOFF FAIL`` with 23 groups passed.
+Five of the six failing groups failed only because their rows in
+``signoff/pending`` named misses that no longer exist::
+
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row fdp:slack: remove the row
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row fdp:ir: remove the row
+   FAIL  record       17 of 19 items passed
+           fail power_mw: 73.669, recorded as 70.52 (within 1.41)
+           fail timed_endpoints: 60826, recorded as 58276 (within 1.17e+03)
+
+The same holds for routing, clocks and electrical, so those five rows were
+removed. ``record`` compares the figures with r04's recorded ones, because
+this run was not started with ``--record``.
+
+=====================================  =======================  =======================
+figure                                 r04                      r06
+=====================================  =======================  =======================
+setup, worst at SS (func)              +31.5 ps                 +25.1 ps
+hold, worst at FF / SS / TT (func)     -4.7 / -1.0 / -1.0 ps    +7.2 / +28.8 / +17.5 ps
+shift setup at SS                      +1,519 ps                +1,509 ps
+routing                                2 M4 spacing             clean
+static drop, VDD / VSS at SS           2.81% / not read         1.15% / 1.29%
+clock skew, sign-off's figure          not read                 40.1 ps
+port registers from the mean           59.2 ps (47.2 allowed)   17.9 ps
+register clock-pin slew at TT          64.8 ps                  41.3 ps
+``scan_en`` slew                       376 ps (320 allowed)     within the limit
+drc                                    85 of 425 windows        85 of 425 windows
+power (sign-off's activity)            70.5 mW                  73.7 mW
+=====================================  =======================  =======================
+
+Every other group passes as in r04, with the same notes: the kit has no
+antenna rules, lvs traces metal only, and figures that touch the SRAMs rest
+on their typical-only views. The mutant survivors are 28, 98, 102 and 105,
+whose reasons are in the Interface document's mutation results.
+
+Project checks
+==============
+
+The project's clock report on the final database with its extracted
+parasitics (``6_final.spef``)::
+
+   func   SS  clk_core  15267 sinks (13676 registers, 8 macros, 1583 gates)  insertion 239.1 min 321.5 max  mean 297.8  skew 42.4
+   func   SS  clk_ctrl    259 sinks (238 registers, 0 macros, 21 gates)  insertion 251.9 min 308.7 max  mean 293.6  skew 23.8
+   func   SS  clocks    mean insertion delays differ by 4.2 ps (clk_core 297.8, clk_ctrl 293.6), at most 30 ps
+   func   FF  clk_core  15267 sinks (13676 registers, 8 macros, 1583 gates)  insertion 153.4 min 209.6 max  mean 193.3  skew 31.5
+   func   TT  clk_core  slew 21131 pins, worst 83.4 ps at clk_core_port_buffer/A, 2 over 60 ps
+   func   TT  result    missed: 2 clk_core clock pins over 60 ps slew, worst 83.4 ps
+
+Routed arrivals came out 3.5 ps earlier on average and 5 ps later at the
+latest pin than the tree stage's estimate (mean 297.8 against 301.3 ps,
+latest 321.5 against 326.6 ps, skew 42.4 against 38.3 ps). Every limit is
+met except the slew at the input of the ``clk_core`` port buffer and at one
+other pin of that net. The tree builder had moved the port buffer, the root
+net's driver, to the root of the trunk at the die centre, 83 um from its pin,
+so the port's own driver, the SDC's ``BUFx4``, drives that wire. The flow now
+puts the buffer back inside its pin after the tree is built, and the
+post-route ECO does the same on a routed database.
+
+Utilization is 56.70% (PASS). The scan flush passes on the final netlist
+after a model for ``ICGx4`` was added, since the clock slew repair now
+upsizes some gate copies to it. The four-state check passes. The Vt mix is
+SLVT 30.60%, LVT 8.19%, RVT 61.21% (FAIL, the Vt step's task), and TT
+leakage is 1.407 mW (cells 0.376 mW, SRAMs 1.031 mW).
