@@ -16,5 +16,5 @@ r02    d061a6b     placement     -19.6            -337      n/a      0.20 (gpl) 
 r03    5b89e17     placement     +18.6            0         n/a      0.19 (gpl)  n/a    13,591 / 53.5%                 r03_crop_register.rst
 r04    5b89e17     sign-off      +31.5            0         -4.7     0 (grt)     2      14,547 / 56.3%                 r04_first_full_pass.rst
 r05    5b89e17     global route  +0.3 (grt)       0         met      0 (grt)     n/a    15,102 / 57.7%                 r05_clock_balance.rst
-r06    5b89e17     routed        +25.1 (rcx)      0         +6.6     0 (grt)     0      14,836 / 56.7%                 r06_designed_tree.rst
+r06    5b89e17     sign-off      +25.1            0         +7.2     0 (grt)     0      14,695 / 56.7%                 r06_designed_tree.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
