@@ -631,6 +631,53 @@ M7, against 112,902 um on M2. The straps could be narrower or farther apart,
 but the IR limit of 2% (12.6 mV) at SS, with the SRAM powers of the
 requirements, is the tighter constraint, and M7 is not short of tracks.
 
+Vt step
+=======
+
+The Vt step runs on the routed, closed database and changes only the
+threshold-voltage flavour of standard cells. Each swap replaces a cell by the
+same cell in another flavour (SLVT, LVT or RVT), with the same footprint and
+pins, so no wire, via, pin or placement changes and nothing is rerouted. The
+step writes a new database, DEF, netlist and GDS, and its own sign-off
+configuration holds every layer, the ports, the placement and the clock tree
+to the closed database.
+
+Timing is judged on sign-off's extracted parasitics, which stay exact after a
+swap because the swapped cell drives and loads the same wires. Both modes are
+timed at SS and FF. These cells keep their flavour:
+
+* every cell on a clock net (tree buffers, clock gates, registers),
+* taps, fill, decap and the SRAMs,
+* every cell with less than 60 ps of setup slack at SS.
+
+SLVT cells go to LVT first, because that removes most of a cell's leakage for
+the smallest delay increase. LVT cells go on to RVT only while the RVT share is
+under its target. Cells are taken in falling order of setup slack, in batches
+of 2,000, and slack is measured again before every batch. A batch is kept only
+if functional setup at SS keeps its starting value, every other setup and hold
+check stays at or above the lower of its starting value and zero, no total
+negative slack grows and no count of setup, hold, slew or capacitance
+violations rises. A batch that fails is undone and tried again in halves. The
+step stops at SLVT 20% and RVT 40% of the standard cells, five points inside
+the limits.
+
+======================================  ================  ================
+figure (trial on r06's final database)  before            after
+======================================  ================  ================
+SLVT cells                              30.60%            19.03%
+LVT cells                               8.19%             19.76%
+RVT cells                               61.21%            61.21%
+TT leakage                              1.407 mW          1.303 mW
+TT leakage of standard cells            0.376 mW          0.272 mW
+setup at SS, func                       +25.1 ps          +25.1 ps
+setup at SS, shift                      +1,508.9 ps       +1,501.8 ps
+hold at FF, func and shift              +8.2 ps           +8.2 ps
+======================================  ================  ================
+
+The trial swapped 12,000 cells from SLVT to LVT in 18 minutes and was not
+signed off. The SRAMs' leakage (1.031 mW, from their typical-only views) is
+an estimate and cannot change.
+
 Critical paths
 ==============
 
