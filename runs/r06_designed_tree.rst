@@ -11,7 +11,7 @@ r04 miss            cause                                                 change
 ==================  ====================================================  =====================================================
 routing             a wire to the upper tile memory's lowest M4 pin ran   one M4 pitch (0.048 um) between stacked memories,
                     0.048 um from the lower memory's obstruction, where   derived in ``flow/macros.tcl`` from the pin and the
-                    wide metal needs 0.072 um                              spacing rule; the floorplan check holds it
+                    wide metal needs 0.072 um                             spacing rule; the floorplan check holds it
 ir                  the last M8 and M9 straps stopped 20 um short of      M7 to M9 at 10.8 um, centred on the core, so the
                     the east edge, at the NMS memory                      outer straps stand within 3 um of both edges
 electrical          one enable buffer per scan chain, each chain a        ``scan_en`` built as a tree by location after
@@ -20,9 +20,10 @@ electrical          one enable buffer per scan chain, each chain a        ``scan
 clocks              gated registers sat one gate and a subtree deeper     a leaf level of gate copies and buffers, one per
                     than ungated ones, and the tree builder balanced      24 registers within 12 um, with the tree builder
                     neither                                               balancing only the trunk to them
-slack (hold, input  the flow froze each port's reference register at the  the post-route ECO reads the constraints again on
-port)               tree stage, and sign-off picks its own on the         extracted wires and repairs hold there (not part of
-                    routed layout                                         this run's base flow)
+slack (hold, input  the flow froze each port's reference register at the  no change before routing; the post-route ECO reads
+port)               tree stage, and sign-off picks its own on the         the constraints again on extracted wires and repairs
+                    routed layout; r04's skew of 141.7 ps made the two    hold there, and the smaller skew of r06 keeps the two
+                    far apart                                             references close
 ==================  ====================================================  =====================================================
 
 Clock tree estimate
@@ -58,7 +59,7 @@ clock pins                             before the trim         after the trim (r
 ``clk_core`` trunk to the leaf cells   252.3 to 278.8          246.2 to 279.1
 ``clk_core`` registers                 268.1 to 334.7          288.3 to 326.6
 ``clk_core`` SRAMs                     310.3 to 320.2          299.6 to 320.6
-``clk_ctrl`` registers                 103.7 to 128.0         291.0 to 313.3
+``clk_ctrl`` registers                 103.7 to 128.0          291.0 to 313.3
 =====================================  ======================  ======================
 
 The trim added 8 root stages to ``clk_ctrl`` and 1,532 ``BUFx4`` delay buffers
