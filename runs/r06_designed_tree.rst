@@ -206,3 +206,20 @@ after a model for ``ICGx4`` was added, since the clock slew repair now
 upsizes some gate copies to it. The four-state check passes. The Vt mix is
 SLVT 30.60%, LVT 8.19%, RVT 61.21% (FAIL, the Vt step's task), and TT
 leakage is 1.407 mW (cells 0.376 mW, SRAMs 1.031 mW).
+
+Vt step trial
+=============
+
+``make vt-step`` ran on r06's final database with sign-off's SS and FF
+parasitics (``BUILD=build/flow-r06``, 2 threads, 18 minutes for the swaps).
+It moved 12,000 cells from SLVT to LVT in six batches and rejected none::
+
+   vt: before: SLVT 31745 (30.60%), LVT 8500 (8.19%), RVT 63507 (61.21%)
+   vt: after: SLVT 19745 (19.03%), LVT 20500 (19.76%), RVT 63507 (61.21%)
+   vt: after: func_ss   setup worst     25.09 ps  tns       0.00 ps
+   vt: after: func_ff   hold  worst      8.21 ps  tns       0.00 ps
+   vt: after: shift_ss  setup worst   1501.79 ps  tns       0.00 ps
+
+The project's Vt script passes on the result (SLVT 19.03%, RVT 61.21%), and
+TT leakage falls from 1.407 to 1.303 mW. The step's own sign-off
+configuration was not run on it, since the step belongs after the ECO.
