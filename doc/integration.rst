@@ -6,9 +6,11 @@ Haweswater-FDP is delivered as one flat ASAP7 hard macro with eight SRAM
 macros inside. It is placed between the ISP, which abuts its west edge, and
 the NoC bridge to its east. The host port, both clocks, the resets and the
 scan ports enter from the north. The design to be handed off is run r06, which
-has reached global routing. Figures that only a routed layout gives are
-therefore taken from r04, the last run that went through every stage, and
-each figure below names the run that produced it.
+has been routed and has passed every check group of its sign-off run. The
+figures below come from r06's final database (flow variant ``base``) unless
+they name another run, and each figure names the run that produced it. Run
+r06 is not yet signed off, and the items that remain are listed under Open
+items.
 
 Outline
 =======
@@ -48,6 +50,12 @@ instance                         master            orientation  lower-left corne
 ``u_feature_store/u_ram/u_ram``  fakeram7_64x256   R0           213.260, 96.864
 ``u_nms/u_ram/u_ram``            fakeram7_128x64   R0           229.790, 75.216
 ===============================  ================  ===========  ==================
+
+Run r06 leaves one M4 pitch between stacked memories, so the M4 spacing miss
+of r04 between the stacked tile memories is gone. Detailed routing of r06
+ended clean after five passes, and the routing, drc and lvs checks of its
+sign-off pass. The block holds 103,752 standard cells in r06 (taps, fill and
+decap left out), at a utilization of 56.70%.
 
 Pin map
 =======
@@ -146,36 +154,54 @@ exactly twice the core period.
 
 Each clock port drives a ``BUFx12f`` placed just inside the north edge, which
 is the root of that clock's tree. The port budgets assume a
-``BUFx4_ASAP7_75t_R`` driving every input, the clock ports included, and with
-that driver the slew at the ``clk_core`` port buffer is 58.4 ps at TT against
-the Specification's 60 ps (r06, tree-stage estimate). The top's clock driver
-must therefore give a slew at the clock ports no slower than that driver's.
+``BUFx4_ASAP7_75t_R`` driving every input, the clock ports included. The top's
+clock driver must therefore give a slew at the clock ports no slower than that
+driver's.
+
+This placement is the design intent. In r06's routed database the tree
+builder has moved the ``clk_core`` port buffer, the root net's driver, 83 um
+from its pin to the root of the trunk at the die centre. The ``clk_ctrl``
+buffer stands 22 um below its pin. The port's own driver (the ``BUFx4`` of the
+constraints) therefore drives the 83 um wire to ``clk_core_port_buffer``, and
+the project's clock report measures 83.4 ps of slew at TT at that buffer's
+input, with one more pin of the net over 60 ps. The flow now puts the buffer
+back inside its pin after the tree is built, and the post-route ECO
+(``make eco``, ``flow/eco.tcl``) moves it back on a routed database and
+reroutes its nets. Until the ECO has been applied, r06 keeps its buffers where
+they are, and the ECO's result on r06 is not yet known.
+
+=============================================  ========  ========  ============================
+check (r06, routed)                            figure    limit     source
+=============================================  ========  ========  ============================
+registers on port paths, from the clock mean   17.9 ps   47.2 ps   sign-off
+slew at the register clock pins, TT            41.3 ps   60 ps     sign-off
+slew at the ``clk_core`` port buffer, TT       83.4 ps   60 ps     project's clock report
+=============================================  ========  ========  ============================
 
 Insertion delay
 ---------------
 
-The figures below come from the project's clock report on r06's tree-stage
-database, with placement parasitics and the M6 wire resistance for clock
-nets, in the functional mode. They are estimates until r06's routed sign-off
-replaces them. Arrivals are late arrivals with the 5% derate. The range
-covers every clock pin of the tree, the clock-gate inputs included, while the
-mean and the skew cover the register and SRAM clock pins.
+The figures below come from the project's clock report on r06's final
+database with its extracted parasitics, in the functional mode. Arrivals are
+late arrivals with the 5% derate. The range covers every clock pin of the
+tree, the clock-gate inputs included, while the mean and the skew cover the
+register and SRAM clock pins. At TT only the mean and the skew are given.
 
 ==========  ======  ====================  ===============  ==========
 clock       corner  insertion delay (ps)  mean (ps)        skew (ps)
 ==========  ======  ====================  ===============  ==========
-clk_core    SS      246.2 to 326.6        301.3            38.3
-clk_ctrl    SS      257.4 to 313.3        298.4            22.3
-clk_core    FF      151.1 to 202.6        186.5            27.0
-clk_ctrl    FF      167.8 to 201.8        192.3            15.1
+clk_core    SS      239.1 to 321.5        297.8            42.4
+clk_ctrl    SS      251.9 to 308.7        293.6            23.8
+clk_core    FF      153.4 to 209.6        193.3            31.5
+clk_ctrl    FF      165.0 to 201.4        190.4            18.1
+clk_core    TT                            228.6            34.8
+clk_ctrl    TT                            225.2            20.0
 ==========  ======  ====================  ===============  ==========
 
-The means differ by 2.8 ps at SS and 5.8 ps at FF. On r04's routed layout the
-same estimate read the register arrivals 8.6 ps later than the extracted
-parasitics on average (the Specification, Clock trees), so the routed figures
-are expected to be slightly earlier. The routed figures of r04 (the r04 run
-record, Project checks) belong to an earlier tree, whose gated registers sat
-one subtree deeper than the ungated ones, and do not apply to the hand-off.
+The means differ by 4.2 ps at SS and 3.0 ps at FF, against the
+Specification's 30 ps. The tree-stage estimate with placement parasitics read
+a ``clk_core`` mean of 301.3 ps at SS (r06), so the routed arrivals came out
+3.5 ps earlier on average.
 
 For balancing, the top takes the mean as the block's latency behind each
 clock port. The port budgets count from the mean arrival at the registers,
@@ -217,10 +243,23 @@ mean of its clock at every corner (``at_mean_arrival``), so each budget is
 the time that the top may spend between that mean clock arrival and the
 block's pin.
 Registers on port paths must lie within 47.2 ps of that mean (5% of the core
-period), a limit of the Specification that r04 missed and that stands among
-the open items. Both constraint files source ``/opt/signoff/sdc.tcl`` of the
+period), a limit of the Specification, and in r06's sign-off they lie at most
+17.9 ps from it. Both constraint files source ``/opt/signoff/sdc.tcl`` of the
 installed ``signoff`` command, which defines ``at_mean_arrival``, so a
 top-level timer that reads them needs that file too.
+
+With these budgets the sign-off of r06 gives the worst slacks below, on
+extracted parasitics.
+
+=====================  ======  ===========
+check                  corner  slack (ps)
+=====================  ======  ===========
+setup, func            SS      +25.1
+hold, func             FF      +7.2
+hold, func             SS      +28.8
+hold, func             TT      +17.5
+setup, scan shift      SS      +1,509
+=====================  ======  ===========
 
 Resets
 ======
@@ -296,17 +335,17 @@ top must hold its own drop to the block's M9 pins within the chip's total
 budget less that 2%. The chip's total is set at the top and is not known
 here.
 
-================================================  ====================  ==================================
-figure                                            VDD drop              source
-================================================  ====================  ==================================
-r04, grid at 21.6 um above M6                     2.81% (17.7 mV)       sign-off, at the NMS SRAM
-r04 layout, grid at 10.8 um                       1.23%                 trial, r05 run record,
-                                                                        Power grid
-r06                                               open                  routed sign-off not run
-================================================  ====================  ==================================
+============================================  ===============  ===============  ========================
+grid                                          VDD drop         VSS drop         source
+============================================  ===============  ===============  ========================
+r06, mesh at 10.8 um centred on the core      1.15% (7.2 mV)   1.29% (8.1 mV)   sign-off
+r04, grid at 21.6 um above M6                 2.81% (17.7 mV)  not read         sign-off, at the NMS SRAM
+============================================  ===============  ===============  ========================
 
-The r05 figure is a trial with OpenROAD's grid analysis on r04's routed
-database, not a sign-off figure. r06 carries the 10.8 um grid.
+The r06 figures are the drops of the block's own grid, from its M9 pins down,
+and stay within the 2% that the block takes. At the 21.6 um pitch of r04 the
+last M8 and M9 straps stopped 20 um short of the east edge (the
+Specification, Power grid).
 
 Vt mix and leakage
 ==================
@@ -316,21 +355,26 @@ RVT. The mix is reached by a Vt step on the closed, routed database
 (``make vt-step``), which exchanges cells for others of the same footprint and
 touches no port, pin, wire, placement or clock tree. Its own sign-off
 configuration holds these frozen, so the outline, pin map and clock figures
-in this document stand after it. The step has not yet been applied to a
-closed database, so the hand-off mix and the leakage after it are open.
+in this document stand after it.
 
-The last measured figures are r04's, on its final database before the Vt
-step.
+The step was tried on r06's final database and the result was not signed
+off. The hand-off mix and leakage will come from the Vt step on the ECO's
+database, which is open. Cells counted are the standard cells without taps,
+fill and decap.
 
-============================  =====================================
-figure                        r04
-============================  =====================================
-SLVT share of cells           30.17%
-LVT share of cells            8.37%
-RVT share of cells            61.46%
-cells counted                 101,817
-leakage at TT                 1.418 mW (cells 0.387, SRAMs 1.031)
-============================  =====================================
+=======================================  =================  ==================
+figure (r06)                             final database     after the trial
+=======================================  =================  ==================
+cells counted                            103,752            103,752
+SLVT share of cells                      30.60%             19.03%
+LVT share of cells                       8.19%              19.76%
+RVT share of cells                       61.21%             61.21%
+leakage at TT                            1.407 mW           1.303 mW
+leakage at TT, standard cells            0.376 mW           0.272 mW
+leakage at TT, SRAMs                     1.031 mW           1.031 mW
+setup at SS, func                        +25.1 ps           +25.1 ps
+hold at FF, func (the step's timing)     +8.2 ps            +8.2 ps
+=======================================  =================  ==================
 
 Hand-off views
 ==============
@@ -364,8 +408,9 @@ copy of the SS extraction.
 
 Timing is signed off in both modes at SS, TT and FF with extracted parasitics,
 and the views carry the SS and FF corners. The views of r04 were written and
-checked this way. The hand-off set will be written from r06 after its routed
-sign-off and the Vt step, and is open.
+checked this way. No views have yet been written from r06. The hand-off set
+is written by ``make views`` from the Vt step's database, after the ECO, and
+is open.
 
 Estimates
 ---------
@@ -381,38 +426,29 @@ rests on them is an estimate:
 * DRC and LVS inside the SRAM outlines, which see only the SRAMs' LEF pins and
   obstructions, since the GDS holds no SRAM layout.
 
-The chip's own layout receives the SRAMs as empty cells as well. The clock
-figures of r06 are estimates for a second reason, since they come from the
-tree stage with placement parasitics.
+The chip's own layout receives the SRAMs as empty cells as well.
 
 Open items
 ==========
 
-The design is not signed off. Each item below stands in the pending list of
-the sign-off configuration or in the README's open list, with the last figure
-and the run that measured it.
+The design is not signed off. The items below are open, each with the last
+figure and the run that measured it. The pending list of the sign-off
+configuration holds two of them, the clock slew (``clock_report``) and the Vt
+mix (``vt_mix``).
 
 =========================  ===================================================  ==========================================
 item                       last figure                                          state
 =========================  ===================================================  ==========================================
-routed sign-off of r06     r06 reached global routing                           detailed routing, the final stage, the
-                                                                                views and the ``signoff`` run are open
-routing                    two M4 spacing violations at the pins of             r06 leaves one M4 pitch between stacked
-                           ``u_tile_store/u_ram1`` and ``u_ram3`` (r04)         memories, not yet routed
-hold                       -4.7 ps at FF, -1.0 ps at SS, from ``csr_wdata[2]``  the post-route ECO repairs hold on
-                           into ``u_csr/request_wdata[2]`` (r04)                extracted wires, and its incremental
-                                                                                reroute has not yet completed
-port registers             up to 59.2 ps from the ``clk_core`` mean at SS,      r06's two-level tree, to be judged on the
-                           11 of 239, against 47.2 ps (r04)                     routed layout
-clock skew                 ``clk_core`` 141.7 ps, ``clk_ctrl`` 69.7 ps at SS,   r06 estimate 38.3 and 22.3 ps, routed
-                           against 60 ps (r04)                                  figure open
-clock slew                 27 tree pins over 60 ps at TT, worst 79.6 ps (r04)   r06 estimate 58.4 ps worst, routed
-                                                                                figure open
-scan enable slew           128 pins over 320 ps at SS, worst 376 ps (r04)       r06 builds ``scan_en`` as a tree by
-                                                                                location, not yet routed
-static IR drop             VDD 2.81% (17.7 mV) at the NMS SRAM (r04)            r06's grid at 10.8 um, figure open
-Vt mix                     SLVT 30.17%, RVT 61.46% (r04)                        Vt step after timing closes
-leakage after the Vt step  1.418 mW at TT before the step (r04)                 open
-hand-off views of r06      written for r04 only                                 open
+sign-off                   every check group passed, ``SIGNOFF FAIL`` only on   a run that ends ``SIGNOFF PASS``, with the
+                           pending rows of misses that are gone (rows now       ECO and the Vt step, is open
+                           removed) and on the figure record (r06)
+clock slew                 83.4 ps at TT at the input of                        the post-route ECO moves the buffer back
+                           ``clk_core_port_buffer``, and one more pin of that   inside its pin and reroutes its nets, and
+                           net over 60 ps (r06)                                 its result on r06 is not yet known
+Vt mix                     SLVT 30.60%, RVT 61.21% (r06), SLVT 19.03% after     Vt step on the ECO's database
+                           the Vt step trial (r06)
+leakage after the Vt step  1.407 mW at TT before the step, 1.303 mW after the   Vt step on the ECO's database
+                           trial (r06)
+hand-off views             written for r04 only                                 written from the Vt step's database, open
 clock port offset          not set                                              open, set at the top
 =========================  ===================================================  ==========================================
