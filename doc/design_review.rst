@@ -70,7 +70,7 @@ First review
      - Every clock-gate enable is ORed with its domain's synchronized reset.
      - bench resets from mid-traffic state and from random starts; gate-level
        runs from random and all-ones starts (sign-off gatesim on the
-       synthesised and final netlists, passed in r04)
+       synthesised and final netlists, passed in r04 and r06)
    * - DR-6
      - With readies behind a two-flop synchronizer, a write can handshake after
        ``rst_ctrl_n`` falls while the bank is already in reset; after
@@ -97,8 +97,7 @@ First review
      - IR drop is judged at SS with the stated macro powers, and the grid is
        sized for 12.6 mV a rail.
      - sign-off ``ir`` check at SS with the stated SRAM powers: r04 2.81%, a
-       miss fixed by the centred 10.8 um mesh; r06's routed figure is in its
-       run record
+       miss; r06, with the centred 10.8 um mesh, VDD 1.15% and VSS 1.29%
    * - DR-9
      - The outline used the macros' Liberty areas (7,365 um2) instead of their
        LEF footprints (7,535 um2).
@@ -112,7 +111,7 @@ First review
      - minor
      - 240 ps after the 10% derate of the typical-only view, and 50 ps setup.
      - placed timing at SS, then sign-off setup at SS with extracted
-       parasitics (r04: +31.5 ps)
+       parasitics (r06: +25.1 ps)
    * - DR-11
      - The window registers and the feature SRAM feed every lane across 100 to
        120 um, which the plan did not count as long hops.
@@ -120,7 +119,7 @@ First review
      - All three operand paths have a staging register at the source and an
        operand register at the lane, aligned to the three-cycle weight pipeline.
      - placed timing at SS on those paths, then sign-off setup at SS with
-       extracted parasitics (r04: +31.5 ps)
+       extracted parasitics (r06: +25.1 ps)
    * - DR-12
      - A one-lane shift cannot feed the stride-2 layers of stage two.
      - minor
