@@ -108,6 +108,13 @@ puts "eco: [dict size $rerouted] nets rerouted"
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/eco_preroute.odb
 
+# on r04 and r06 the first pass reported some 850,000 violations on wires that the ECO had not
+# touched, which no later pass clears in reasonable time, so the stage stops there
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_first.rpt -droute_end_iter 1 -verbose 1
+set first_pass [detailed_route_num_drvs]
+if {$first_pass > 10000} {
+  error "eco: the reroute's first pass left $first_pass violations"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

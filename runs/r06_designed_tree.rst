@@ -223,3 +223,30 @@ It moved 12,000 cells from SLVT to LVT in six batches and rejected none::
 The project's Vt script passes on the result (SLVT 19.03%, RVT 61.21%), and
 TT leakage falls from 1.407 to 1.303 mW. The step's own sign-off
 configuration was not run on it, since the step belongs after the ECO.
+
+Post-route ECO
+==============
+
+``flow/eco.tcl`` ran on r06's routed database (11 threads). With sign-off's
+extraction rules it read setup +25.1 ps and hold +6.6 ps with both corners
+loaded, inserted 6 buffers for 5 slew misses, found no hold miss at its 5 ps
+margin, moved both clock port buffers inside their pins, and held every other
+cell in place, so that it destroyed the wires of 15 nets only (1,215 in the
+r04 trial, before cells were held). Its incremental detailed route then
+failed as in both r04 trials::
+
+   Completing 20% with 0 violations.
+   Completing 30% with 847959 violations.
+   Warning: marker bloat 4x width but could not find two grids to add marker cost
+     marker -- src: scan_enable_l1_1_net
+       bbox = ( 3.672, 31.788 ) - ( 3.69, 31.824 ) on Layer M2
+
+The markers are tiny (0.018 by 0.036 um) and name one net each, nets whose
+wires the ECO had not destroyed. The router reached 34 GB, and the run was
+stopped at 40% of its first pass so that CI could run beside it. The count
+does not depend on the number of rerouted nets (15 here, 196 and 1,215 on
+r04), so the router flags wires that it read back from the database, not the
+ECO's edits. Which rule it applies to them has not been found yet. The ECO
+stage now stops with an error when its first pass leaves more than 10,000
+violations, rather than run its 64 passes, and it is therefore not yet a
+working part of ``make signoff``.
