@@ -250,3 +250,15 @@ ECO's edits. Which rule it applies to them has not been found yet. The ECO
 stage now stops with an error when its first pass leaves more than 10,000
 violations, rather than run its 64 passes, and it is therefore not yet a
 working part of ``make signoff``.
+
+The router's own checker (``drt::check_drc_cmd``) was then run on a 30 by
+30 um box at the south-west corner (x 0 to 30, y 20 to 50 um) of r06's
+``5_2_route.odb``, the database that the same router had just reported clean.
+It found 54 violations there (34 end-of-line keep-out, 10 metal spacing,
+5 corner spacing, 4 end-of-line spacing, 1 minimum width), 48 of them naming
+a single net, among them ``scan_enable_l1_1`` of the marker above. The final
+database gives the same 54. So wires that the router wrote are judged
+differently once they are read back from the database, and an incremental
+reroute inherits those markers everywhere. The sign-off DRC deck passes the
+same layout. A way round it (holding the untouched nets as special wires in a
+session of their own and splicing the rerouted nets back) has not been tried.
