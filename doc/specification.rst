@@ -600,7 +600,11 @@ window fetch between them. The two weight SRAMs stand back to back in the middle
 of the array, pins facing the two halves of the lanes, because the word register
 to lane register hop crosses up to about 75 um. The feature and NMS SRAMs stand
 near the east edge. Macros lie flush with the core edge or at least 14 um from
-it, so that no short row loses its taps.
+it, so that no short row loses its taps. Memories stacked in one column stand
+one M4 pitch (0.048 um) apart. The lowest M4 pin of the upper memory sits
+0.048 um above its bottom edge, and a wire to it must keep 0.072 um from the
+lower memory's M4 obstruction, which counts as wide metal. The macro script
+derives the gap from the pins and the rule, and the floorplan check holds it.
 
 Power grid
 ----------
