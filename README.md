@@ -82,8 +82,14 @@ Open:
 
 - The slew at TT at the input of the `clk_core` port buffer (83.4 ps, limit
   60 ps), which the tree builder moved 83 um away from its pin. The flow now
-  puts the buffer back after the tree, and the post-route ECO (`make eco`,
-  `flow/eco.tcl`) moves it on a routed database and reroutes its nets.
+  puts the buffer back after the tree, so a run from the tree stage fixes
+  it. The post-route ECO (`make eco`, `flow/eco.tcl`) moves the buffer on a
+  routed database, but its incremental reroute does not work: on r06 and on
+  r04 the router reported some 850,000 violations on wires that the ECO had
+  not touched. The router's own checker also flags 54 violations in a 30 um
+  box of r06's clean routed database, so the router judges wires read back
+  from the database differently from those it has just written. Until that
+  is solved, `make signoff`, which runs the ECO, stops at the ECO's reroute.
 - A `signoff` run that ends `SIGNOFF PASS`: r06's run failed only on pending
   rows that are now removed and on the figure record, which `make signoff`
   writes with `--record`. `make signoff` from a clean checkout, with the ECO
