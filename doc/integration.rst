@@ -167,8 +167,9 @@ the project's clock report measures 83.4 ps of slew at TT at that buffer's
 input, with one more pin of the net over 60 ps. The flow now puts the buffer
 back inside its pin after the tree is built, and the post-route ECO
 (``make eco``, ``flow/eco.tcl``) moves it back on a routed database and
-reroutes its nets. Until the ECO has been applied, r06 keeps its buffers where
-they are, and the ECO's result on r06 is not yet known.
+reroutes its nets. That reroute does not work yet (the router flags wires
+that it reads back from the database), so r06 keeps its buffers where they
+are, and the next run from the tree stage places them at their pins.
 
 =============================================  ========  ========  ============================
 check (r06, routed)                            figure    limit     source
@@ -442,9 +443,9 @@ item                       last figure                                          
 sign-off                   every check group passed, ``SIGNOFF FAIL`` only on   a run that ends ``SIGNOFF PASS``, with the
                            pending rows of misses that are gone (rows now       ECO and the Vt step, is open
                            removed) and on the figure record (r06)
-clock slew                 83.4 ps at TT at the input of                        the post-route ECO moves the buffer back
-                           ``clk_core_port_buffer``, and one more pin of that   inside its pin and reroutes its nets, and
-                           net over 60 ps (r06)                                 its result on r06 is not yet known
+clock slew                 83.4 ps at TT at the input of                        the flow now keeps the buffer at its pin;
+                           ``clk_core_port_buffer``, and one more pin of that   the ECO's reroute that would move it on
+                           net over 60 ps (r06)                                 r06 does not work yet
 Vt mix                     SLVT 30.60%, RVT 61.21% (r06), SLVT 19.03% after     Vt step on the ECO's database
                            the Vt step trial (r06)
 leakage after the Vt step  1.407 mW at TT before the step, 1.303 mW after the   Vt step on the ECO's database
