@@ -262,3 +262,11 @@ differently once they are read back from the database, and an incremental
 reroute inherits those markers everywhere. The sign-off DRC deck passes the
 same layout. A way round it (holding the untouched nets as special wires in a
 session of their own and splicing the rerouted nets back) has not been tried.
+
+``make views`` then wrote every hand-off view from the Vt step's trial
+database (``VIEWS_DIR=build/views-r06vt``): the GDS, a LEF with 282 pins, the
+netlist without fill, decap and tap cells, SPEF for SS and FF from one
+extraction (104,496 nets), Liberty at SS and at FF (each with 143 setup,
+143 hold and 123 clock-to-output arcs), and both SDCs. They were not read
+back, and they are not the hand-off set, since the trial database was not
+signed off.
