@@ -440,9 +440,9 @@ mix (``vt_mix``).
 =========================  ===================================================  ==========================================
 item                       last figure                                          state
 =========================  ===================================================  ==========================================
-sign-off                   every check group passed, ``SIGNOFF FAIL`` only on   a run that ends ``SIGNOFF PASS``, with the
-                           pending rows of misses that are gone (rows now       ECO and the Vt step, is open
-                           removed) and on the figure record (r06)
+sign-off                   ``SIGNOFF PASS`` with every check group, figures     the clock report and the Vt mix still
+                           recorded (r06)                                       fail, and one ``make signoff`` with the
+                                                                                ECO and the Vt step is open
 clock slew                 83.4 ps at TT at the input of                        the flow now keeps the buffer at its pin;
                            ``clk_core_port_buffer``, and one more pin of that   the ECO's reroute that would move it on
                            net over 60 ps (r06)                                 r06 does not work yet

@@ -270,3 +270,22 @@ extraction (104,496 nets), Liberty at SS and at FF (each with 143 setup,
 143 hold and 123 clock-to-output arcs), and both SDCs. They were not read
 back, and they are not the hand-off set, since the trial database was not
 signed off.
+
+Recorded sign-off
+=================
+
+With the five stale rows removed from ``signoff/pending``, ``signoff`` ran
+again on r06's final database with ``--record`` (57 minutes at ``-j 6``,
+beside a CI run)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS fdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. The design is still not signed off,
+because two of the project's own checks fail on this database: the clock
+report (83.4 ps of slew at TT at the ``clk_core`` port buffer's input) and
+the Vt mix (SLVT 30.60%), and because the run was made stage by stage rather
+than by one ``make signoff`` with the ECO and the Vt step.
