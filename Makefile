@@ -51,8 +51,7 @@ eco: finish
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	mkdir -p $(BUILD)/reports/asap7/fdp/$(ECO_VARIANT)
 	cp $(BUILD)/reports/asap7/fdp/$(VARIANT)/scan_chains.txt $(BUILD)/reports/asap7/fdp/$(ECO_VARIANT)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  FDP_ROUTE_DRC=$(CURDIR)/$(BUILD)/reports/asap7/fdp/$(VARIANT)/5_route_drc.rpt
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: the repair wrote no database" >&2; exit 1; }
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

@@ -81,41 +81,29 @@ foreach name $placed {
 check_placement -verbose
 puts "eco: $locked cells held in place"
 
-# routed nets whose pins changed or moved lose their wires, and so do the nets in the routed
-# database's remaining violations, so that the router takes them again
-set rerouted [dict create]
+# every signal net loses its wires and is routed again on its guides. An incremental reroute,
+# which kept the wires of unchanged nets, reported some 850,000 violations on those wires in its
+# first pass on r04 and r06, and the router's own check flags kept wires in a clean database too
+set changed 0
 dict for {name pins} [fdp_net_shapes] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  dict set rerouted $name 1
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr changed }
 }
-set report $::env(FDP_ROUTE_DRC)
-if {![file isfile $report]} { error "no router violation report at $report" }
-set channel [open $report]
-foreach line [split [read $channel] "\n"] {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net eq "NULL"} { error "router violation on net $name, which the database does not hold" }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    dict set rerouted [$net getName] 1
-    puts "eco: $name rerouted for a router violation"
-  }
+puts "eco: $changed nets with new, moved or resized pins"
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-close $channel
-puts "eco: [dict size $rerouted] nets rerouted"
+puts "eco: wires of $destroyed nets removed"
 global_route -end_incremental
 orfs_write_db $::env(RESULTS_DIR)/eco_preroute.odb
 
-# on r04 and r06 the first pass reported some 850,000 violations on wires that the ECO had not
-# touched, which no later pass clears in reasonable time, so the stage stops there
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_first.rpt -droute_end_iter 1 -verbose 1
-set first_pass [detailed_route_num_drvs]
-if {$first_pass > 10000} {
-  error "eco: the reroute's first pass left $first_pass violations"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco: the reroute left $violations violations"
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
