@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FDP_RTL=$(CURDIR)/$(RTL) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route finish eco early check-floorplan outline clean-flow
+.PHONY: synth floorplan global-place check-floorplan-global place cts route finish eco early check-floorplan outline clean-flow
 
 synth:
 	$(ORFS) synth
@@ -55,11 +55,21 @@ eco: finish
 	@test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: the repair wrote no database" >&2; exit 1; }
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/fdp-early -j $(NUM_CORES)
+# CI stops at global placement, whose database carries the stitched chains and every constraint
+GLOBAL_PLACE_ODB = $(RESULTS)/3_3_place_gp.odb
+
+global-place:
+	$(ORFS) $(CURDIR)/$(GLOBAL_PLACE_ODB)
+
+early: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE_ODB) --out build/signoff/fdp-early -j $(NUM_CORES)
 
 check-floorplan: place
 	FDP_RESULTS=$(RESULTS) openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+check-floorplan-global: global-place
+	FDP_RESULTS=$(RESULTS) FDP_PLACED=$(GLOBAL_PLACE_ODB) FDP_GLOBAL_PLACEMENT=1 \
+	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 outline:
 	@python3 scripts/outline.py $(BUILD)/reports/asap7/fdp/$(VARIANT)/synth_stat.txt $(FLOW_HOME)/platforms/asap7

@@ -64,7 +64,8 @@ verdict utilization [expr {abs($utilization - $target) <= 2.0}] \
     $utilization $cell_area $macro_area $core_area $target]
 
 # the placed design
-set block [[[open_db $results/3_place.odb] getChip] getBlock]
+set placed [expr {[info exists ::env(FDP_PLACED)] ? $::env(FDP_PLACED) : "$results/3_place.odb"}]
+set block [[[open_db $placed] getChip] getBlock]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set halo_x [dict get $config MACRO_ROWS_HALO_X]
@@ -122,7 +123,9 @@ foreach upper $macros {
 }
 verdict stack_gaps [expr {[llength $crowded] == 0}] "lowest pins clear of the memory below; too close: $crowded"
 
-# keep-outs: no row or cell within the halo of a memory
+# keep-outs: no row or cell within the halo of a memory. Global placement has not legalized the
+# cells yet, so there only the rows are judged
+set global_placement [expr {[info exists ::env(FDP_GLOBAL_PLACEMENT)] && $::env(FDP_GLOBAL_PLACEMENT)}]
 set intrusions {}
 foreach macro $macros {
   set box [$macro getBBox]
@@ -136,6 +139,7 @@ foreach macro $macros {
       lappend intrusions "row [$row getName] by [$macro getName]"
     }
   }
+  if {$global_placement} continue
   foreach inst [$block getInsts] {
     if {[is_macro $inst]} continue
     set cell [$inst getBBox]
@@ -144,8 +148,9 @@ foreach macro $macros {
     }
   }
 }
+set judged [expr {$global_placement ? "rows only, cells not judged at global placement" : "rows and cells"}]
 verdict keepouts [expr {[llength $intrusions] == 0}] \
-  "halo $halo_x x $halo_y um; [llength $intrusions] intrusions [lrange $intrusions 0 4]"
+  "halo $halo_x x $halo_y um, $judged; [llength $intrusions] intrusions [lrange $intrusions 0 4]"
 
 # room for hold buffers in front of every memory's pins
 set narrow {}

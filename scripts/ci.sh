@@ -3,12 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# the function checks run beside synthesis and placement, because these keep only
-# one or two of the 15 cores busy for most of their half hour
+# the function checks run beside synthesis and global placement, because these keep only
+# one or two of the 15 cores busy for most of their twenty minutes
 check_jobs=6
 flow_cores=8
 
-steps=(model cases-current xcheck function place early floorplan-check)
+steps=(model cases-current xcheck function global-place early floorplan-check)
 results=build/ci/steps
 
 step() {
@@ -43,10 +43,10 @@ checks() {
 
 layout() {
   local floorplan
-  step place make --no-print-directory place NUM_CORES=$flow_cores
-  step floorplan-check make --no-print-directory check-floorplan NUM_CORES=$flow_cores > build/ci/floorplan-check.log 2>&1 &
+  step global-place make --no-print-directory global-place NUM_CORES=$flow_cores
+  step floorplan-check make --no-print-directory check-floorplan-global NUM_CORES=$flow_cores > build/ci/floorplan-check.log 2>&1 &
   floorplan=$!
-  step early signoff_verdict build/ci/early.log signoff/fdp.toml --early build/flow/results/asap7/fdp/base/3_place.odb \
+  step early signoff_verdict build/ci/early.log signoff/fdp.toml --early build/flow/results/asap7/fdp/base/3_3_place_gp.odb \
     --out build/signoff-early -j 8
   wait $floorplan
   cat build/ci/floorplan-check.log
