@@ -21,7 +21,25 @@ endif
 	@set -o pipefail; FDP_VIEWS_STEP=layout FDP_RCX_RULES='$(call views_flow,RCX_RULES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/layout.log
 	@set -o pipefail; FDP_VIEWS_STEP=ss FDP_LIBERTY='$(call views_flow,SLOW_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/ss.log
 	@set -o pipefail; FDP_VIEWS_STEP=ff FDP_LIBERTY='$(call views_flow,FAST_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/ff.log
-	cp constraints/fdp_func.sdc constraints/fdp_shift.sdc $(VIEWS_DIR)/
+	@set -o pipefail; FDP_VIEWS_STEP=func FDP_LIBERTY='$(call views_flow,SLOW_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/func.log
+	@set -o pipefail; FDP_VIEWS_STEP=shift FDP_LIBERTY='$(call views_flow,SLOW_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/shift.log
 ifneq ($(VIEWS_PARASITICS),placement)
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/fdp.gds
 endif
+
+# each view read back once, each Liberty in a session of its own
+VIEWS_CHECK_OPENROAD = FLOW_HOME=$(FLOW_HOME) FDP_VIEWS=$(VIEWS_DIR) FDP_DIE='$(DIE_AREA)' FDP_VIEWS_FILES='$(VIEWS_FILES)' \
+  FDP_LEF='$(call views_flow,SC_LEF) $(call views_flow,ADDITIONAL_LEFS)' FDP_LIBERTY='$(call views_flow,SLOW_LIB_FILES)' \
+  openroad -exit -no_splash -no_init scripts/views_check.tcl
+
+.PHONY: views-check
+
+views-check:
+	@failed=""; \
+	for step in lef ss ff netlist; do \
+	  FDP_VIEWS_CHECK=$$step $(VIEWS_CHECK_OPENROAD) || failed="$$failed $$step"; \
+	done; \
+	klayout -b -r scripts/views_check.py -rd views=$(VIEWS_DIR) -rd die='$(DIE_AREA)' \
+	  -rd kit=$(FLOW_HOME)/platforms/asap7 || failed="$$failed gds"; \
+	if [ -n "$$failed" ]; then echo "make views-check: FAIL in$$failed"; exit 1; fi; \
+	echo "make views-check: PASS"

@@ -25,7 +25,7 @@ set views [setting FDP_VIEWS]
 set step [setting FDP_VIEWS_STEP]
 set parasitics [setting FDP_PARASITICS]
 set constraints [file normalize [file dirname [info script]]/../constraints]
-if {$step ni {layout ss ff}} { fail "unknown step '$step'" }
+if {$step ni {layout ss ff func shift}} { fail "unknown step '$step'" }
 if {$parasitics ni {extracted placement}} { fail "unknown parasitics '$parasitics'" }
 if {![file isfile $odb_path]} { fail "no database at $odb_path" }
 if {![file isdirectory $views]} { fail "no output folder at $views" }
@@ -117,7 +117,7 @@ if {$parasitics eq "placement"} {
   source $kit/setRC.tcl
   estimate_parasitics -placement
 } else {
-  set spef $views/fdp_$step.spef
+  set spef $views/fdp_[expr {$step eq "ff" ? "ff" : "ss"}].spef
   if {![file isfile $spef]} { fail "no SPEF at $spef" }
   read_spef $spef
 
@@ -144,6 +144,22 @@ if {$parasitics eq "placement"} {
   if {[llength $bare]} { fail "[llength $bare] loaded drivers have no parasitics in $spef, such as [lrange $bare 0 2]" }
 }
 
+# each mode's constraints as sta applies them at SS, so that the view needs no script of the project
+if {$step in {func shift}} {
+  unset -nocomplain ::env(FDP_SCAN_FREE)
+  set ::clock_tree_built 1
+  read_sdc $constraints/fdp_$step.sdc
+  set_propagated_clock [all_clocks]
+  set sdc $views/fdp_$step.sdc
+  write_sdc -no_timestamp $sdc
+  if {[count_lines $sdc "create_clock *"] != 2 || ![count_lines $sdc "set_input_delay *"] || ![count_lines $sdc "set_output_delay *"]} {
+    fail "$sdc should hold both clocks and the port delays"
+  }
+  if {[count_lines $sdc "*source *"] || [count_lines $sdc "*::env*"]} { fail "$sdc still reads a script or the environment" }
+  puts "views: $sdc written from constraints/fdp_$step.sdc"
+  exit 0
+}
+
 # write_timing_model keeps set_driving_cell, which then adds the clock port's buffer to every arc of the model
 proc set_driving_cell {args} {}
 
@@ -164,15 +180,27 @@ set channel [open $liberty]
 set text [read $channel]
 close $channel
 if {[regsub -line {^(\s*area : )[0-9.]+\s*;?\s*$} $text "\\1$outline;" text] != 1} { fail "$liberty has no cell area" }
+
+# opensta writes the supplies as plain inputs; a hard macro's Liberty gives them as power pins
+if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} { fail "$liberty has no nominal voltage" }
+set supplies 0
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+  set pg "    pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }\n"
+  incr supplies [regsub "    pin\\(\"$supply\"\\) \\{\\n\[^\}\]*\\}\\n" $text $pg text]
+}
+if {$supplies != 2} { fail "$liberty should give VDD and VSS as plain pins, $supplies found" }
+set map "  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n"
+if {[regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n$map" text] != 1} { fail "$liberty has no place for a voltage map" }
 set channel [open $liberty w]
 puts -nonewline $channel $text
 close $channel
 
 set liberty_pins [count_lines $liberty "*pin(*"]
+set liberty_supplies [count_lines $liberty "*pg_pin(*"]
 set setup [count_lines $liberty "*timing_type : setup_*"]
 set hold [count_lines $liberty "*timing_type : hold_*"]
 set launch [count_lines $liberty "*timing_type : *_edge;"]
-if {![count_lines $liberty "*cell (\"fdp\")*"] || $liberty_pins != $ports || !$setup || !$hold || !$launch} {
+if {![count_lines $liberty "*cell (\"fdp\")*"] || $liberty_pins != $ports || $liberty_supplies != 2 || !$setup || !$hold || !$launch} {
   fail "$liberty should hold cell fdp with $ports pins and setup, hold and clock-to-output arcs,\
     it has $liberty_pins pins and $setup, $hold and $launch arcs"
 }
