@@ -43,12 +43,18 @@ finish:
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(BUILD)/results/asap7/fdp/$(ECO_VARIANT)
 
+# the ECO reruns only when the routed database or its own scripts are newer than its result
+ECO_ODB = $(ECO_RESULTS)/6_final.odb
+
 eco: finish
+	$(MAKE) --no-print-directory $(ECO_ODB)
+
+$(ECO_ODB): $(RESULTS)/6_1_fill.odb flow/eco.tcl flow/final_report.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_input.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_input.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_ODB)
 	mkdir -p $(BUILD)/reports/asap7/fdp/$(ECO_VARIANT)
 	cp $(BUILD)/reports/asap7/fdp/$(VARIANT)/scan_chains.txt $(BUILD)/reports/asap7/fdp/$(ECO_VARIANT)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -5,8 +5,8 @@ SIGNOFF_VT_OUT ?= build/signoff/fdp_vt
 ECO_ODB = $(ECO_RESULTS)/6_final.odb
 FINAL_ODB = $(VT_RESULTS)/6_final.odb
 FINAL_SPEF = $(SIGNOFF_VT_OUT)/parasitics/SS.spef
-SIGNOFF_STEPS = signoff-run vt-step signoff-vt views-final measure-clocks measure-utilization measure-vt \
-  measure-leakage-before measure-leakage scan-flush xcheck
+SIGNOFF_STEPS = signoff-run vt-step signoff-vt views-final views-check measure-clocks measure-utilization measure-vt \
+  measure-leakage-before measure-leakage scan-flush xcheck check-floorplan
 
 .PHONY: signoff signoff-run signoff-vt views-final measure-leakage-before
 
