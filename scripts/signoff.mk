@@ -8,10 +8,13 @@ FINAL_SPEF = $(SIGNOFF_VT_OUT)/parasitics/SS.spef
 SIGNOFF_STEPS = signoff-run vt-step signoff-vt views-final views-check measure-clocks measure-utilization measure-vt \
   measure-leakage-before measure-leakage scan-flush xcheck check-floorplan
 
-.PHONY: signoff signoff-run signoff-vt views-final measure-leakage-before
+.PHONY: signoff signoff-steps signoff-run signoff-vt views-final measure-leakage-before
+
+signoff: eco
+	$(MAKE) --no-print-directory signoff-steps
 
 # every step runs even after a failure, so that one run lists every miss
-signoff: eco
+signoff-steps:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
