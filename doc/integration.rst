@@ -394,24 +394,38 @@ file                                   contents
 
 ``make views`` writes all of them from the final database and its GDS into
 ``build/views`` (``VIEWS_ODB`` and ``VIEWS_DIR`` select others), and
-``make signoff`` writes them from the database that it signs off. The target
-fails on a database with an unrouted signal net, and on an abstract, netlist
-or Liberty file that lacks a port or its arcs. The abstract, the netlist and
-the parasitics are written in one session. Each Liberty corner is then
-written in a session of its own, from that corner's cell libraries and SPEF
-and the functional constraints with ``scan_en`` held at 0 and the clocks
-propagated. The constraints' driving cells are left out when the model is
-written, because the model would otherwise add the port driver's delay to
-every arc of the clock ports. The top therefore models its own drivers. The
-target checks that each model has a pin for every port and setup, hold and
-clock-to-output arcs, and it sets the cell area to the outline's. ASAP7 has one set of extraction rules, so ``fdp_ff.spef`` is a
-copy of the SS extraction.
+``make signoff`` writes them from the Vt step's database, which it signs off.
+The target fails on a database with an unrouted signal net, and on an
+abstract, netlist or Liberty file that lacks a port or its arcs. The abstract,
+the netlist and the parasitics are written in one session. Each Liberty
+corner is then written in a session of its own, from that corner's cell
+libraries and SPEF and the functional constraints with ``scan_en`` held at 0
+and the clocks propagated. The constraints' driving cells are left out when
+the model is written, because the model would otherwise add the port driver's
+delay to every arc of the clock ports. The top therefore models its own
+drivers. Each model gives VDD and VSS as power and ground pins with a voltage
+map, and its cell area is the outline's. ASAP7 has one set of extraction
+rules, so ``fdp_ff.spef`` is a copy of the SS extraction.
 
-Timing is signed off in both modes at SS, TT and FF with extracted parasitics,
-and the views carry the SS and FF corners. The views of r04 were written and
-checked this way. No views have yet been written from r06. The hand-off set
-is written by ``make views`` from the Vt step's database, after the ECO, and
-is open.
+Each mode's SDC is written by OpenSTA from the project's constraints as they
+apply at SS on the final database, so it needs no project script. Its port
+delays count from a named register clock pin near the mean arrival of the
+clock (``-reference_pin``), as the Port budgets section describes.
+
+The timing models have no arcs on these pins, which the top can leave
+unconstrained: ``scan_en`` and ``scan_mode`` (held at 0 in the functional
+mode), the unread address bits ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]``
+and ``csr_wstrb``, and the constant outputs ``csr_bresp[0]`` and
+``csr_rresp[0]``. There is no timing model of the scan shift mode. Shift runs
+at 100 MHz and is signed off inside the block.
+
+``make views-check`` reads every view back once: the LEF and each Liberty file
+into OpenROAD (each Liberty in a session of its own), the netlist and both
+SPEF files against the cell libraries, and the GDS into KLayout. It checks
+the macro's size against the outline, the pins against the netlist's ports,
+the supply pins on M9, the Liberty area, clock pins and arcs, the SPEF design
+name and net names, and the GDS top cell, bounding box and layers. It fails
+on any warning of the tools. It does not read the SDC files back.
 
 Estimates
 ---------

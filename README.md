@@ -111,14 +111,17 @@ kit under `$FLOW_HOME/platforms/asap7` is used.
 
 | command | does |
 |---|---|
-| `make ci` | the test command that CI runs: model self-test, generated cases up to date, four-state check, `signoff` lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | the test command that CI runs: model self-test, generated cases up to date, four-state check, `signoff` lock, design, bench, coverage and mutants, the flow through global placement, `signoff --early` on the global placement database, and the floorplan check on it |
 | `make bench` | the nine bench runs in Verilator |
 | `make function` | `signoff run` on the function group |
-| `make place`, `make cts`, `make route`, `make finish` | the flow in `build/flow` up to that stage |
-| `make eco` | the post-route repair on extracted wires (slew, hold, clock port buffers) with an incremental reroute of the changed nets, then the final stage and GDS, in the flow variant `eco` |
+| `make global-place`, `make place`, `make cts`, `make route`, `make finish` | the flow in `build/flow` up to that stage |
+| `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make eco` | the post-route repair on extracted wires (slew, hold, clock port buffers) and a detailed reroute on the updated guides, then the final stage and GDS, in the flow variant `eco` |
 | `make vt-step` | the Vt step on the ECO's database: same-footprint flavour swaps by slack, then the GDS, in the flow variant `vt` |
 | `make views` | the hand-off views from the final database into `build/views` |
-| `make signoff` | the flow to GDS, the ECO, the whole `signoff` run on the ECO's database, the Vt step and its own `signoff` run, the views from the Vt step's database, then the project's own measurements; fails unless every step passes |
+| `make views-check` | reads every view back once (LEF and each Liberty in OpenROAD, netlist and SPEF, GDS in KLayout) |
+| `make signoff` | the flow to GDS, the ECO, the whole `signoff` run on the ECO's database, the Vt step and its own `signoff` run, the views from the Vt step's database and their read-back, then the project's own measurements and the floorplan check; fails unless every step passes |
+| `make signoff-steps` | the steps of `make signoff` after the ECO, on the databases that exist |
 | `make measure-clocks`, `measure-utilization`, `measure-vt`, `measure-leakage`, `scan-flush` | the project's own measurements, one at a time |
 | `make picture` | the layout picture |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
