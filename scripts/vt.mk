@@ -21,6 +21,7 @@ vt-step:
 	rm -f $(addprefix $(VT_RESULTS)/6_final.,odb def v gds sdc) $(VT_RESULTS)/6_1_merged.gds
 	cp $(VT_INPUT) $(VT_RESULTS)/vt_input.odb
 	cp $(VT_INPUT_SDC) $(VT_RESULTS)/6_final.sdc
+	cp $(subst /results/,/reports/,$(dir $(VT_INPUT)))scan_chains.txt $(VT_REPORTS)/
 	set -o pipefail; FLOW_HOME=$(FLOW_HOME) FDP_VT_INPUT=$(VT_RESULTS)/vt_input.odb \
 	  FDP_VT_SPEF_SS=$(VT_SPEF_SS) FDP_VT_SPEF_FF=$(VT_SPEF_FF) \
 	  FDP_VT_SLVT_TARGET=$(VT_SLVT_TARGET) FDP_VT_RVT_TARGET=$(VT_RVT_TARGET) \
