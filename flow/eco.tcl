@@ -46,6 +46,29 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed [$inst getName] }
 }
 repair_design_helper
+
+# repair_design leaves clock nets alone, and the tree stage sized their drivers on estimated wires,
+# so a clock driver whose loads see more than 50 ps at SS on the extracted wires gets the next
+# stronger buffer; r06's routed trunk had 63.7 ps at TT behind a BUFx8
+set stronger {
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set worst 0.0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver [$pin getInst]; continue }
+    set slew [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$driver eq "" || $worst <= 50.0 || ![dict exists $stronger [[$driver getMaster] getName]]} continue
+  puts [format "eco: clock driver %s %s, %.1f ps at its loads, made %s" [$driver getName] \
+    [[$driver getMaster] getName] $worst [dict get $stronger [[$driver getMaster] getName]]]
+  $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
+}
+
 repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
 
 # each clock port buffer stands inside its pin; the tree builder of r06 had moved the clk_core
