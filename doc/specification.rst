@@ -635,6 +635,36 @@ M7, against 112,902 um on M2. The straps could be narrower or farther apart,
 but the IR limit of 2% (12.6 mV) at SS, with the SRAM powers of the
 requirements, is the tighter constraint, and M7 is not short of tracks.
 
+Post-route ECO
+==============
+
+The last timing and electrical misses are fixed on the routed database by a
+scripted ECO, so that the flow's own stages stay as they are. The ECO
+extracts the routed wires, reads the parasitics at every corner, and runs
+slew and capacitance repair and then hold repair with a 5 ps margin, smaller
+than the flow's 15 ps because the wires are now extracted rather than
+estimated. Clock nets are left out of that repair, so a clock driver whose
+loads see more than 50 ps at SS on the extracted wires is given the next
+stronger buffer, which keeps every tree pin within 60 ps at TT after routing
+(the tree stage judged the drivers on estimated wires). Each clock port
+buffer is then put back inside its pin, because
+the tree builder moves the root driver to the trunk and leaves the port's
+weak driver on the long wire. Only new, resized and moved cells may move in
+the following legalisation, and every other cell is locked around it.
+
+Every signal wire is then removed and the design is routed again on its
+global-route guides, which the incremental global router has updated for the
+changed nets. Keeping the wires of unchanged nets would be faster, but the
+detailed router flags wires that it reads back from a routed database: an
+incremental reroute reported some 850,000 violations on untouched wires in
+its first pass on r04 and on r06, and the router's checker finds 54
+violations in a 30 um box of r06's clean database. A full reroute on the
+same guides converges like the flow's own detailed routing (on r06, clean
+after six passes in 51 minutes, against five passes in 59 minutes for the
+flow's own). The ECO fails if
+the router leaves any violation, then fills and writes the final database,
+netlist, parasitics and GDS, which sign-off reads.
+
 Vt step
 =======
 
@@ -666,21 +696,23 @@ step stops at SLVT 20% and RVT 40% of the standard cells, five points inside
 the limits.
 
 ======================================  ================  ================
-figure (trial on r06's final database)  before            after
+figure (r06 after the ECO)              before            after
 ======================================  ================  ================
 SLVT cells                              30.60%            19.03%
 LVT cells                               8.19%             19.76%
 RVT cells                               61.21%            61.21%
 TT leakage                              1.407 mW          1.303 mW
 TT leakage of standard cells            0.376 mW          0.272 mW
-setup at SS, func                       +25.1 ps          +25.1 ps
-setup at SS, shift                      +1,508.9 ps       +1,501.8 ps
-hold at FF, func and shift              +8.2 ps           +8.2 ps
+setup at SS, func                       +23.6 ps          +23.6 ps
+setup at SS, shift                      +1,507.5 ps       +1,499.9 ps
+hold at FF, func and shift              +6.8 ps           +6.8 ps
 ======================================  ================  ================
 
-The trial swapped 12,000 cells from SLVT to LVT in 18 minutes and was not
-signed off. The SRAMs' leakage (1.031 mW, from their typical-only views) is
-an estimate and cannot change.
+The step swapped 12,000 cells from SLVT to LVT in 13 minutes, on the ECO's
+database and the parasitics of its sign-off run. The cell shares come from
+the project's Vt script and the leakage from its leakage script, both on
+the databases before and after the step. The SRAMs' leakage (1.031 mW, from
+their typical-only views) is an estimate and cannot change.
 
 Critical paths
 ==============
