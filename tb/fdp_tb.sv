@@ -164,7 +164,8 @@ module fdp_tb;
   endfunction
 
   // clocks
-  longint cycle = 0;
+  // cycle 0 is the first rise, at time 0
+  longint cycle = -1;
 
   task automatic run_clocks();
     int high = period_ps / 2;
@@ -183,8 +184,18 @@ module fdp_tb;
     end
   endtask
 
+  // falling edges are waited for by their time, as run_clocks makes them: an event control on
+  // clk_core costs Verilator a second pass over the design at every falling edge. Nothing read
+  // after the wait changes at a falling edge. Keep / 1ps: Verilator misreads $realtime * 1000.0.
+  task automatic wait_fall();
+    longint high = period_ps / 2;
+    longint now = longint'($realtime / 1ps);
+    longint fall = now < high ? high : high + ((now - high) / period_ps + 1) * period_ps;
+    #((fall - now) * 1ps);
+  endtask
+
   task automatic core_cycles(int count);
-    repeat (count) @(negedge clk_core);
+    repeat (count) wait_fall();
   endtask
 
   // core port engine
@@ -641,7 +652,7 @@ module fdp_tb;
 
   task automatic csr_access(int kind, logic [11:0] address, logic [31:0] data,
                             output logic [1:0] resp, output logic [31:0] rdata, output bit aborted);
-    while (csr_lock) @(negedge clk_core);
+    while (csr_lock) wait_fall();
     csr_lock = 1;
     if (kind != 1 && address == IRQ_ENABLE)
       irq_enable_moving = 1;
@@ -650,7 +661,7 @@ module fdp_tb;
     request_data = data;
     request_done = 0;
     request_pending = 1;
-    do @(negedge clk_core); while (!request_done);
+    do wait_fall(); while (!request_done);
     resp = response;
     rdata = response_data;
     aborted = response_aborted;
@@ -698,7 +709,7 @@ module fdp_tb;
     moving_data = data & register_mask(address);
     do begin
       csr_access(0, address, data, resp, rdata, aborted);
-      if (aborted) while (!rst_ctrl_n) @(negedge clk_core);
+      if (aborted) while (!rst_ctrl_n) wait_fall();
     end while (aborted);
     moving = 0;
     if (resp != OKAY && !stop_segment)
@@ -709,7 +720,7 @@ module fdp_tb;
     bit aborted;
     do begin
       csr_access(1, address, 0, resp, data, aborted);
-      if (aborted) while (!rst_ctrl_n) @(negedge clk_core);
+      if (aborted) while (!rst_ctrl_n) wait_fall();
     end while (aborted);
   endtask
 
@@ -735,7 +746,7 @@ module fdp_tb;
 
   // pins fall at a falling core edge and stay low for the given core cycles
   task automatic pulse_reset(bit core, bit ctrl, int cycles);
-    @(negedge clk_core);
+    wait_fall();
     if (core) begin
       rst_core_n = 0;
       pix_stop = 1;
@@ -774,20 +785,20 @@ module fdp_tb;
   endtask
 
   task automatic wait_probe();
-    while (probe_due) @(negedge clk_core);
+    while (probe_due) wait_fall();
   endtask
 
   task automatic wait_quiet_port();
-    while (csr_lock) @(negedge clk_core);
+    while (csr_lock) wait_fall();
   endtask
 
   // waits that a reset can cut short
   task automatic wait_records(int count);
-    while (record_index < count && !stop_segment) @(negedge clk_core);
+    while (record_index < count && !stop_segment) wait_fall();
   endtask
 
   task automatic wait_beats(int count);
-    while (pix_index < count && !stop_segment) @(negedge clk_core);
+    while (pix_index < count && !stop_segment) wait_fall();
   endtask
 
   // weights
@@ -986,20 +997,20 @@ module fdp_tb;
   end
 
   task automatic run_frames(int first, int last);
-    while (job_busy) @(negedge clk_core);
+    while (job_busy) wait_fall();
     job_kind = 1;
     job_first = first;
     job_last = last;
     job_busy = 1;
-    while (job_busy) @(negedge clk_core);
+    while (job_busy) wait_fall();
   endtask
 
   task automatic settle(logic [31:0] errors);
-    while (job_busy) @(negedge clk_core);
+    while (job_busy) wait_fall();
     job_kind = 2;
     job_errors = errors;
     job_busy = 1;
-    while (job_busy) @(negedge clk_core);
+    while (job_busy) wait_fall();
   endtask
 
   // run items
@@ -1052,7 +1063,7 @@ module fdp_tb;
         wait (pix_index >= int'(info[7]));
         core_cycles(int'(next_random(random_main) % spread));
         stop_segment = 1;
-        while (csr_lock) @(negedge clk_core);
+        while (csr_lock) wait_fall();
         csr_lock = 1;
         $display("reset (core %0b, control %0b) at cycle %0d, beat %0d, record %0d", core, ctrl, cycle, pix_index, record_index);
         pulse_reset(core, ctrl, 4);
@@ -1082,7 +1093,7 @@ module fdp_tb;
 
     // accesses in a long core reset
     write(WADDR, 200);
-    @(negedge clk_core);
+    wait_fall();
     rst_core_n = 0;
     core_cycles(6);
     expect_read(T1, 0, SLVERR);
@@ -1149,13 +1160,13 @@ module fdp_tb;
   task automatic scan_mode_reset();
     write(T1, 32'h5A);
     write(WADDR, 77);
-    @(negedge clk_core);
+    wait_fall();
     scan_mode = 1;
     core_cycles(4);
     if (!(pix_tready && csr_awready && csr_wready && csr_arready))
       fail("ports not ready before the scan-mode reset");
     pulse_reset(1, 1, 4);
-    @(negedge clk_core);
+    wait_fall();
     if (!(pix_tready && csr_awready && csr_wready && csr_arready))
       fail("ports not ready one cycle after the scan-mode reset");
 
@@ -1313,7 +1324,7 @@ module fdp_tb;
     fork
       run_frames(0, 0);
       begin
-        while (!cand_tvalid) @(negedge clk_core);
+        while (!cand_tvalid) wait_fall();
         core_cycles(50);
         expect_read(STATUS, 2);
         ready_mode = READY_RANDOM;
@@ -1389,7 +1400,7 @@ module fdp_tb;
           release_tile();
         end
         for (int c = 0; c < 80; c++) begin
-          @(negedge clk_core);
+          wait_fall();
           if (!csr_irq) dropped = 1;
           if (dropped && csr_irq) rose = 1;
         end
@@ -1484,15 +1495,15 @@ module fdp_tb;
       wait_beats(frame_start(f));
       settle(frame_error(f));
       write_frame_registers(f);
-      while (clk_ctrl != event_phase) @(negedge clk_core);
+      while (clk_ctrl != event_phase) wait_fall();
       pix_limit = frame_end_beat(f);
       wait_beats(frame_start(f) + 1);
       if (accept_phase[frame_start(f)] != event_phase)
         fail("descriptor not taken in the planned phase");
-      while (!cand_tvalid) @(negedge clk_core);
-      while (clk_ctrl == end_phase) @(negedge clk_core);
+      while (!cand_tvalid) wait_fall();
+      while (clk_ctrl == end_phase) wait_fall();
       cand_tready = 1;
-      @(negedge clk_core);
+      wait_fall();
       cand_tready = 0;
       if (record_index != frame_record_end(f))
         fail("frame-end record not taken in the planned phase");
