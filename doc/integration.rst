@@ -245,9 +245,10 @@ the time that the top may spend between that mean clock arrival and the
 block's pin.
 Registers on port paths must lie within 47.2 ps of that mean (5% of the core
 period), a limit of the Specification, and in r06's sign-off they lie at most
-17.9 ps from it. Both constraint files source ``/opt/signoff/sdc.tcl`` of the
-installed ``signoff`` command, which defines ``at_mean_arrival``, so a
-top-level timer that reads them needs that file too.
+17.9 ps from it. The project's constraint files source ``/opt/signoff/sdc.tcl`` of the
+installed ``signoff`` command, which defines ``at_mean_arrival``. The SDC
+views are written with those references resolved to register clock pins, so
+a top-level timer reads them without that file.
 
 With these budgets the sign-off of r06 gives the worst slacks below, on
 extracted parasitics.

@@ -6,7 +6,8 @@ Each row is one run of the flow on the full design. Timing is at SS in the
 functional mode with ``scan_en`` held at 0, read with the parasitics of the
 stage reached. r04's figures are from its whole ``signoff`` run on the final
 layout; its hold figure is the worst at FF. Hold, overflow and DRC are given
-once the stage reaches them.
+once the stage reaches them. r06e is r06's database after the post-route ECO,
+with the figures of the whole signoff run on it.
 
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
 run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow    DRC    area (um2, std cells / util)   record
@@ -17,4 +18,6 @@ r03    5b89e17     placement     +18.6            0         n/a      0.19 (gpl) 
 r04    5b89e17     sign-off      +31.5            0         -4.7     0 (grt)     2      14,547 / 56.3%                 r04_first_full_pass.rst
 r05    5b89e17     global route  +0.3 (grt)       0         met      0 (grt)     n/a    15,102 / 57.7%                 r05_clock_balance.rst
 r06    5b89e17     sign-off      +25.1            0         +7.2     0 (grt)     0      14,695 / 56.7%                 r06_designed_tree.rst
+r06e   5b89e17     sign-off      +23.6            0         +6.8     0 (grt)     0      14,697 / 56.7%                 r06_eco.rst
+r07    5b89e17     detail route  +0.5 (grt)       0         met      0 (grt)     0      14,837 / 57%                   r07_clean_checkout.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================

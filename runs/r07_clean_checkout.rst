@@ -1,0 +1,50 @@
+===============================================
+r07: the flow and make signoff in a clean clone
+===============================================
+
+r07 is the flow run of ``make signoff`` in a fresh clone of the repository,
+with its own empty build folder, at 4 threads up to global routing and 10
+from detailed routing on. The flow stages were made at commit b7ec3f2. The
+later commits that the clone takes before ``make signoff`` change no file
+under ``flow/``, ``rtl/`` or ``constraints/`` but ``flow/eco.tcl``, so the
+flow's databases stay valid and only the ECO and what follows are run again.
+
+Its flow differs from r06's in the clock port buffers, which the tree stage
+now puts back inside their pins before its own slew repair and balancing,
+and in the names of the scan-enable and clock leaf buffers.
+
+Tree stage and global route
+===========================
+
+The project's clock report on the global-route database, with the M6
+clock-wire estimate:
+
+==============================  =====================  =====================
+figure (SS unless named)        r06 tree stage         r07 global route
+==============================  =====================  =====================
+``clk_core`` latest insertion   326.6 ps               300.4 ps
+``clk_core`` skew               38.3 ps                36.1 ps
+``clk_ctrl`` skew                                      19.3 ps
+means apart                                            0.4 ps
+worst tree pin slew at TT       not recorded           50.5 ps
+==============================  =====================  =====================
+
+The tree stage inserted 3,228 hold buffers (r06: 2,850) and global routing
+444 more (r06: 461). Global routing left no overflow, a worst setup slack of
++0.46 ps at SS and 57% utilization.
+
+Detailed routing
+================
+
+================  ===========  ===========
+pass              r06          r07
+================  ===========  ===========
+0                 20,267       21,044
+1                 1,621        1,752
+2                 730          716
+3                 5            12
+4                 0            1
+5                              0
+elapsed           58 min 55 s  59 min 32 s
+peak memory       34.4 GB      34.9 GB
+================  ===========  ===========
