@@ -48,3 +48,25 @@ pass              r06          r07
 elapsed           58 min 55 s  59 min 32 s
 peak memory       34.4 GB      34.9 GB
 ================  ===========  ===========
+
+Final stage
+===========
+
+The final stage reported setup WNS 0 and a worst slack of +33.2 ps at SS on
+its own extraction (r06: +25.1 ps at sign-off). The project's clock report
+on r07's final database and the flow's SPEF passes at every corner and in
+both modes, where r06 failed it:
+
+==========  ======  ====================  ==========  ==========
+clock       corner  insertion delay (ps)  mean (ps)   skew (ps)
+==========  ======  ====================  ==========  ==========
+clk_core    SS      214.5 to 293.7        270.0       39.2
+clk_ctrl    SS      231.0 to 290.0        275.3       22.3
+clk_core    FF      142.5 to 192.8        179.5       26.8
+clk_ctrl    FF      152.3 to 191.4        180.3       16.9
+==========  ======  ====================  ==========  ==========
+
+The means are 5.3 ps apart at SS. The worst tree pin slew at TT is 58.3 ps
+at ``clkbuf_leaf_24_clk_core_root/A`` (limit 60 ps), and the port buffers
+stand at their pins. This is not a sign-off figure: the database has not yet
+been through the ECO and a ``signoff`` run.

@@ -19,5 +19,5 @@ r04    5b89e17     sign-off      +31.5            0         -4.7     0 (grt)    
 r05    5b89e17     global route  +0.3 (grt)       0         met      0 (grt)     n/a    15,102 / 57.7%                 r05_clock_balance.rst
 r06    5b89e17     sign-off      +25.1            0         +7.2     0 (grt)     0      14,695 / 56.7%                 r06_designed_tree.rst
 r06e   5b89e17     sign-off      +23.6            0         +6.8     0 (grt)     0      14,697 / 56.7%                 r06_eco.rst
-r07    5b89e17     detail route  +0.5 (grt)       0         met      0 (grt)     0      14,837 / 57%                   r07_clean_checkout.rst
+r07    5b89e17     final stage   +33.2 (final)    0         met      0 (grt)     0      14,837 / 57%                   r07_clean_checkout.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
