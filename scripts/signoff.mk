@@ -33,7 +33,7 @@ signoff-run:
 signoff-vt:
 	@mkdir -p $(dir $(SIGNOFF_VT_OUT))
 	signoff run signoff/fdp_vt.toml -D base=$(ECO_RESULTS) -D start=$(ECO_ODB) -D vt=$(VT_RESULTS) \
-	  --out $(SIGNOFF_VT_OUT) -j $(NUM_CORES) 2>&1 | tee $(SIGNOFF_VT_OUT).log; \
+	  --out $(SIGNOFF_VT_OUT) -j $(NUM_CORES) --record 2>&1 | tee $(SIGNOFF_VT_OUT).log; \
 	tail -1 $(SIGNOFF_VT_OUT).log | grep -q '^SIGNOFF PASS'
 
 views-final:
