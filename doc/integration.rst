@@ -5,12 +5,13 @@ Haweswater-FDP integration
 Haweswater-FDP is delivered as one flat ASAP7 hard macro with eight SRAM
 macros inside. It is placed between the ISP, which abuts its west edge, and
 the NoC bridge to its east. The host port, both clocks, the resets and the
-scan ports enter from the north. The design to be handed off is run r06, which
-has been routed and has passed every check group of its sign-off run. The
-figures below come from r06's final database (flow variant ``base``) unless
-they name another run, and each figure names the run that produced it. Run
-r06 is not yet signed off, and the items that remain are listed under Open
-items.
+scan ports enter from the north. The design to be handed off is run r06 after its
+post-route ECO and Vt step (r06e), which has passed every check group of its
+sign-off runs. The figures below come from r06e's Vt step database (flow
+variant ``vt``) unless they name another run, and each figure names the run
+that produced it. The ECO and the Vt step change no macro, pin or outline, so
+the floorplan figures of r06 stand. The design is not yet signed off, and the
+items that remain are listed under Open items.
 
 Outline
 =======
@@ -158,32 +159,27 @@ is the root of that clock's tree. The port budgets assume a
 clock driver must therefore give a slew at the clock ports no slower than that
 driver's.
 
-This placement is the design intent. In r06's routed database the tree
-builder has moved the ``clk_core`` port buffer, the root net's driver, 83 um
-from its pin to the root of the trunk at the die centre. The ``clk_ctrl``
-buffer stands 22 um below its pin. The port's own driver (the ``BUFx4`` of the
-constraints) therefore drives the 83 um wire to ``clk_core_port_buffer``, and
-the project's clock report measures 83.4 ps of slew at TT at that buffer's
-input, with one more pin of the net over 60 ps. The flow now puts the buffer
-back inside its pin after the tree is built, and the post-route ECO
-(``make eco``, ``flow/eco.tcl``) moves it back on a routed database and
-reroutes its nets. That reroute does not work yet (the router flags wires
-that it reads back from the database), so r06 keeps its buffers where they
-are, and the next run from the tree stage places them at their pins.
+In r06's routed database the tree builder had moved the ``clk_core`` port
+buffer 83 um from its pin to the root of the trunk, which left the port's own
+driver on that wire with 83.4 ps of slew at TT. The post-route ECO put both
+port buffers back inside their pins and routed the design again, so in r06e
+the buffers stand where this section says, and the flow now places them there
+after the tree is built. One pin of the ``clk_core`` trunk in r06e still sees
+more than the Specification's 60 ps at TT.
 
-=============================================  ========  ========  ============================
-check (r06, routed)                            figure    limit     source
-=============================================  ========  ========  ============================
-registers on port paths, from the clock mean   17.9 ps   47.2 ps   sign-off
-slew at the register clock pins, TT            41.3 ps   60 ps     sign-off
-slew at the ``clk_core`` port buffer, TT       83.4 ps   60 ps     project's clock report
-=============================================  ========  ========  ============================
+=====================================================  ========  ========  ============================
+check (r06e after the Vt step, routed)                 figure    limit     source
+=====================================================  ========  ========  ============================
+registers on port paths, from the clock mean           18.2 ps   47.2 ps   sign-off
+slew at the register clock pins, TT                    42.4 ps   60 ps     sign-off
+slew at ``clkbuf_3_4_0_clk_core_root/A``, TT           63.7 ps   60 ps     project's clock report
+=====================================================  ========  ========  ============================
 
 Insertion delay
 ---------------
 
-The figures below come from the project's clock report on r06's final
-database with its extracted parasitics, in the functional mode. Arrivals are
+The figures below come from the project's clock report on r06e's Vt step
+database with the extracted parasitics of its sign-off run, in the functional mode. Arrivals are
 late arrivals with the 5% derate. The range covers every clock pin of the
 tree, the clock-gate inputs included, while the mean and the skew cover the
 register and SRAM clock pins. At TT only the mean and the skew are given.
@@ -191,18 +187,18 @@ register and SRAM clock pins. At TT only the mean and the skew are given.
 ==========  ======  ====================  ===============  ==========
 clock       corner  insertion delay (ps)  mean (ps)        skew (ps)
 ==========  ======  ====================  ===============  ==========
-clk_core    SS      239.1 to 321.5        297.8            42.4
-clk_ctrl    SS      251.9 to 308.7        293.6            23.8
-clk_core    FF      153.4 to 209.6        193.3            31.5
-clk_ctrl    FF      165.0 to 201.4        190.4            18.1
-clk_core    TT                            228.6            34.8
-clk_ctrl    TT                            225.2            20.0
+clk_core    SS      213.6 to 295.8        271.9            41.3
+clk_ctrl    SS      244.5 to 301.2        286.2            23.8
+clk_core    FF      141.6 to 197.6        181.4            30.8
+clk_ctrl    FF      161.9 to 198.5        187.5            18.1
+clk_core    TT                            212.5            34.2
+clk_ctrl    TT                            221.0            20.1
 ==========  ======  ====================  ===============  ==========
 
-The means differ by 4.2 ps at SS and 3.0 ps at FF, against the
-Specification's 30 ps. The tree-stage estimate with placement parasitics read
-a ``clk_core`` mean of 301.3 ps at SS (r06), so the routed arrivals came out
-3.5 ps earlier on average.
+The means differ by 14.3 ps at SS and 6.1 ps at FF, against the
+Specification's 30 ps. The ECO's port buffer moves made ``clk_core`` about
+26 ps earlier than in r06 (mean 297.8 ps at SS) and ``clk_ctrl`` about 7 ps
+earlier (293.6 ps).
 
 For balancing, the top takes the mean as the block's latency behind each
 clock port. The port budgets count from the mean arrival at the registers,
@@ -244,23 +240,23 @@ mean of its clock at every corner (``at_mean_arrival``), so each budget is
 the time that the top may spend between that mean clock arrival and the
 block's pin.
 Registers on port paths must lie within 47.2 ps of that mean (5% of the core
-period), a limit of the Specification, and in r06's sign-off they lie at most
-17.9 ps from it. The project's constraint files source ``/opt/signoff/sdc.tcl`` of the
+period), a limit of the Specification, and in r06e's sign-off they lie at most
+18.2 ps from it. The project's constraint files source ``/opt/signoff/sdc.tcl`` of the
 installed ``signoff`` command, which defines ``at_mean_arrival``. The SDC
 views are written with those references resolved to register clock pins, so
 a top-level timer reads them without that file.
 
-With these budgets the sign-off of r06 gives the worst slacks below, on
-extracted parasitics.
+With these budgets the sign-off of r06e's Vt step database gives the worst
+slacks below, on extracted parasitics.
 
 =====================  ======  ===========
 check                  corner  slack (ps)
 =====================  ======  ===========
-setup, func            SS      +25.1
-hold, func             FF      +7.2
-hold, func             SS      +28.8
+setup, func            SS      +23.6
+hold, func             FF      +6.8
+hold, func             SS      +29.0
 hold, func             TT      +17.5
-setup, scan shift      SS      +1,509
+setup, scan shift      SS      +1,499.9
 =====================  ======  ===========
 
 Resets
@@ -359,23 +355,25 @@ touches no port, pin, wire, placement or clock tree. Its own sign-off
 configuration holds these frozen, so the outline, pin map and clock figures
 in this document stand after it.
 
-The step was tried on r06's final database and the result was not signed
-off. The hand-off mix and leakage will come from the Vt step on the ECO's
-database, which is open. Cells counted are the standard cells without taps,
-fill and decap.
+The step ran on r06e's ECO database. Its own sign-off run found no change
+to ports, pins, outline, placement, clock tree, logic or any metal and via
+layer, and passed every check group but ``record`` (see Open items). The
+cell shares come from the project's Vt script and the leakage from its
+leakage script. Cells counted are the standard cells without taps, fill and
+decap.
 
 =======================================  =================  ==================
-figure (r06)                             final database     after the trial
+figure (r06e)                            ECO database       after the Vt step
 =======================================  =================  ==================
-cells counted                            103,752            103,752
+cells counted                            103,758            103,758
 SLVT share of cells                      30.60%             19.03%
 LVT share of cells                       8.19%              19.76%
 RVT share of cells                       61.21%             61.21%
 leakage at TT                            1.407 mW           1.303 mW
 leakage at TT, standard cells            0.376 mW           0.272 mW
 leakage at TT, SRAMs                     1.031 mW           1.031 mW
-setup at SS, func                        +25.1 ps           +25.1 ps
-hold at FF, func (the step's timing)     +8.2 ps            +8.2 ps
+setup at SS, func (sign-off)             +23.6 ps           +23.6 ps
+hold at FF, func (sign-off)              +6.8 ps            +6.8 ps
 =======================================  =================  ==================
 
 Hand-off views
@@ -428,6 +426,11 @@ the supply pins on M9, the Liberty area, clock pins and arcs, the SPEF design
 name and net names, and the GDS top cell, bounding box and layers. It fails
 on any warning of the tools. It does not read the SDC files back.
 
+The views of r06e were written from its Vt step database by ``make views``
+and read back by ``make views-check``, which passed (27 checks, with a GDS of
+255 cells and 42 layers, and both Liberty files with 143 setup, 143 hold and
+123 clock-to-output arcs).
+
 Estimates
 ---------
 
@@ -449,22 +452,16 @@ Open items
 
 The design is not signed off. The items below are open, each with the last
 figure and the run that measured it. The pending list of the sign-off
-configuration holds two of them, the clock slew (``clock_report``) and the Vt
-mix (``vt_mix``).
+configuration holds the clock slew (``clock_report``).
 
 =========================  ===================================================  ==========================================
 item                       last figure                                          state
 =========================  ===================================================  ==========================================
-sign-off                   ``SIGNOFF PASS`` with every check group, figures     the clock report and the Vt mix still
-                           recorded (r06)                                       fail, and one ``make signoff`` with the
-                                                                                ECO and the Vt step is open
-clock slew                 83.4 ps at TT at the input of                        the flow now keeps the buffer at its pin;
-                           ``clk_core_port_buffer``, and one more pin of that   the ECO's reroute that would move it on
-                           net over 60 ps (r06)                                 r06 does not work yet
-Vt mix                     SLVT 30.60%, RVT 61.21% (r06), SLVT 19.03% after     Vt step on the ECO's database
-                           the Vt step trial (r06)
-leakage after the Vt step  1.407 mW at TT before the step, 1.303 mW after the   Vt step on the ECO's database
-                           trial (r06)
-hand-off views             written for r04 only                                 written from the Vt step's database, open
+sign-off                   ``SIGNOFF PASS`` on the ECO database with figures    one ``make signoff`` from a clean
+                           recorded; the Vt step's run passed every group but   checkout (r07) is under way, with
+                           ``record``, which had no ``--record`` (r06e)         ``--record`` on both runs
+clock slew                 63.7 ps at TT at ``clkbuf_3_4_0_clk_core_root/A``,   the ECO now sizes clock drivers on
+                           one trunk pin behind a ``BUFx8`` (r06e); 58.3 ps     extracted wires; not yet run on a
+                           worst in r07's final database before its ECO         routed database
 clock port offset          not set                                              open, set at the top
 =========================  ===================================================  ==========================================

@@ -10,20 +10,27 @@ sets thresholds and loads weights over AXI4-Lite. The block is one flat ASAP7
 hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 1.06 GHz.
 
-![Placed and routed layout of run r06, cells coloured by unit](runs/r06_final.png)
+![Placed and routed layout of r06 after the post-route ECO, cells coloured by unit](runs/r06_eco_final.png)
 
-The design is **not signed off**. Run r06 (RTL commit 5b89e17, flow commit
-a6fbe2c, record in `runs/r06_designed_tree.rst`) went through every stage to
-GDS, and its whole `signoff` run in both modes (`func` and `shift`), started
-with `--record`, ended `SIGNOFF PASS` with every check group passing (figures
-in `runs/signoff.csv`). Two of the project's own checks still fail on that
-database: the clock report measures 83.4 ps of slew at TT at the input of the
-`clk_core` port buffer (limit 60 ps), and the Vt mix is SLVT 30.60% (limit
-25%) until the Vt step is signed off. The run was made stage by stage with
-the committed scripts, not by one `make signoff`, and the post-route ECO that
-`make signoff` includes does not work yet. Layout figures below come from r06
-unless a row names another run; bench and function figures come from the
-commit that carries this file.
+The design is **not signed off**. The figures below come from run r06 (RTL
+commit 5b89e17, flow commit a6fbe2c) after the post-route ECO of commit
+b7ec3f2 (r06e, record in `runs/r06_eco.rst`) and the Vt step on its database,
+unless a row names another run. The steps after the ECO ran with
+`make signoff-steps` at commits ad1fd29 (the sign-off run), 137f9b9 (the Vt
+step, views and measurements; the scan flush was repeated by hand after
+a9cf1f3 gave it its chain report) and 8115b72 (the Vt step's sign-off run and
+the clock report). The whole `signoff` run on the ECO's
+database, in both modes (`func` and `shift`) and with `--record`, ended
+`SIGNOFF PASS` (figures in `runs/signoff.csv`). The Vt step's own `signoff`
+run (`signoff/fdp_vt.toml`, with its `[frozen]` table) passed 29 check groups
+but ended `SIGNOFF FAIL` in the group `record` alone, because `make signoff`
+did not yet give it `--record`, so `runs/signoff.csv` has no row for it. Every project
+check passes on the Vt step's database but the clock report, which measures
+63.7 ps of slew at TT at one pin of the `clk_core` trunk (limit 60 ps). One
+`make signoff` from a clean checkout has not finished yet: run r07 (record in
+`runs/r07_clean_checkout.rst`) is that run, and it has reached the ECO with a
+final database that passes the clock report. Bench and function figures come
+from the commit that carries this file.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
@@ -39,33 +46,33 @@ named in its commit.
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| core clock | 943 ps at SS with OCV | setup WNS +25.1 ps at SS, TNS 0, `signoff` (r06) | met |
-| control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` (r06) | met |
-| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes (r06) | met |
-| hold | at SS and FF | +7.2 ps at FF, +28.8 ps at SS, `signoff` (r06) | met |
-| insertion delay | at most 350 ps, both clocks | clk_core 321.5 ps latest, clk_ctrl 308.7 ps at SS, extracted parasitics, project clock report (r06) | met |
-| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 42.4 ps, clk_ctrl 23.8 ps at SS; means 4.2 ps apart (r06) | met |
-| clock slew | 60 ps at TT at every tree pin | register clock pins 41.3 ps (`signoff`); 83.4 ps at the `clk_core` port buffer's input and one more pin of that net over 60 ps, project clock report (r06) | missed |
-| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | in the SDC through `at_mean_arrival`; port registers at most 17.9 ps from the mean (47.2 ps allowed), `signoff` clocks (r06) | met |
-| modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,509 ps at SS (r06) | met |
-| full scan | every flop on 16 chains | 13,910 scan flops; `scripts/scan_flush.sh` passes on r06's final netlist | met |
-| clock gating | throughout | 216 gates in RTL, 1,604 after one copy per cluster of registers (r06) | met |
-| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.70% final (r06) | met, frozen |
-| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes, detailed routing clean after five passes (r06) | met |
-| static IR drop | 2% per rail at SS | VDD 1.15% (7.2 mV), VSS 1.29% (8.1 mV), `signoff` ir (r06) | met |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 30.60%, RVT 61.21% (r06 final); the Vt step's trial on r06 gives SLVT 19.03%, RVT 61.21% | missed until the Vt step is signed off |
-| TT leakage before and after the Vt step | reported | 1.407 mW before (r06 final); after: see the Vt step's trial in the r06 record | open |
+| core clock | 943 ps at SS with OCV | setup WNS +23.6 ps at SS, TNS 0, `signoff` (r06e and its Vt step) | met |
+| control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` (r06e) | met |
+| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes (r06e) | met |
+| hold | at SS and FF | +6.8 ps at FF, +29.0 ps at SS, `signoff` (r06e and its Vt step) | met |
+| insertion delay | at most 350 ps, both clocks | clk_core 295.8 ps latest, clk_ctrl 301.2 ps at SS, extracted parasitics, project clock report (r06e after the Vt step) | met |
+| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 41.3 ps, clk_ctrl 23.8 ps at SS; means 14.3 ps apart (r06e after the Vt step) | met |
+| clock slew | 60 ps at TT at every tree pin | register clock pins 42.4 ps (`signoff`); 63.7 ps at `clkbuf_3_4_0_clk_core_root/A`, one trunk pin, project clock report (r06e after the Vt step); r07's final database before its ECO: 58.3 ps worst | missed |
+| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | in the SDC through `at_mean_arrival`; port registers at most 18.2 ps from the mean (47.2 ps allowed), `signoff` clocks (r06e) | met |
+| modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,499.9 ps at SS (r06e after the Vt step) | met |
+| full scan | every flop on 16 chains | 13,910 scan flops; `scripts/scan_flush.sh` passes on the Vt step's final netlist (r06e) | met |
+| clock gating | throughout | 216 gates in RTL, 1,604 after one copy per cluster of registers (r06e) | met |
+| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.71% final (r06e) | met, frozen |
+| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes; the ECO's reroute was clean after six passes (r06e) | met |
+| static IR drop | 2% per rail at SS | VDD 1.15% (7.2 mV), VSS 1.29% (8.1 mV), `signoff` ir (r06e and its Vt step) | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.03%, LVT 19.76%, RVT 61.21% after the Vt step (r06e), project Vt script | met |
+| TT leakage before and after the Vt step | reported | 1.407 mW before, 1.303 mW after (standard cells 0.376 and 0.272 mW; SRAMs 1.031 mW, an estimate), project leakage script (r06e) | reported |
 | window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | met |
-| crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327 cycles at 24 lanes (budget 1,365) | met |
+| crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327.5 cycles at 24 lanes (budget 1,365) | met |
 | bit exactness | records equal the reference model | nine bench runs pass | met |
 | coverage | 90% lines and branches | 99.83% lines, 98.85% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | met |
 | four-state reset | no control output unknown after reset | `scripts/xcheck.sh` passes | met |
-| gate-level bench | on the synthesised and final netlists | `signoff` gatesim passes on both (r06) | met |
-| equivalence | final netlist against the synthesised one and the RTL | `signoff` equiv and rtl pass (r06) | met |
-| DRC and LVS | no error class beyond a stock block's | `signoff` drc and lvs pass (r06); ASAP7 has no LVS deck, see the run record | met |
-| size | about 100,000 placed cells at 24 lanes (corrected from 50,000 at the first synthesis) | 103,752 standard cells (r06 final) | met |
-| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | `make views` wrote all of them from r04's final database; not yet from r06 | open for r06 |
+| gate-level bench | on the synthesised and final netlists | `signoff` gatesim passes on both (r06e and its Vt step) | met |
+| equivalence | final netlist against the synthesised one and the RTL | `signoff` equiv and rtl pass (r06e and its Vt step) | met |
+| DRC and LVS | no error class beyond a stock block's | `signoff` drc and lvs pass (r06e and its Vt step); ASAP7 has no LVS deck, see the r06 record | met |
+| size | about 100,000 placed cells at 24 lanes (corrected from 50,000 at the first synthesis) | 103,758 standard cells (r06e) | met |
+| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | `make views` wrote all of them from the Vt step's database (r06e), and `make views-check` read each back and passed | met |
 
 ## Status
 
@@ -76,29 +83,36 @@ survivors in the interface document; the four-state reset check; the scan
 flush simulation; the measurement scripts, each seen to fail on a bad input;
 the constraints by mode; the flow to GDS with scan stitching, a `scan_en`
 tree by location, macro and pin placement, the power grid, the two-level
-clock trees, post-tree repair and routing; every `signoff` check group on
-r06's final database.
+clock trees, post-tree repair and routing; the post-route ECO with a full
+reroute; every `signoff` check group on the ECO's database; the Vt step, its
+frozen database and every check group of its own `signoff` run but `record`;
+the hand-off views and their read-back.
 
 Open:
 
-- The slew at TT at the input of the `clk_core` port buffer (83.4 ps, limit
-  60 ps), which the tree builder moved 83 um away from its pin. The flow now
-  puts the buffer back after the tree, so a run from the tree stage fixes
-  it. The post-route ECO (`make eco`, `flow/eco.tcl`) moves the buffer on a
-  routed database, but its incremental reroute does not work: on r06 and on
-  r04 the router reported some 850,000 violations on wires that the ECO had
-  not touched. The router's own checker also flags 54 violations in a 30 um
-  box of r06's clean routed database, so the router judges wires read back
-  from the database differently from those it has just written. Until that
-  is solved, `make signoff`, which runs the ECO, stops at the ECO's reroute.
-- One `make signoff` from a clean checkout, with the ECO and the Vt step.
-  r06's `signoff` run ended `SIGNOFF PASS`, but its stages were run one at a
-  time, and the whole chain takes about six and a half hours.
-- The Vt step (`make vt-step`, `flow/vt_swap.tcl`, `signoff/fdp_vt.toml`),
-  tried on r04 and r06 but not yet signed off, and the hand-off views from
-  its database.
+- The clock report on r06e's Vt step database: one `clk_core` trunk pin
+  (`clkbuf_3_4_0_clk_core_root/A`, behind a `BUFx8` that the tree stage
+  sized on estimated wires) sees 63.7 ps of slew at TT, against 60 ps. The
+  ECO moved both clock port buffers to their pins, which cured the 83.4 ps of
+  r06, but it did not yet size clock drivers. It now gives a clock driver the
+  next stronger buffer where its loads see more than 50 ps at SS on the
+  extracted wires (on r06e's database that names this `BUFx8` and seven more
+  drivers), which no routed run has used yet.
+- The Vt step's `signoff` run lacked `--record`, so its `record` group failed;
+  `make signoff` now passes it.
+- One `make signoff` from a clean checkout. Run r07 is that run, in a fresh
+  clone: its flow reached the final stage (setup +33.2 ps, clock report passing
+  with 58.3 ps worst slew at TT), and its `make signoff` (ECO, both sign-off
+  runs, Vt step, views and checks) was started at commit ce602e5 or later and
+  takes about four hours, so its figures are not in this file.
+- CI took 27 minutes in a fresh clone on a loaded machine (synthesis 8.6,
+  floorplan 3.5 and global placement 11 minutes, then the early sign-off run
+  2.8 minutes; the function checks, 8.2 minutes, run beside them), against the
+  aim of 20. It no longer runs resizing and legalisation, which took about
+  11 minutes. Synthesis and global placement are the flow's own settings,
+  which the frozen design keeps.
 
-Every open item stands in `signoff/pending`.
+Every open item of the design stands in `signoff/pending`.
 
 ## Tools
 
