@@ -91,3 +91,51 @@ wire length                                497,048 um        497,078 um
 
 The worst setup path is now ``u_resample/step[0]`` to the enable of a clock
 gate copy, and the worst hold at FF is a weight SRAM write-data pin.
+
+Vt step and the steps after it
+==============================
+
+``make signoff-steps`` then ran the Vt step on the ECO's database, the Vt
+step's own sign-off run, the views and the project's checks.
+
+.. code-block:: text
+
+   vt: before: SLVT 31745 (30.60%), LVT 8502 (8.19%), RVT 63511 (61.21%)
+   vt: after: SLVT 19745 (19.03%), LVT 20502 (19.76%), RVT 63511 (61.21%)
+   PASS  frozen       27 of 27 items passed, 592 s
+   PASS  slack        36 of 36 items passed, 762 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fdp_vt: run once with --record, and commit it
+   SIGNOFF FAIL fdp_vt (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The Vt step's sign-off run passed every check group but ``record``: the
+target did not give it ``--record``, and it now does. The frozen check found
+no change to ports, pins, outline, placement, clock tree, logic or any layer.
+Its power at SS fell from 73.7 to 72.7 mW, and its leakage at SS from 3.95 to
+3.28 mW.
+
+=======================  ======================================================  =======
+project check            result on the Vt step's database                        verdict
+=======================  ======================================================  =======
+views-check              27 checks on every view read back                       pass
+utilization              54.25% at floorplan, 56.71% final                       pass
+Vt mix                   SLVT 19.03%, LVT 19.76%, RVT 61.21%                     pass
+leakage at TT            1.4072 mW before the step, 1.3034 mW after              pass
+scan flush               16 chains, 1,232 shift cycles                           pass
+four-state check         166 ``clk_core`` edges                                  pass
+floorplan check          every verdict                                           pass
+clock report             one ``clk_core`` pin at 63.7 ps at TT (limit 60)        fail
+=======================  ======================================================  =======
+
+The scan flush failed first, because the Vt step did not copy the chain
+report beside its database. ``scripts/vt.mk`` now copies it, and the flush
+was run again by hand with the copied report (``make scan-flush``).
+
+The clock report's miss is at ``clkbuf_3_4_0_clk_core_root/A`` (63.7 ps at
+TT, 62.5 ps at FF), on the trunk net ``clknet_2_2_0_clk_core_root``, which a
+``BUFx8`` at (187.7, 84.8) um drives to three trunk buffers up to 60 um away.
+The tree stage sized that driver on estimated wires, and r06 had the same pin
+behind its port buffer miss. The ECO now gives such drivers the next stronger
+buffer on the extracted wires; a read-only trial of that step on this
+database names this ``BUFx8`` (68.9 ps at its loads at SS) and seven more
+drivers between 50.7 and 56.3 ps. It has not run on a routed database.
