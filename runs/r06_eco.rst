@@ -134,8 +134,9 @@ was run again by hand with the copied report (``make scan-flush``).
 The clock report's miss is at ``clkbuf_3_4_0_clk_core_root/A`` (63.7 ps at
 TT, 62.5 ps at FF), on the trunk net ``clknet_2_2_0_clk_core_root``, which a
 ``BUFx8`` at (187.7, 84.8) um drives to three trunk buffers up to 60 um away.
-The tree stage sized that driver on estimated wires, and r06 had the same pin
-behind its port buffer miss. The ECO now gives such drivers the next stronger
+The tree stage sized that driver on estimated wires. r06's report had two
+pins over 60 ps, the port buffer's input at 83.4 ps and one more, which was
+not named in its log. The ECO now gives such drivers the next stronger
 buffer on the extracted wires; a read-only trial of that step on this
 database names this ``BUFx8`` (68.9 ps at its loads at SS) and seven more
 drivers between 50.7 and 56.3 ps. It has not run on a routed database.
