@@ -70,3 +70,11 @@ The means are 5.3 ps apart at SS. The worst tree pin slew at TT is 58.3 ps
 at ``clkbuf_leaf_24_clk_core_root/A`` (limit 60 ps), and the port buffers
 stand at their pins. This is not a sign-off figure: the database has not yet
 been through the ECO and a ``signoff`` run.
+
+make signoff
+============
+
+``make signoff NUM_CORES=10`` started in the clone at commit c429759, after
+``git pull``. The pull touched no flow stage's input, and ORFS only merged the
+GDS again before the ECO began on the final database. Its results are not in
+this record yet.

@@ -105,6 +105,8 @@ Open:
   with 58.3 ps worst slew at TT), and its `make signoff` (ECO, both sign-off
   runs, Vt step, views and checks) was started at commit ce602e5 or later and
   takes about four hours, so its figures are not in this file.
+- Release 1.0 is not made: it waits for r07's `make signoff`, after which
+  `signoff run signoff/fdp.toml --release` runs if every check passes.
 - CI took 27 minutes in a fresh clone on a loaded machine (synthesis 8.6,
   floorplan 3.5 and global placement 11 minutes, then the early sign-off run
   2.8 minutes; the function checks, 8.2 minutes, run beside them), against the
