@@ -76,5 +76,23 @@ make signoff
 
 ``make signoff NUM_CORES=10`` started in the clone at commit c429759, after
 ``git pull``. The pull touched no flow stage's input, and ORFS only merged the
-GDS again before the ECO began on the final database. Its results are not in
-this record yet.
+GDS again before the ECO began on the final database. The ECO's repair on the extracted
+wires:
+
+.. code-block:: text
+
+   worst slack max 29.57
+   worst slack min 6.58
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+   eco: clock driver clkbuf_5_7_0_clk_core_root BUFx16f_ASAP7_75t_SL, 61.6 ps at its loads, made BUFx24_ASAP7_75t_SL
+   eco: clock driver clkbuf_2_2_0_clk_core_root BUFx8_ASAP7_75t_SL, 56.2 ps at its loads, made BUFx12f_ASAP7_75t_SL
+   [INFO RSZ-0033] No hold violations found.
+   eco: 103741 cells held in place
+   eco: 16 nets with new, moved or resized pins
+   eco: wires of 104502 nets removed
+
+Eight clock drivers in all got a stronger buffer, each with 51.1 to 61.6 ps
+at its loads at SS. The port buffers already stood at their pins. The
+reroute, the sign-off runs and the steps after them had not finished when
+this record was written.
