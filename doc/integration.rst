@@ -389,6 +389,8 @@ file                                   contents
 ``fdp_ss.lib``, ``fdp_ff.lib``         timing model of cell ``fdp`` at SS and at FF
 ``fdp_ss.spef``, ``fdp_ff.spef``       extracted parasitics of every routed net
 ``fdp_func.sdc``, ``fdp_shift.sdc``    constraints of the functional and scan shift modes
+``NOTES.txt``                          what each file holds, which figures are estimates, and the
+                                       database and commit that the views come from
 =====================================  ===============================================================
 
 ``make views`` writes all of them from the final database and its GDS into

@@ -26,6 +26,8 @@ endif
 ifneq ($(VIEWS_PARASITICS),placement)
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/fdp.gds
 endif
+	{ cat scripts/views_notes.txt; echo; \
+	  echo "Written from $(VIEWS_ODB) at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)."; } > $(VIEWS_DIR)/NOTES.txt
 
 # each view read back once, each Liberty in a session of its own
 VIEWS_CHECK_OPENROAD = FLOW_HOME=$(FLOW_HOME) FDP_VIEWS=$(VIEWS_DIR) FDP_DIE='$(DIE_AREA)' FDP_VIEWS_FILES='$(VIEWS_FILES)' \
