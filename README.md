@@ -14,23 +14,27 @@ hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 
 The design is **not signed off**. The figures below come from run r06 (RTL
 commit 5b89e17, flow commit a6fbe2c) after the post-route ECO of commit
-b7ec3f2 (r06e, record in `runs/r06_eco.rst`) and the Vt step on its database,
-unless a row names another run. The steps after the ECO ran with
-`make signoff-steps` at commits ad1fd29 (the sign-off run), 137f9b9 (the Vt
-step, views and measurements; the scan flush was repeated by hand after
-a9cf1f3 gave it its chain report) and 8115b72 (the Vt step's sign-off run and
-the clock report). The whole `signoff` run on the ECO's
-database, in both modes (`func` and `shift`) and with `--record`, ended
-`SIGNOFF PASS` (figures in `runs/signoff.csv`). The Vt step's own `signoff`
-run (`signoff/fdp_vt.toml`, with its `[frozen]` table) passed 29 check groups
-but ended `SIGNOFF FAIL` in the group `record` alone, because `make signoff`
-did not yet give it `--record`, so `runs/signoff.csv` has no row for it. Every project
-check passes on the Vt step's database but the clock report, which measures
-63.7 ps of slew at TT at one pin of the `clk_core` trunk (limit 60 ps). One
-`make signoff` from a clean checkout has not finished yet: run r07 (record in
-`runs/r07_clean_checkout.rst`) is that run, and it has reached the ECO with a
-final database that passes the clock report. Bench and function figures come
+b7ec3f2 (r06e, record in `runs/r06_eco.rst`) and the Vt step on its
+database, unless a row names another run. Bench and function figures come
 from the commit that carries this file.
+
+The whole `signoff` run on the ECO's database, in both modes (`func` and
+`shift`) and with `--record`, ended `SIGNOFF PASS` (figures in
+`runs/signoff.csv`). The Vt step's own `signoff` run (`signoff/fdp_vt.toml`,
+with its `[frozen]` table) passed 29 check groups but ended `SIGNOFF FAIL` in
+the group `record` alone: `make signoff` did not yet give it `--record`, so
+`runs/signoff.csv` has no row for it. Every project check passes on the Vt
+step's database but the clock report, which measures 63.7 ps of slew at TT
+at one pin of the `clk_core` trunk (limit 60 ps). The steps after the ECO
+ran with `make signoff-steps` at commits ad1fd29 (the sign-off run), 137f9b9
+(the Vt step, views and measurements; the scan flush was repeated by hand
+after a9cf1f3 gave it its chain report) and 2a5cc54 (the Vt step's sign-off
+run and the clock report).
+
+One `make signoff` from a clean checkout has not finished yet. Run r07
+(record in `runs/r07_clean_checkout.rst`) is that run: its final database
+passed the clock report before the ECO, and its ECO was routing when this
+file was written.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
