@@ -94,5 +94,7 @@ wires:
 
 Eight clock drivers in all got a stronger buffer, each with 51.1 to 61.6 ps
 at its loads at SS. The port buffers already stood at their pins. The
-reroute, the sign-off runs and the steps after them had not finished when
-this record was written.
+reroute ended clean after eight passes (21,195, 1,836, 805, 15, 2, 1, 1 and
+0 violations) in 1 h 2 min at 10 threads, with a peak of 36.7 GB. The final
+stage of the ECO, both sign-off runs, the Vt step, the views and the
+project's checks had not finished when this record was written.

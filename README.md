@@ -33,8 +33,9 @@ run and the clock report).
 
 One `make signoff` from a clean checkout has not finished yet. Run r07
 (record in `runs/r07_clean_checkout.rst`) is that run: its final database
-passed the clock report before the ECO, and its ECO was routing when this
-file was written.
+passed the clock report before the ECO, and the ECO's reroute ended clean,
+with eight clock drivers made stronger. Its sign-off runs had not started
+when this file was written.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
