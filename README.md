@@ -108,7 +108,7 @@ Open:
 - One `make signoff` from a clean checkout. Run r07 is that run, in a fresh
   clone: its flow reached the final stage (setup +33.2 ps, clock report passing
   with 58.3 ps worst slew at TT), and its `make signoff` (ECO, both sign-off
-  runs, Vt step, views and checks) was started at commit ce602e5 or later and
+  runs, Vt step, views and checks) was started at commit c429759 and
   takes about four hours, so its figures are not in this file.
 - Release 1.0 is not made: it waits for r07's `make signoff`, after which
   `signoff run signoff/fdp.toml --release` runs if every check passes.
