@@ -43,23 +43,28 @@ finish:
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(BUILD)/results/asap7/fdp/$(ECO_VARIANT)
 
-# the ECO reruns only when the routed database or its own scripts are newer than its result
+# the ECO reruns only when the routed database or its own scripts are newer than its stamp, which
+# is written last, so that a stage cut off part way (its database already written) is run again
 ECO_ODB = $(ECO_RESULTS)/6_final.odb
+ECO_DONE = $(ECO_RESULTS)/eco.done
 
 eco: finish
-	$(MAKE) --no-print-directory $(ECO_ODB)
+	$(MAKE) --no-print-directory $(ECO_DONE)
 
-$(ECO_ODB): $(RESULTS)/6_1_fill.odb flow/eco.tcl flow/final_report.tcl
+$(ECO_DONE): $(RESULTS)/6_1_fill.odb flow/eco.tcl flow/final_report.tcl
+	rm -f $(ECO_DONE)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_input.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_input.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_ODB)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(addprefix $(ECO_RESULTS)/6_final.,odb def v spef gds)
 	mkdir -p $(BUILD)/reports/asap7/fdp/$(ECO_VARIANT)
 	cp $(BUILD)/reports/asap7/fdp/$(VARIANT)/scan_chains.txt $(BUILD)/reports/asap7/fdp/$(ECO_VARIANT)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: the repair wrote no database" >&2; exit 1; }
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	@test -s $(ECO_RESULTS)/6_final.gds || { echo "eco: no GDS written" >&2; exit 1; }
+	touch $(ECO_DONE)
 
 # CI stops at global placement, whose database carries the stitched chains and every constraint
 GLOBAL_PLACE_ODB = $(RESULTS)/3_3_place_gp.odb
