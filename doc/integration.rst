@@ -424,8 +424,10 @@ at 100 MHz and is signed off inside the block.
 into OpenROAD (each Liberty in a session of its own), the netlist and both
 SPEF files against the cell libraries, and the GDS into KLayout. It checks
 the macro's size against the outline, the pins against the netlist's ports,
-the supply pins on M9, the Liberty area, clock pins and arcs, the SPEF design
-name and net names, and the GDS top cell, bounding box and layers. It fails
+the supply pins on M9, the Liberty area, clock pins and arcs, that the FF
+model's mean output delay is below 90% of the SS model's (a model written
+while the slow corner was also loaded would carry the slow delays), the SPEF
+design name and net names, and the GDS top cell, bounding box and layers. It fails
 on any warning of the tools. It does not read the SDC files back.
 
 The views of r06e were written from its Vt step database by ``make views``

@@ -194,6 +194,27 @@ if {$step in {ss ff}} {
   }
 }
 
+# a fast model written in a session that also held the slow corner carries the slow delays
+proc mean_delay {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach {match table} [regexp -all -inline {cell_(?:rise|fall)\s*\([^)]*\)\s*\{[^\}]*?values\s*\(([^;]*)\)} $text] {
+    lappend values {*}[regexp -all -inline {[-+0-9.eE]+} $table]
+  }
+  if {![llength $values]} { error "[file tail $path] has no cell_rise or cell_fall table" }
+  return [list [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [llength $values]]
+}
+
+if {$step eq "ff"} {
+  check ff_faster {
+    lassign [mean_delay $views/fdp_ff.lib] fast count
+    lassign [mean_delay $views/fdp_ss.lib] slow
+    list [expr {$fast < 0.9 * $slow}] [format "mean output delay %.1f ps at FF, %.1f ps at SS, over %d values" $fast $slow $count]
+  }
+}
+
 # netlist and parasitics
 if {$step eq "netlist"} {
   check netlist_read {
