@@ -5,24 +5,16 @@ SIGNOFF_VT_OUT ?= build/signoff/fdp_vt
 ECO_ODB = $(ECO_RESULTS)/6_final.odb
 FINAL_ODB = $(VT_RESULTS)/6_final.odb
 FINAL_SPEF = $(SIGNOFF_VT_OUT)/parasitics/SS.spef
-SIGNOFF_STEPS = signoff-run vt-step signoff-vt views-final views-check measure-clocks measure-utilization measure-vt \
-  measure-leakage-before measure-leakage scan-flush xcheck check-floorplan
 
 .PHONY: signoff signoff-steps signoff-run signoff-vt views-final measure-leakage-before
 
 signoff: eco
 	$(MAKE) --no-print-directory signoff-steps
 
-# every step runs even after a failure, so that one run lists every miss
+# the steps run in three lanes, see scripts/signoff_steps.sh
 signoff-steps:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step MEASURE_ODB=$(FINAL_ODB) MEASURE_CLOCK_ODB=$(FINAL_ODB) \
-	    MEASURE_SPEF=$(FINAL_SPEF) SCAN_ODB=$(FINAL_ODB) VT_INPUT=$(ECO_ODB) || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: PASS"
+	scripts/signoff_steps.sh MEASURE_ODB=$(FINAL_ODB) MEASURE_CLOCK_ODB=$(FINAL_ODB) \
+	  MEASURE_SPEF=$(FINAL_SPEF) SCAN_ODB=$(FINAL_ODB) VT_INPUT=$(ECO_ODB)
 
 # only SIGNOFF PASS counts, an open item on the pending list is still a miss
 signoff-run:
