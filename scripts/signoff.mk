@@ -34,3 +34,15 @@ views-final:
 # TT leakage of the ECO's database, before the Vt step
 measure-leakage-before:
 	$(MAKE) --no-print-directory measure-leakage MEASURE_ODB=$(ECO_ODB)
+
+# the release bars on the ECO's database, run after make signoff; nothing may stand in signoff/pending
+SIGNOFF_RELEASE_OUT ?= build/signoff/fdp-release
+
+.PHONY: release
+
+release:
+	@test -s $(ECO_ODB) || { echo "release: no database at $(ECO_ODB)" >&2; exit 1; }
+	@mkdir -p $(dir $(SIGNOFF_RELEASE_OUT))
+	signoff run $(SIGNOFF_CONFIG) -D build=$(ECO_RESULTS) --out $(SIGNOFF_RELEASE_OUT) -j $(NUM_CORES) --release 2>&1 | \
+	  tee $(SIGNOFF_RELEASE_OUT).log; \
+	tail -1 $(SIGNOFF_RELEASE_OUT).log | grep -q '^SIGNOFF PASS'
