@@ -95,6 +95,24 @@ wires:
 Eight clock drivers in all got a stronger buffer, each with 51.1 to 61.6 ps
 at its loads at SS. The port buffers already stood at their pins. The
 reroute ended clean after eight passes (21,195, 1,836, 805, 15, 2, 1, 1 and
-0 violations) in 1 h 2 min at 10 threads, with a peak of 36.7 GB. The final
-stage of the ECO, both sign-off runs, the Vt step, the views and the
-project's checks had not finished when this record was written.
+0 violations) in 1 h 2 min at 10 threads, with a peak of 36.7 GB.
+
+Where r07 stopped
+=================
+
+The run was cut off twice and never reached a sign-off run.
+
+The first ``make signoff`` was stopped while the ECO's final stage wrote its
+reports, after ``6_final.odb`` had been written but before the GDS. The
+``make eco`` target of that commit was the database itself, so a second
+``make`` would have taken the cut-off stage as made. Commit 965a2ae made the
+target a stamp that is written after the GDS, and the recipe removes the
+ECO's earlier outputs before it starts.
+
+``make signoff NUM_CORES=10`` was then started again at 965a2ae. ORFS merged
+the base GDS once more (31 s, cause not looked into), and the ECO ran from the
+start. Its repair printed the same lines as the first time (worst slack max
+29.57 and min 6.58, two slew buffers, the same eight clock drivers, 16 nets
+changed), so the step repeats at a fixed thread count. The machine was
+replaced while the reroute was in its first pass, and its build folder was
+lost with it. Run r08 is the next ``make signoff`` from a clean checkout.
