@@ -5,13 +5,14 @@ Haweswater-FDP integration
 Haweswater-FDP is delivered as one flat ASAP7 hard macro with eight SRAM
 macros inside. It is placed between the ISP, which abuts its west edge, and
 the NoC bridge to its east. The host port, both clocks, the resets and the
-scan ports enter from the north. The design to be handed off is run r06 after its
-post-route ECO and Vt step (r06e), which has passed every check group of its
-sign-off runs. The figures below come from r06e's Vt step database (flow
-variant ``vt``) unless they name another run, and each figure names the run
-that produced it. The ECO and the Vt step change no macro, pin or outline, so
-the floorplan figures of r06 stand. The design is not yet signed off, and the
-items that remain are listed under Open items.
+scan ports enter from the north. The design handed off is release 1.0, the
+Vt step database (flow variant ``vt``) of run r08, which is one
+``make signoff`` from a clean checkout. The figures below come from that
+database or from r08's sign-off of the ECO database before it, unless they
+name another run. The ECO and the Vt step change no macro, pin or outline, and
+r08 placed the macros and pins with the same scripts as r06, so the floorplan
+figures of r06 stand. Both sign-off runs of r08 (the ECO database and the
+Vt step database) ended ``SIGNOFF PASS``, and every project check passed.
 
 Outline
 =======
@@ -55,8 +56,8 @@ instance                         master            orientation  lower-left corne
 Run r06 leaves one M4 pitch between stacked memories, so the M4 spacing miss
 of r04 between the stacked tile memories is gone. Detailed routing of r06
 ended clean after five passes, and the routing, drc and lvs checks of its
-sign-off pass. The block holds 103,752 standard cells in r06 (taps, fill and
-decap left out), at a utilization of 56.70%.
+sign-off pass, as they do in r08. The block holds 103,751 standard cells in
+r08 (taps, fill and decap left out), at a utilization of 56.71%.
 
 Pin map
 =======
@@ -162,23 +163,26 @@ driver's.
 In r06's routed database the tree builder had moved the ``clk_core`` port
 buffer 83 um from its pin to the root of the trunk, which left the port's own
 driver on that wire with 83.4 ps of slew at TT. The post-route ECO put both
-port buffers back inside their pins and routed the design again, so in r06e
-the buffers stand where this section says, and the flow now places them there
-after the tree is built. One pin of the ``clk_core`` trunk in r06e still sees
-more than the Specification's 60 ps at TT.
+port buffers back inside their pins and routed the design again, and the flow
+now places them there after the tree is built. One trunk pin of r06e then saw
+63.7 ps at TT behind a driver that the tree stage had sized on estimated
+wires, so the ECO now gives every clock driver whose loads see more than 50 ps
+at SS on the extracted wires the next stronger buffer. In r08 it strengthened
+eight drivers, and every tree pin stays within the Specification's 60 ps at TT.
 
 =====================================================  ========  ========  ============================
-check (r06e after the Vt step, routed)                 figure    limit     source
+check (r08 after the Vt step, routed)                  figure    limit     source
 =====================================================  ========  ========  ============================
-registers on port paths, from the clock mean           18.2 ps   47.2 ps   sign-off
-slew at the register clock pins, TT                    42.4 ps   60 ps     sign-off
-slew at ``clkbuf_3_4_0_clk_core_root/A``, TT           63.7 ps   60 ps     project's clock report
+registers on port paths, from the clock mean           13.4 ps   47.2 ps   sign-off
+slew at the register clock pins, TT                    39.4 ps   60 ps     sign-off
+slew at every tree pin, TT (worst at                   57.1 ps   60 ps     project's clock report
+``clkbuf_leaf_24_clk_core_root/A``)
 =====================================================  ========  ========  ============================
 
 Insertion delay
 ---------------
 
-The figures below come from the project's clock report on r06e's Vt step
+The figures below come from the project's clock report on r08's Vt step
 database with the extracted parasitics of its sign-off run, in the functional mode. Arrivals are
 late arrivals with the 5% derate. The range covers every clock pin of the
 tree, the clock-gate inputs included, while the mean and the skew cover the
@@ -187,18 +191,16 @@ register and SRAM clock pins. At TT only the mean and the skew are given.
 ==========  ======  ====================  ===============  ==========
 clock       corner  insertion delay (ps)  mean (ps)        skew (ps)
 ==========  ======  ====================  ===============  ==========
-clk_core    SS      213.6 to 295.8        271.9            41.3
-clk_ctrl    SS      244.5 to 301.2        286.2            23.8
-clk_core    FF      141.6 to 197.6        181.4            30.8
-clk_ctrl    FF      161.9 to 198.5        187.5            18.1
-clk_core    TT                            212.5            34.2
-clk_ctrl    TT                            221.0            20.1
+clk_core    SS      214.6 to 287.6        267.9            41.1
+clk_ctrl    SS      230.9 to 288.1        274.5            21.3
+clk_core    FF      143.2 to 194.5        179.0            29.1
+clk_ctrl    FF      152.2 to 190.8        180.2            15.9
+clk_core    TT                            209.6            32.5
+clk_ctrl    TT                            212.2            17.8
 ==========  ======  ====================  ===============  ==========
 
-The means differ by 14.3 ps at SS and 6.1 ps at FF, against the
-Specification's 30 ps. The ECO's port buffer moves made ``clk_core`` about
-26 ps earlier than in r06 (mean 297.8 ps at SS) and ``clk_ctrl`` about 7 ps
-earlier (293.6 ps).
+The means differ by 6.6 ps at SS and 1.3 ps at FF, against the
+Specification's 30 ps. The figures are the same in the ``shift`` mode.
 
 For balancing, the top takes the mean as the block's latency behind each
 clock port. The port budgets count from the mean arrival at the registers,
@@ -240,23 +242,23 @@ mean of its clock at every corner (``at_mean_arrival``), so each budget is
 the time that the top may spend between that mean clock arrival and the
 block's pin.
 Registers on port paths must lie within 47.2 ps of that mean (5% of the core
-period), a limit of the Specification, and in r06e's sign-off they lie at most
-18.2 ps from it. The project's constraint files source ``/opt/signoff/sdc.tcl`` of the
+period), a limit of the Specification, and in r08's sign-off they lie at most
+13.4 ps from it. The project's constraint files source ``/opt/signoff/sdc.tcl`` of the
 installed ``signoff`` command, which defines ``at_mean_arrival``. The SDC
 views are written with those references resolved to register clock pins, so
 a top-level timer reads them without that file.
 
-With these budgets the sign-off of r06e's Vt step database gives the worst
+With these budgets the sign-off of r08's Vt step database gives the worst
 slacks below, on extracted parasitics.
 
 =====================  ======  ===========
 check                  corner  slack (ps)
 =====================  ======  ===========
-setup, func            SS      +23.6
-hold, func             FF      +6.8
-hold, func             SS      +29.0
-hold, func             TT      +17.5
-setup, scan shift      SS      +1,499.9
+setup, func            SS      +31.5
+hold, func             FF      +6.3
+hold, func             SS      +33.7
+hold, func             TT      +19.5
+setup, scan shift      SS      +1,516.4
 =====================  ======  ===========
 
 Resets
@@ -336,11 +338,11 @@ here.
 ============================================  ===============  ===============  ========================
 grid                                          VDD drop         VSS drop         source
 ============================================  ===============  ===============  ========================
-r06, mesh at 10.8 um centred on the core      1.15% (7.2 mV)   1.29% (8.1 mV)   sign-off
+r08, mesh at 10.8 um centred on the core      1.15% (7.2 mV)   1.29% (8.1 mV)   sign-off, at the NMS SRAM
 r04, grid at 21.6 um above M6                 2.81% (17.7 mV)  not read         sign-off, at the NMS SRAM
 ============================================  ===============  ===============  ========================
 
-The r06 figures are the drops of the block's own grid, from its M9 pins down,
+The r08 figures are the drops of the block's own grid, from its M9 pins down,
 and stay within the 2% that the block takes. At the 21.6 um pitch of r04 the
 last M8 and M9 straps stopped 20 um short of the east edge (the
 Specification, Power grid).
@@ -355,25 +357,25 @@ touches no port, pin, wire, placement or clock tree. Its own sign-off
 configuration holds these frozen, so the outline, pin map and clock figures
 in this document stand after it.
 
-The step ran on r06e's ECO database. Its own sign-off run found no change
-to ports, pins, outline, placement, clock tree, logic or any metal and via
-layer, and passed every check group but ``record`` (see Open items). The
+The step ran on r08's ECO database. Its own sign-off run found no change
+to ports, pins, pin order, outline, placement, clock tree, logic or any metal
+and via layer, and ended ``SIGNOFF PASS``. The
 cell shares come from the project's Vt script and the leakage from its
 leakage script. Cells counted are the standard cells without taps, fill and
 decap.
 
 =======================================  =================  ==================
-figure (r06e)                            ECO database       after the Vt step
+figure (r08)                             ECO database       after the Vt step
 =======================================  =================  ==================
-cells counted                            103,758            103,758
-SLVT share of cells                      30.60%             19.03%
-LVT share of cells                       8.19%              19.76%
-RVT share of cells                       61.21%             61.21%
-leakage at TT                            1.407 mW           1.303 mW
-leakage at TT, standard cells            0.376 mW           0.272 mW
+cells counted                            103,751            103,751
+SLVT share of cells                      30.66%             19.09%
+LVT share of cells                       8.17%              19.73%
+RVT share of cells                       61.17%             61.17%
+leakage at TT                            1.408 mW           1.304 mW
+leakage at TT, standard cells            0.377 mW           0.273 mW
 leakage at TT, SRAMs                     1.031 mW           1.031 mW
-setup at SS, func (sign-off)             +23.6 ps           +23.6 ps
-hold at FF, func (sign-off)              +6.8 ps            +6.8 ps
+setup at SS, func (sign-off)             +31.5 ps           +31.5 ps
+hold at FF, func (sign-off)              +6.3 ps            +6.3 ps
 =======================================  =================  ==================
 
 Hand-off views
@@ -430,10 +432,11 @@ while the slow corner was also loaded would carry the slow delays), the SPEF
 design name and net names, and the GDS top cell, bounding box and layers. It fails
 on any warning of the tools. It does not read the SDC files back.
 
-The views of r06e were written from its Vt step database by ``make views``
-and read back by ``make views-check``, which passed (27 checks, with a GDS of
-255 cells and 42 layers, and both Liberty files with 143 setup, 143 hold and
-123 clock-to-output arcs).
+The views of release 1.0 were written from r08's Vt step database by
+``make views`` and read back by ``make views-check``, which passed (29
+checks, with a GDS of 251 cells and 42 layers, both Liberty files with 143
+setup, 143 hold and 123 clock-to-output arcs, and a mean output delay of
+287.2 ps at FF against 497.3 ps at SS).
 
 Estimates
 ---------
@@ -454,18 +457,16 @@ The chip's own layout receives the SRAMs as empty cells as well.
 Open items
 ==========
 
-The design is not signed off. The items below are open, each with the last
-figure and the run that measured it. The pending list of the sign-off
-configuration holds the clock slew (``clock_report``).
+Nothing stands in the pending list of the sign-off configuration. The items
+below are left for the chip team or were noted and not followed up.
 
-=========================  ===================================================  ==========================================
-item                       last figure                                          state
-=========================  ===================================================  ==========================================
-sign-off                   ``SIGNOFF PASS`` on the ECO database with figures    one ``make signoff`` from a clean
-                           recorded; the Vt step's run passed every group but   checkout (r07) is under way, with
-                           ``record``, which had no ``--record`` (r06e)         ``--record`` on both runs
-clock slew                 63.7 ps at TT at ``clkbuf_3_4_0_clk_core_root/A``,   the ECO now sizes clock drivers on
-                           one trunk pin behind a ``BUFx8`` (r06e); 58.3 ps     extracted wires; not yet run on a
-                           worst in r07's final database before its ECO         routed database
-clock port offset          not set                                              open, set at the top
-=========================  ===================================================  ==========================================
+=========================  ============================================================================
+item                       state
+=========================  ============================================================================
+clock port offset          not set, set at the top from the insertion delays above
+timing models              no arcs on ``scan_en``, ``scan_mode``, the unread address bits and the
+                           constant response bits, and no model of the scan shift mode
+SRAM figures               estimates, from the typical-only views (see Estimates)
+parasitics                 the Vt step's timer found 234 drivers without parasitics in r08's
+                           sign-off SPEF, not looked into
+=========================  ============================================================================

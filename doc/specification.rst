@@ -659,9 +659,9 @@ detailed router flags wires that it reads back from a routed database: an
 incremental reroute reported some 850,000 violations on untouched wires in
 its first pass on r04 and on r06, and the router's checker finds 54
 violations in a 30 um box of r06's clean database. A full reroute on the
-same guides converges like the flow's own detailed routing (on r06, clean
-after six passes in 51 minutes, against five passes in 59 minutes for the
-flow's own). The ECO fails if
+same guides converges like the flow's own detailed routing (on r08 at 12
+threads, clean after eight passes in 38 minutes, against five passes in 36
+minutes for the flow's own). The ECO fails if
 the router leaves any violation, then fills and writes the final database,
 netlist, parasitics and GDS, which sign-off reads.
 
@@ -696,19 +696,19 @@ step stops at SLVT 20% and RVT 40% of the standard cells, five points inside
 the limits.
 
 ======================================  ================  ================
-figure (r06 after the ECO)              before            after
+figure (r08 after the ECO)              before            after
 ======================================  ================  ================
-SLVT cells                              30.60%            19.03%
-LVT cells                               8.19%             19.76%
-RVT cells                               61.21%            61.21%
-TT leakage                              1.407 mW          1.303 mW
-TT leakage of standard cells            0.376 mW          0.272 mW
-setup at SS, func                       +23.6 ps          +23.6 ps
-setup at SS, shift                      +1,507.5 ps       +1,499.9 ps
-hold at FF, func and shift              +6.8 ps           +6.8 ps
+SLVT cells                              30.66%            19.09%
+LVT cells                               8.17%             19.73%
+RVT cells                               61.17%            61.17%
+TT leakage                              1.408 mW          1.304 mW
+TT leakage of standard cells            0.377 mW          0.273 mW
+setup at SS, func                       +31.5 ps          +31.5 ps
+setup at SS, shift                      +1,518.1 ps       +1,516.4 ps
+hold at FF, func and shift              +6.3 ps           +6.3 ps
 ======================================  ================  ================
 
-The step swapped 12,000 cells from SLVT to LVT in 13 minutes, on the ECO's
+The step swapped 12,000 cells from SLVT to LVT in 11 minutes, on the ECO's
 database and the parasitics of its sign-off run. The cell shares come from
 the project's Vt script and the leakage from its leakage script, both on
 the databases before and after the step. The SRAMs' leakage (1.031 mW, from

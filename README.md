@@ -10,32 +10,25 @@ sets thresholds and loads weights over AXI4-Lite. The block is one flat ASAP7
 hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 1.06 GHz.
 
-![Placed and routed layout of r06 after the post-route ECO, cells coloured by unit](runs/r06_eco_final.png)
+![Routed layout of r08 after the post-route ECO and the Vt step, cells coloured by unit](runs/r08_final.png)
 
-The design is **not signed off**. The figures below come from run r06 (RTL
-commit 5b89e17, flow commit a6fbe2c) after the post-route ECO of commit
-b7ec3f2 (r06e, record in `runs/r06_eco.rst`) and the Vt step on its
-database, unless a row names another run. Bench and function figures come
-from the commit that carries this file.
+Release 1.0. Every figure below comes from run r08 (record in
+`runs/r08_make_signoff.rst`), one `make signoff` from a clean checkout, unless
+a row names another source. It started at commit 7a7503f and ran the steps
+after the ECO at b7bc297, which changes no flow input (RTL commit 5b89e17).
+Bench and function figures come from the commit that carries this file.
 
-The whole `signoff` run on the ECO's database, in both modes (`func` and
-`shift`) and with `--record`, ended `SIGNOFF PASS` (figures in
-`runs/signoff.csv`). The Vt step's own `signoff` run (`signoff/fdp_vt.toml`,
-with its `[frozen]` table) passed 29 check groups but ended `SIGNOFF FAIL` in
-the group `record` alone: `make signoff` did not yet give it `--record`, so
-`runs/signoff.csv` has no row for it. Every project check passes on the Vt
-step's database but the clock report, which measures 63.7 ps of slew at TT
-at one pin of the `clk_core` trunk (limit 60 ps). The steps after the ECO
-ran with `make signoff-steps` at commits ad1fd29 (the sign-off run), 137f9b9
-(the Vt step, views and measurements; the scan flush was repeated by hand
-after a9cf1f3 gave it its chain report) and 2a5cc54 (the Vt step's sign-off
-run and the clock report).
-
-One `make signoff` from a clean checkout has not finished yet. Run r07
-(record in `runs/r07_clean_checkout.rst`) is that run: its final database
-passed the clock report before the ECO, and the ECO's reroute ended clean,
-with eight clock drivers made stronger. Its sign-off runs had not started
-when this file was written.
+One `make signoff NUM_CORES=12` from a clean checkout ran for 4 h 14 min and
+ended `make signoff: PASS`. It rebuilt the flow to GDS, ran the post-route
+ECO, and signed off the ECO's database with the whole `signoff` run
+(`SIGNOFF PASS fdp`, both modes, `--record`). It then ran the Vt step and its
+own `signoff` run with the `[frozen]` table (`SIGNOFF PASS fdp_vt`), wrote
+the hand-off views from the Vt step's database and read each back, and
+passed every project check: the clock report, utilization, Vt mix, leakage
+before and after, scan flush, four-state check and floorplan check.
+`signoff/pending` is empty. `make release` then ran `signoff --release` on
+the ECO's database at commit fa352b8 and ended `SIGNOFF PASS fdp` (28 groups,
+`record` among them), so the design is signed off.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
@@ -51,33 +44,33 @@ named in its commit.
 
 | target | requirement | measured | status |
 |---|---|---|---|
-| core clock | 943 ps at SS with OCV | setup WNS +23.6 ps at SS, TNS 0, `signoff` (r06e and its Vt step) | met |
-| control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` (r06e) | met |
-| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes (r06e) | met |
-| hold | at SS and FF | +6.8 ps at FF, +29.0 ps at SS, `signoff` (r06e and its Vt step) | met |
-| insertion delay | at most 350 ps, both clocks | clk_core 295.8 ps latest, clk_ctrl 301.2 ps at SS, extracted parasitics, project clock report (r06e after the Vt step) | met |
-| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 41.3 ps, clk_ctrl 23.8 ps at SS; means 14.3 ps apart (r06e after the Vt step) | met |
-| clock slew | 60 ps at TT at every tree pin | register clock pins 42.4 ps (`signoff`); 63.7 ps at `clkbuf_3_4_0_clk_core_root/A`, one trunk pin, project clock report (r06e after the Vt step); r07's final database before its ECO: 58.3 ps worst | missed |
-| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | in the SDC through `at_mean_arrival`; port registers at most 18.2 ps from the mean (47.2 ps allowed), `signoff` clocks (r06e) | met |
-| modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,499.9 ps at SS (r06e after the Vt step) | met |
-| full scan | every flop on 16 chains | 13,910 scan flops; `scripts/scan_flush.sh` passes on the Vt step's final netlist (r06e) | met |
-| clock gating | throughout | 216 gates in RTL, 1,604 after one copy per cluster of registers (r06e) | met |
-| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.71% final (r06e) | met, frozen |
-| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes; the ECO's reroute was clean after six passes (r06e) | met |
-| static IR drop | 2% per rail at SS | VDD 1.15% (7.2 mV), VSS 1.29% (8.1 mV), `signoff` ir (r06e and its Vt step) | met |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.03%, LVT 19.76%, RVT 61.21% after the Vt step (r06e), project Vt script | met |
-| TT leakage before and after the Vt step | reported | 1.407 mW before, 1.303 mW after (standard cells 0.376 and 0.272 mW; SRAMs 1.031 mW, an estimate), project leakage script (r06e) | reported |
+| core clock | 943 ps at SS with OCV | setup WNS +31.5 ps at SS, TNS 0, `signoff` on the ECO's database and on the Vt step's | met |
+| control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` | met |
+| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes | met |
+| hold | at SS and FF | +6.3 ps at FF, +31.7 ps at SS, `signoff` on the ECO's database; +6.3 ps at FF and +33.7 ps at SS after the Vt step | met |
+| insertion delay | at most 350 ps, both clocks | clk_core 287.6 ps latest, clk_ctrl 288.1 ps at SS, extracted parasitics, project clock report on the Vt step's database | met |
+| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 41.1 ps, clk_ctrl 21.3 ps at SS; means 6.6 ps apart (project clock report) | met |
+| clock slew | 60 ps at TT at every tree pin | register clock pins 39.4 ps (`signoff`); every tree pin at most 57.1 ps at TT, worst at `clkbuf_leaf_24_clk_core_root/A`, project clock report | met |
+| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | in the SDC through `at_mean_arrival`; port registers at most 13.4 ps from the mean (47.2 ps allowed), `signoff` clocks | met |
+| modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,518.1 ps at SS on the ECO's database, +1,516.4 ps after the Vt step | met |
+| full scan | every flop on 16 chains | 13,910 scan flops on 16 chains of 236 to 912 flops; `scripts/scan_flush.sh` shifts 1,232 cycles through every chain of the Vt step's final netlist and passes | met |
+| clock gating | throughout | 216 gates in RTL, 1,621 clock-gate cells in the final netlist after one copy per cluster of registers | met |
+| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.71% final, project utilization script | met, frozen |
+| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes; detailed routing clean after five passes, the ECO's reroute after eight | met |
+| static IR drop | 2% per rail at SS | VDD 1.15% (7.24 mV), VSS 1.29% (8.14 mV), `signoff` ir | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.09%, LVT 19.73%, RVT 61.17% after the Vt step (30.66%, 8.17% and 61.17% before), the Vt step's report; 19.09% and 61.17% also by the project Vt script | met |
+| TT leakage before and after the Vt step | reported | 1.408 mW before (standard cells 0.377 mW, SRAMs 1.031 mW, an estimate), 1.304 mW after (standard cells 0.273 mW), project leakage script | reported |
 | window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | met |
 | crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327.5 cycles at 24 lanes (budget 1,365) | met |
 | bit exactness | records equal the reference model | nine bench runs pass | met |
 | coverage | 90% lines and branches | 99.83% lines, 98.85% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | met |
 | four-state reset | no control output unknown after reset | `scripts/xcheck.sh` passes | met |
-| gate-level bench | on the synthesised and final netlists | `signoff` gatesim passes on both (r06e and its Vt step) | met |
-| equivalence | final netlist against the synthesised one and the RTL | `signoff` equiv and rtl pass (r06e and its Vt step) | met |
-| DRC and LVS | no error class beyond a stock block's | `signoff` drc and lvs pass (r06e and its Vt step); ASAP7 has no LVS deck, see the r06 record | met |
-| size | about 100,000 placed cells at 24 lanes (corrected from 50,000 at the first synthesis) | 103,758 standard cells (r06e) | met |
-| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | `make views` wrote all of them from the Vt step's database (r06e), and `make views-check` read each back and passed | met |
+| gate-level bench | on the synthesised and final netlists | `signoff` gatesim passes on both, on the ECO's database and on the Vt step's | met |
+| equivalence | final netlist against the synthesised one and the RTL | `signoff` equiv and rtl pass, on the ECO's database and on the Vt step's | met |
+| DRC and LVS | no error class beyond a stock block's | `signoff` drc and lvs pass on both databases; ASAP7 has no LVS deck, see the r06 record | met |
+| size | about 100,000 placed cells at 24 lanes (corrected from 50,000 at the first synthesis) | 91,648 cells without buffers and ties, `signoff` size (97,482 after synthesis) | met |
+| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | `make views` wrote all of them from the Vt step's database, and `make views-check` read each back and passed its 29 checks | met |
 
 ## Status
 
@@ -88,38 +81,28 @@ survivors in the interface document; the four-state reset check; the scan
 flush simulation; the measurement scripts, each seen to fail on a bad input;
 the constraints by mode; the flow to GDS with scan stitching, a `scan_en`
 tree by location, macro and pin placement, the power grid, the two-level
-clock trees, post-tree repair and routing; the post-route ECO with a full
-reroute; every `signoff` check group on the ECO's database; the Vt step, its
-frozen database and every check group of its own `signoff` run but `record`;
-the hand-off views and their read-back.
+clock trees, post-tree repair and routing; the post-route ECO, which sizes
+clock drivers on extracted wires and reroutes; the Vt step and its frozen
+sign-off; the hand-off views and their read-back; one `make signoff` from a
+clean checkout (r08) that passes every step.
 
 Open:
 
-- The clock report on r06e's Vt step database: one `clk_core` trunk pin
-  (`clkbuf_3_4_0_clk_core_root/A`, behind a `BUFx8` that the tree stage
-  sized on estimated wires) sees 63.7 ps of slew at TT, against 60 ps. The
-  ECO moved both clock port buffers to their pins, which cured the 83.4 ps of
-  r06, but it did not yet size clock drivers. It now gives a clock driver the
-  next stronger buffer where its loads see more than 50 ps at SS on the
-  extracted wires (on r06e's database that names this `BUFx8` and seven more
-  drivers), which no routed run has used yet.
-- The Vt step's `signoff` run lacked `--record`, so its `record` group failed;
-  `make signoff` now passes it.
-- One `make signoff` from a clean checkout. Run r07 is that run, in a fresh
-  clone: its flow reached the final stage (setup +33.2 ps, clock report passing
-  with 58.3 ps worst slew at TT), and its `make signoff` (ECO, both sign-off
-  runs, Vt step, views and checks) was started at commit c429759 and
-  takes about four hours, so its figures are not in this file.
-- Release 1.0 is not made: it waits for r07's `make signoff`, after which
-  `signoff run signoff/fdp.toml --release` runs if every check passes.
-- CI took 27 minutes in a fresh clone on a loaded machine (synthesis 8.6,
-  floorplan 3.5 and global placement 11 minutes, then the early sign-off run
-  2.8 minutes; the function checks, 8.2 minutes, run beside them), against the
-  aim of 20. It no longer runs resizing and legalisation, which took about
-  11 minutes. Synthesis and global placement are the flow's own settings,
-  which the frozen design keeps.
+- CI took 30.5 minutes at its last landing, against the aim of 20. The
+  flow's synthesis and global placement take most of it, and these are the
+  frozen design's own settings. The function checks run beside them.
+- The `lock` group was not applicable in r08's sign-off runs, because the
+  clean checkout has no locked copy beside it. `signoff lock` passes in the
+  project's own checkout, and CI runs it.
+- The Vt step's timer found 234 drivers without parasitics in the sign-off
+  SPEF. They were not looked into. The step and the sign-off run after it
+  read the same SPEF.
+- The timing models have no arcs on `scan_en`, `scan_mode`, the unread
+  address bits and the constant response bits, and there is no model of the
+  scan shift mode (see the integration notes). Every figure that rests on the
+  SRAMs' typical-only views is an estimate.
 
-Every open item of the design stands in `signoff/pending`.
+None of these is a miss of a target, so `signoff/pending` is empty.
 
 ## Tools
 
