@@ -72,8 +72,8 @@ jobs) took 33 min 24 s and ended:
    SIGNOFF PASS fdp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The clone has no locked copy to compare with, so ``lock`` was not judged in
-this run. The limits file in the clone is the committed one, which
-``signoff lock`` compares in the project's own checkout, and CI runs it.
+this run. The limits file in the clone is the committed one, and
+``signoff lock`` passed on it in the project's own checkout.
 
 =========================================  ================  ================
 figure                                     r06e              r08

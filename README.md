@@ -92,8 +92,8 @@ Open:
   flow's synthesis and global placement take most of it, and these are the
   frozen design's own settings. The function checks run beside them.
 - The `lock` group was not applicable in r08's sign-off runs, because the
-  clean checkout has no locked copy beside it. `signoff lock` passes in the
-  project's own checkout, and CI runs it.
+  clean checkout has no locked copy beside it. `signoff lock` passed in the
+  project's own checkout on the same limits file.
 - The Vt step's timer found 234 drivers without parasitics in the sign-off
   SPEF. They were not looked into. The step and the sign-off run after it
   read the same SPEF.
