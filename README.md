@@ -88,7 +88,8 @@ clean checkout (r08) that passes every step.
 
 Open:
 
-- CI took 30.5 minutes at its last landing, against the aim of 20. The
+- CI took 30.5 minutes at its last landing and 22.3 minutes in a fresh clone
+  of commit 37ff4b3 on an otherwise idle machine, against the aim of 20. The
   flow's synthesis and global placement take most of it, and these are the
   frozen design's own settings. The function checks run beside them.
 - The `lock` group was not applicable in r08's sign-off runs, because the
