@@ -84,14 +84,13 @@ tree by location, macro and pin placement, the power grid, the two-level
 clock trees, post-tree repair and routing; the post-route ECO, which sizes
 clock drivers on extracted wires and reroutes; the Vt step and its frozen
 sign-off; the hand-off views and their read-back; one `make signoff` from a
-clean checkout (r08) that passes every step.
+clean checkout (r08) that passes every step. CI ran for 19.5 minutes
+(1,171 s) at the landing of commit fc708f9, inside the aim of 20 minutes. The
+flow's synthesis and global placement take most of it, and the function
+checks run beside them.
 
 Open:
 
-- CI took 30.5 minutes at its last landing and 22.3 minutes in a fresh clone
-  of commit 37ff4b3 on an otherwise idle machine, against the aim of 20. The
-  flow's synthesis and global placement take most of it, and these are the
-  frozen design's own settings. The function checks run beside them.
 - The `lock` group was not applicable in r08's sign-off runs, because the
   clean checkout has no locked copy beside it. `signoff lock` passed in the
   project's own checkout on the same limits file.
