@@ -467,6 +467,4 @@ clock port offset          not set, set at the top from the insertion delays abo
 timing models              no arcs on ``scan_en``, ``scan_mode``, the unread address bits and the
                            constant response bits, and no model of the scan shift mode
 SRAM figures               estimates, from the typical-only views (see Estimates)
-parasitics                 the Vt step's timer found 234 drivers without parasitics in r08's
-                           sign-off SPEF, not looked into
 =========================  ============================================================================

@@ -113,8 +113,12 @@ The Vt step
 The step swapped 12,000 cells from SLVT to LVT in six batches and reached
 its 20% target, with no setup, hold, slew or capacitance violation before or
 after. Shift setup at SS fell by 1.7 ps and hold at SS rose by 2.0 ps. The 234
-drivers without parasitics were not looked into in this run; the step's
-timing and the sign-off run after it read the same SPEF.
+drivers without parasitics have no load. They were listed afterwards with
+``report_parasitic_annotation -report_unannotated`` on the ECO's database and
+sign-off's SS SPEF. 221 are the outputs of the tree builder's dummy load cells
+(``clkload*``), which have no net. 8 are the unread input ports
+(``csr_araddr[1:0]``, ``csr_awaddr[1:0]``, ``csr_wstrb[3:0]``), and 5 are the
+NMS memory's unread data outputs ``rd_out[63:59]``.
 
 Sign-off of the Vt step's database
 ==================================
@@ -181,4 +185,3 @@ Not run or not followed up
 ==========================
 
 * ``lock`` in the clone (see above).
-* The 234 drivers without parasitics that the Vt step's timer reported.

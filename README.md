@@ -94,9 +94,6 @@ Open:
 - The `lock` group was not applicable in r08's sign-off runs, because the
   clean checkout has no locked copy beside it. `signoff lock` passed in the
   project's own checkout on the same limits file.
-- The Vt step's timer found 234 drivers without parasitics in the sign-off
-  SPEF. They were not looked into. The step and the sign-off run after it
-  read the same SPEF.
 - The timing models have no arcs on `scan_en`, `scan_mode`, the unread
   address bits and the constant response bits, and there is no model of the
   scan shift mode (see the integration notes). Every figure that rests on the
