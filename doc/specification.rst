@@ -567,18 +567,17 @@ test enable is ``scan_en``.
 
 With ``scan_en`` held at 1, OpenSTA passes no rising edge through an ``ICG``
 cell, so the flow's own reports leave the registers behind clock gates
-unclocked in the ``shift`` mode. Sign-off times them. In r04's sign-off run
-the ``shift`` mode at SS gave a clock arrival to 13,914 register clock pins,
-which is every flop (13,910 scan flops and the four reset synchronizer flops).
-Every one of the 27,782 data pins in its list was timed (13,872 D and 13,910
-SI pins). The 8 other entries of its register list are the SRAM clock pins.
-The 42 flops without a D pin in that list have their D input tied low by a
-``TIELO`` cell in the netlist, so there is no path to time (16 bits of the
-box unit's candidate queue, 24 of the sequencer's two queues, and the top bits
-of ``raw_right`` and ``raw_bottom``). They still
-shift as members of their scan chains. Why synthesis keeps a flop with a
-constant input was not read. The count was taken from r08's final netlist and
-its ``shift`` timing at SS.
+unclocked in the ``shift`` mode. Sign-off times them. In r04's sign-off run the
+``shift`` mode at SS gave a clock arrival to 13,914 register clock pins, which
+is every flop (13,910 scan flops and the four reset synchronizer flops). Every
+one of the 27,782 data pins in its list was timed (13,872 D and 13,910 SI
+pins). The 8 other entries of its register list are the SRAM clock pins. The 42
+flops without a D pin in that list have their D input tied low by a ``TIELO``
+cell in the netlist, so there is no path to time (16 bits of the box unit's
+candidate queue, 24 of the sequencer's two queues, and the top bits of
+``raw_right`` and ``raw_bottom``). They still shift as members of their scan
+chains. Why synthesis keeps a flop with a constant input was not read. The
+count was taken from r08's final netlist and its ``shift`` timing at SS.
 
 Floorplan
 =========
