@@ -70,7 +70,7 @@ First review
      - Every clock-gate enable is ORed with its domain's synchronized reset.
      - bench resets from mid-traffic state and from random starts; gate-level
        runs from random and all-ones starts (sign-off gatesim on the
-       synthesised and final netlists, passed in r04 and r06)
+       synthesised and final netlists, passed in r04, r06 and r09)
    * - DR-6
      - With readies behind a two-flop synchronizer, a write can handshake after
        ``rst_ctrl_n`` falls while the bank is already in reset; after
@@ -97,7 +97,7 @@ First review
      - IR drop is judged at SS with the stated macro powers, and the grid is
        sized for 12.6 mV a rail.
      - sign-off ``ir`` check at SS with the stated SRAM powers: r04 2.81%, a
-       miss; r06, with the centred 10.8 um mesh, VDD 1.15% and VSS 1.29%
+       miss; r06 and r09, with the centred 10.8 um mesh, VDD 1.15% and VSS 1.29%
    * - DR-9
      - The outline used the macros' Liberty areas (7,365 um2) instead of their
        LEF footprints (7,535 um2).
@@ -105,13 +105,13 @@ First review
      - Corrected; the outline is recomputed from the first synthesis with the
        LEF sizes and the tap cells.
      - the project's floorplan check at the fixed outline (passes in CI and on
-       r06)
+       r06 and r09)
    * - DR-10
      - The SRAM clock-to-output was quoted with derate at 218 ps, the raw value.
      - minor
      - 240 ps after the 10% derate of the typical-only view, and 50 ps setup.
      - placed timing at SS, then sign-off setup at SS with extracted
-       parasitics (r06: +25.1 ps)
+       parasitics (r06: +25.1 ps, r09: +31.5 ps)
    * - DR-11
      - The window registers and the feature SRAM feed every lane across 100 to
        120 um, which the plan did not count as long hops.
@@ -119,7 +119,7 @@ First review
      - All three operand paths have a staging register at the source and an
        operand register at the lane, aligned to the three-cycle weight pipeline.
      - placed timing at SS on those paths, then sign-off setup at SS with
-       extracted parasitics (r06: +25.1 ps)
+       extracted parasitics (r06: +25.1 ps, r09: +31.5 ps)
    * - DR-12
      - A one-lane shift cannot feed the stride-2 layers of stage two.
      - minor

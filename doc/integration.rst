@@ -13,6 +13,8 @@ name another run. The ECO and the Vt step change no macro, pin or outline, and
 r08 placed the macros and pins with the same scripts as r06, so the floorplan
 figures of r06 stand. Both sign-off runs of r08 (the ECO database and the
 Vt step database) ended ``SIGNOFF PASS``, and every project check passed.
+Run r09 repeated r08 from a clean checkout of one commit, with the locked
+limits compared, and gave the same figures in every step.
 
 Outline
 =======

@@ -8,9 +8,10 @@ stage reached. r04's figures are from its whole ``signoff`` run on the final
 layout; its hold figure is the worst at FF. Hold, overflow and DRC are given
 once the stage reaches them. r06e is r06's database after the post-route ECO,
 with the figures of the whole signoff run on it. r07 was cut off in its ECO,
-and r08, one ``make signoff`` from a clean checkout, gives the figures of
+and r08, one ``make signoff`` from a clean checkout, gave the figures of
 release 1.0 from its sign-off run on the ECO's database, before the Vt
-step.
+step. r09 repeated r08 at one commit with the locked limits compared, and
+gave the same figures.
 
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
 run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow    DRC    area (um2, std cells / util)   record
@@ -24,4 +25,5 @@ r06    5b89e17     sign-off      +25.1            0         +7.2     0 (grt)    
 r06e   5b89e17     sign-off      +23.6            0         +6.8     0 (grt)     0      14,697 / 56.7%                 r06_eco.rst
 r07    5b89e17     final stage   +33.2 (final)    0         met      0 (grt)     0      14,837 / 57%                   r07_clean_checkout.rst
 r08    5b89e17     sign-off      +31.5            0         +6.3     0 (grt)     0      14,698 / 56.7%                 r08_make_signoff.rst
+r09    5b89e17     sign-off      +31.5            0         +6.3     0 (grt)     0      14,698 / 56.7%                 r09_release_repeat.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================

@@ -12,23 +12,25 @@ hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 
 ![Routed layout of r08 after the post-route ECO and the Vt step, cells coloured by unit](runs/r08_final.png)
 
-Release 1.0. Every figure below comes from run r08 (record in
-`runs/r08_make_signoff.rst`), one `make signoff` from a clean checkout, unless
-a row names another source. It started at commit 7a7503f and ran the steps
-after the ECO at b7bc297, which changes no flow input (RTL commit 5b89e17).
+Release 1.0. Every figure below comes from run r09 (record in
+`runs/r09_release_repeat.rst`), one `make signoff` from a clean checkout of
+commit 61180d9 (RTL commit 5b89e17), unless a row names another source. r09
+repeated the earlier run r08 (`runs/r08_make_signoff.rst`) figure for figure.
 Bench and function figures come from the commit that carries this file.
 
-One `make signoff NUM_CORES=12` from a clean checkout ran for 4 h 14 min and
-ended `make signoff: PASS`. It rebuilt the flow to GDS, ran the post-route
-ECO, and signed off the ECO's database with the whole `signoff` run
-(`SIGNOFF PASS fdp`, both modes, `--record`). It then ran the Vt step and its
-own `signoff` run with the `[frozen]` table (`SIGNOFF PASS fdp_vt`), wrote
-the hand-off views from the Vt step's database and read each back, and
-passed every project check: the clock report, utilization, Vt mix, leakage
-before and after, scan flush, four-state check and floorplan check.
-`signoff/pending` is empty. `make release` then ran `signoff --release` on
-the ECO's database at commit fa352b8 and ended `SIGNOFF PASS fdp` (28 groups,
-`record` among them), so the design is signed off.
+One `make signoff NUM_CORES=12` from a clean checkout of 61180d9 ran for
+4 h 48 min and ended `make signoff: PASS`. It rebuilt the flow to GDS, ran the
+post-route ECO, and signed off the ECO's database with the whole `signoff`
+run (`SIGNOFF PASS fdp`, both modes, `lock` among the 28 groups passed). It
+then ran the Vt step and its own `signoff` run with the `[frozen]` table
+(`SIGNOFF PASS fdp_vt`, 29 groups), wrote the hand-off views from the Vt
+step's database and read each back, and passed every project check: the
+clock report, utilization, Vt mix, leakage before and after, scan flush,
+four-state check and floorplan check. `signoff/pending` is empty.
+`make release` ran `signoff --release` on r08's ECO database at commit
+fa352b8 and ended `SIGNOFF PASS fdp` (28 groups, `record` among them), so
+the design is signed off. The same release run on r09's database had not
+ended when this file was written.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
@@ -79,27 +81,24 @@ model and its self-test; the full RTL at 24 lanes, frozen; the self-checking
 bench with nine runs; coverage and mutants, with the reasons of the four
 survivors in the interface document; the four-state reset check; the scan
 flush simulation; the measurement scripts, each seen to fail on a bad input;
-the constraints by mode; the flow to GDS with scan stitching, a `scan_en`
-tree by location, macro and pin placement, the power grid, the two-level
-clock trees, post-tree repair and routing; the post-route ECO, which sizes
-clock drivers on extracted wires and reroutes; the Vt step and its frozen
-sign-off; the hand-off views and their read-back; one `make signoff` from a
-clean checkout (r08) that passes every step. CI ran for 19.5 minutes
-(1,171 s) at the landing of commit fc708f9, inside the aim of 20 minutes. The
-flow's synthesis and global placement take most of it, and the function
-checks run beside them.
+the constraints by mode; the flow to GDS with scan stitching, a `scan_en` tree
+by location, macro and pin placement, the power grid, the two-level clock
+trees, post-tree repair and routing; the post-route ECO, which sizes clock
+drivers on extracted wires and reroutes; the Vt step and its frozen sign-off;
+the hand-off views and their read-back; one `make signoff` from a clean
+checkout (r08, repeated at one commit as r09) that passes every step. CI ran
+for 19.5 minutes (1,171 s) at the landing of commit fc708f9, inside the aim of
+20 minutes. The flow's synthesis and global placement take most of it, and the
+function checks run beside them.
 
 Open:
 
-- The `lock` group was not applicable in r08's sign-off runs, because the
-  clean checkout has no locked copy beside it. `signoff lock` passed in the
-  project's own checkout on the same limits file.
 - The timing models have no arcs on `scan_en`, `scan_mode`, the unread
   address bits and the constant response bits, and there is no model of the
   scan shift mode (see the integration notes). Every figure that rests on the
   SRAMs' typical-only views is an estimate.
 
-None of these is a miss of a target, so `signoff/pending` is empty.
+Neither item is a miss of a target, so `signoff/pending` is empty.
 
 ## Tools
 
