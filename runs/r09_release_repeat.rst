@@ -92,5 +92,12 @@ Release run
 ===========
 
 ``make release NUM_CORES=3`` started at 11:45 in the same clone, once the
-ECO's sign-off run had passed. Its ``lock`` group passed. It had not ended
-when this record was written.
+ECO's sign-off run had passed, and took 2 h 9 min at three jobs. It ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fdp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"release": true`` and no check left out.

@@ -27,10 +27,9 @@ then ran the Vt step and its own `signoff` run with the `[frozen]` table
 step's database and read each back, and passed every project check: the
 clock report, utilization, Vt mix, leakage before and after, scan flush,
 four-state check and floorplan check. `signoff/pending` is empty.
-`make release` ran `signoff --release` on r08's ECO database at commit
-fa352b8 and ended `SIGNOFF PASS fdp` (28 groups, `record` among them), so
-the design is signed off. The same release run on r09's database had not
-ended when this file was written.
+`make release` then ran `signoff --release` on r09's ECO database in the
+same clone and ended `SIGNOFF PASS fdp` (29 groups, `lock` and `record`
+among them, release true), so the design is signed off.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
