@@ -119,6 +119,7 @@ module fdp_feature_store
 
   fdp_sram_64x256 u_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),

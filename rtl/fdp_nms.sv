@@ -365,6 +365,7 @@ module fdp_nms
 
   fdp_sram_128x64 u_ram (
     .clk(clk),
+    .test_enable(scan_en),
     .ce((issue_active && !issue_own && slot_index_used) || state == STORE || emit_read),
     .we(state == STORE),
     .addr(state == STORE ? store_index : slot_index),

@@ -148,6 +148,7 @@ module fdp_tile_store
 
   fdp_sram_256x64 u_ram0 (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(ram_ce[0]),
     .we(ram_we[0]),
     .addr(ram_addr[0]),
@@ -157,6 +158,7 @@ module fdp_tile_store
 
   fdp_sram_256x64 u_ram1 (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(ram_ce[1]),
     .we(ram_we[1]),
     .addr(ram_addr[1]),
@@ -166,6 +168,7 @@ module fdp_tile_store
 
   fdp_sram_256x64 u_ram2 (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(ram_ce[2]),
     .we(ram_we[2]),
     .addr(ram_addr[2]),
@@ -175,6 +178,7 @@ module fdp_tile_store
 
   fdp_sram_256x64 u_ram3 (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(ram_ce[3]),
     .we(ram_we[3]),
     .addr(ram_addr[3]),

@@ -47,6 +47,7 @@ module fdp_weight_store
   // weight srams
   fdp_sram_256x128 u_ram0 (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(read_select[0] || write_select[0]),
     .we(write_select[0]),
     .addr(read_select[0] ? issue_addr : wgt_wr_addr),
@@ -56,6 +57,7 @@ module fdp_weight_store
 
   fdp_sram_256x128 u_ram1 (
     .clk(clk),
+    .test_enable(scan_en),
     .ce(read_select[1] || write_select[1]),
     .we(write_select[1]),
     .addr(read_select[1] ? issue_addr : wgt_wr_addr),
