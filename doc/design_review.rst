@@ -186,3 +186,58 @@ Second review
        only; read-back comes from them, and each frame captures them at its
        start.
      - bench run ``ctrl_reset``
+
+SRAM clock gating review
+========================
+
+The change that gates each SRAM's clock with its chip enable (Specification,
+SRAM clock gates) was reviewed against the requirements and the changed
+Specification in the same way. One fault was found. The cases below it were
+worked through and gave no failing case. Their figures come from the kit's
+Liberty at 40 ps input slew and 28 fF load (the SRAM clock pin and its wire),
+and rest on the SRAMs' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - The Resets section said that every clock gate opens in reset. With
+       ``rst_core_n`` low and no access pending, ``ce`` of a tile SRAM is low and
+       its gate gives no pulse, so a check written from that sentence fails on
+       all eight SRAM gates.
+     - minor
+     - The sentence covers register clock gates, and names the SRAM gates as the
+       exception (Specification, Resets).
+     - bench runs ``core_reset`` and ``both_resets``
+   * - CG-2
+     - Not a fault. The gate's enable latch closes at the trunk leaf, one gate
+       delay (about 51 ps at SS for ``ICGx4``) before the SRAM's clock, and the
+       gate's setup (45.2 ps) replaces the SRAM's 50 ps, so each ``ce`` path
+       loses about 44 ps.
+     - none
+     - Every ``ce`` is decoded from registers through shallow logic (the deepest
+       is the NMS kept-list select). The flow repairs the clock-gating checks.
+     - clock-gating slack at SS and FF in the sign-off timing run (open)
+   * - CG-3
+     - Not a fault. An ``ICGx4`` driving the SRAM clock pin gives 51.2 ps delay
+       and 75.0 ps slew at SS and 50.7 ps slew at TT, against 49.2 ps and
+       74.7 ps for the ``BUFx4f`` leaf it replaces, so arrivals move by about
+       2 ps and the 60 ps slew limit at TT holds.
+     - none
+     - none needed
+     - project clock report on the final layout (open)
+   * - CG-4
+     - Not a fault. The SRAM acts at an edge only when ``ce_in`` is high, and
+       the gate passes exactly those edges, so reads, writes and read data are
+       unchanged in every cycle. In the ``shift`` mode ``scan_en`` opens every
+       gate, as the free-running clock did.
+     - none
+     - none needed
+     - the nine bench runs, unchanged; sign-off equivalence and gate-level runs
+       (open)

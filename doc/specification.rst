@@ -477,8 +477,9 @@ Leaf level
    its longer side, into clusters of at most 24 registers within 12 um. Each
    cluster gets its own copy of the gate (``ICGx2`` in SLVT) at its centre,
    which drives its registers directly. Ungated registers are clustered the
-   same way and each cluster gets a ``BUFx4f``. Each SRAM clock pin gets a
-   ``BUFx4f`` of its own beside it. A copy's test enable comes from the
+   same way and each cluster gets a ``BUFx4f``. Each SRAM clock pin is
+   driven by the clock gate of its own wrapper (see SRAM clock gates), which
+   is placed beside the pin. A copy's test enable comes from the
    nearest leaf of the ``scan_en`` tree, and its functional enable from the
    original gate's enable, which repair then buffers.
 
@@ -525,12 +526,45 @@ slew at every clock-network pin                60 ps at TT, the pin's Liberty li
                                                whose views give only a default)
 =============================================  ==========================================
 
+SRAM clock gates
+----------------
+
+The SRAM macros charge their clock pin on every edge, whether or not the
+cycle accesses them, so each SRAM wrapper gates the macro's clock with the
+macro's chip enable. The gate is the kit's ``ICG`` cell behind the
+``fdp_clock_gate`` wrapper, like every other clock gate. Its functional
+enable is the chip enable ``ce`` that also drives the macro's ``ce_in``, and
+its test enable is ``scan_en``.
+
+The macro acts at a rising clock edge only when ``ce_in`` is high, and the
+gated clock rises exactly at those edges, so the macro does the same reads
+and writes in the same cycles as with a free-running clock. Its read data
+holds between accesses in both cases. The gate does not open during reset,
+unlike the register gates. The SRAM holds no state that a reset clears, and a
+chip enable that is high in reset still clocks the macro, as before.
+
+The gate's enable latch closes at the rising edge of its own clock pin,
+which is one trunk leaf ahead of the macro's. ``ce`` must therefore arrive
+at the gate one gate delay earlier than it had to arrive at the macro, and
+meet the gate's setup time instead of the macro's 50 ps. Each ``ce`` is
+decoded from registers within one cycle, so the path is an ordinary
+single-cycle path, which sign-off times as a clock-gating check at every
+corner.
+
+In the ``shift`` mode ``scan_en`` holds every SRAM gate open, so the macros
+are clocked at every shift edge and act on the chip enable and write enable
+that the scan flops happen to hold. SRAM contents are therefore not kept
+across a scan test, which was already the case with a free-running clock.
+In the ``func`` mode with ``scan_en`` low, only ``ce`` opens the gate.
+
 Resets
 ------
 
 Each reset pin passes through a two-flop synchronizer in its own domain. After
-it, every register resets synchronously, and every clock gate opens while its
-domain is in reset, so registers behind a closed gate still reset. In
+it, every register resets synchronously, and every register clock gate opens
+while its domain is in reset, so registers behind a closed gate still reset.
+The SRAM clock gates are the exception, since an SRAM holds nothing that a
+reset clears (see SRAM clock gates). In
 ``scan_mode`` the synchronizer is bypassed and the pin drives the reset.
 
 ============  ============================================================================
