@@ -605,13 +605,24 @@ unclocked in the ``shift`` mode. Sign-off times them. In r04's sign-off run the
 ``shift`` mode at SS gave a clock arrival to 13,914 register clock pins, which
 is every flop (13,910 scan flops and the four reset synchronizer flops). Every
 one of the 27,782 data pins in its list was timed (13,872 D and 13,910 SI
-pins). The 8 other entries of its register list are the SRAM clock pins. The 42
-flops without a D pin in that list have their D input tied low by a ``TIELO``
-cell in the netlist, so there is no path to time (16 bits of the box unit's
-candidate queue, 24 of the sequencer's two queues, and the top bits of
-``raw_right`` and ``raw_bottom``). They still shift as members of their scan
-chains. Why synthesis keeps a flop with a constant input was not read. The
-count was taken from r08's final netlist and its ``shift`` timing at SS.
+pins). The 8 other entries of its register list are the SRAM clock pins. In release 1.0's final netlist 42
+flops had their D input driven by a tie cell, so their D pins had no path to
+time in the ``shift`` mode. They were the sign bits of the box unit's
+``raw_right`` and ``raw_bottom``, bit 6 of ``left`` and ``top`` in the eight
+candidate queue entries, and 24 bits of the sequencer's two segment queues.
+The window job's queue held ``base`` bits 0, 1 and 5, ``last_index`` bits 1
+and 3, ``addr`` bit 7, ``word`` bit 5 and ``tile_count`` bit 1, and the crop
+job's queue held ``tag`` bit 9, ``last_index`` bits 1 and 4 and ``tile``, in
+both entries. The four ``last_index`` bit 1 flops were tied high and the other
+38 low. Synthesis keeps the hierarchy, so a constant that one module drives
+does not reach the flops of another, and the two sign bits were found
+constant only by the logic mapping, after the flops had been mapped. The RTL
+now removes them. ``raw_right`` and ``raw_bottom`` are 7-bit unsigned sums
+because they lie in 0 to 84, ``left`` and ``top`` of a candidate are 6 bits,
+and each segment queue registers only the bits that its job can change
+(``WINDOW_SEGMENT_STORED`` and ``CROP_SEGMENT_STORED`` in the package) and
+reads the others from ``SEGMENT_FIXED``. An assertion in the queue checks
+every push against these constants.
 
 Floorplan
 =========

@@ -132,8 +132,8 @@ module fdp_box
   logic              box_pass;
   logic signed [7:0] raw_left;
   logic signed [7:0] raw_top;
-  logic signed [7:0] raw_right;
-  logic signed [7:0] raw_bottom;
+  logic [6:0]        raw_right;
+  logic [6:0]        raw_bottom;
   logic              box_half;
   logic              box_tile_end;
 
@@ -148,8 +148,9 @@ module fdp_box
     box_pass <= signed'(low_channels[0]) >= signed'(cfg_t1);
     raw_left <= signed'({2'd0, window_column, 2'd0}) + window_offset(low_channels[1]);
     raw_top <= signed'({2'd0, window_row, 2'd0}) + window_offset(low_channels[2]);
-    raw_right <= signed'({2'd0, window_column, 2'd0}) + 8'sd12 + window_offset(low_channels[3]);
-    raw_bottom <= signed'({2'd0, window_row, 2'd0}) + 8'sd12 + window_offset(offset_bottom);
+    // right and bottom lie in 0..84, so the 7-bit sums carry no sign
+    raw_right <= {1'b0, window_column, 2'd0} + 7'd12 + 7'(window_offset(low_channels[3]));
+    raw_bottom <= {1'b0, window_row, 2'd0} + 7'd12 + 7'(window_offset(offset_bottom));
     box_half <= window_half;
     box_tile_end <= window_tile_end;
   end
@@ -179,10 +180,10 @@ module fdp_box
 
   always_comb begin
     window_candidate.half = box_half;
-    window_candidate.left = clamp(raw_left, 7'd63);
-    window_candidate.top = clamp(raw_top, 7'd63);
-    clamped_right = clamp(raw_right, 7'd64);
-    clamped_bottom = clamp(raw_bottom, 7'd64);
+    window_candidate.left = 6'(clamp(raw_left, 7'd63));
+    window_candidate.top = 6'(clamp(raw_top, 7'd63));
+    clamped_right = raw_right > 7'd64 ? 7'd64 : raw_right;
+    clamped_bottom = raw_bottom > 7'd64 ? 7'd64 : raw_bottom;
     window_candidate.right = clamped_right <= window_candidate.left ? window_candidate.left + 7'd1 : clamped_right;
     window_candidate.bottom = clamped_bottom <= window_candidate.top ? window_candidate.top + 7'd1 : clamped_bottom;
     window_candidate.ox = context_store[box_half].ox;

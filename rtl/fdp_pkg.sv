@@ -22,8 +22,8 @@ package fdp_pkg;
 
   typedef struct packed {
     logic        half;
-    logic [6:0]  left;
-    logic [6:0]  top;
+    logic [5:0]  left;
+    logic [5:0]  top;
     logic [6:0]  right;
     logic [6:0]  bottom;
     logic [10:0] ox;
@@ -66,6 +66,35 @@ package fdp_pkg;
     logic        reserve;
     logic        final_read;
   } segment_t;
+
+  // segment bits that each job can change, and the value of every other bit
+  localparam segment_t WINDOW_SEGMENT_STORED = '{
+    tile_count: 2'b01,
+    word: 6'b011111,
+    addr: 8'b01111111,
+    last_index: 5'b10101,
+    base: 6'b011100,
+    tag: 16'b1000001111111111,
+    final_read: 1'b0,
+    default: '1
+  };
+
+  localparam segment_t CROP_SEGMENT_STORED = '{
+    tile: 1'b0,
+    tile_half: 1'b0,
+    tile_row: 6'd0,
+    tile_word: 3'd0,
+    tile_count: 2'd0,
+    last_index: 5'b01101,
+    tag: 16'b1000000111111111,
+    reserve: 1'b0,
+    default: '1
+  };
+
+  localparam segment_t SEGMENT_FIXED = '{
+    last_index: 5'b00010,
+    default: '0
+  };
 
   // operand pitch codes
   localparam logic [1:0] PITCH_3 = 2'd0;

@@ -1,5 +1,9 @@
 module fdp_segment_queue
   import fdp_pkg::*;
+#(
+  parameter segment_t STORED = '1,
+  parameter segment_t FIXED = '0
+)
 (
   input  logic     clk,
   input  logic     rst,
@@ -51,7 +55,8 @@ module fdp_segment_queue
       entry <= push_entry;
     end
 
-    assign entries[i] = entry;
+    // bits outside STORED are read from FIXED, so synthesis drops their flops
+    assign entries[i] = (entry & STORED) | (FIXED & ~STORED);
   end
 
   assign push_ready = !valid[write_pointer];
@@ -113,6 +118,7 @@ module fdp_segment_queue
       assert (!(push && !push_ready));
       assert (!(issue && !op_valid));
       assert (!(fetch_done && !fetch_valid));
+      assert (!(push && ((push_entry ^ FIXED) & ~STORED) != '0));
     end
   end
 

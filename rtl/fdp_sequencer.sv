@@ -136,7 +136,10 @@ module fdp_sequencer
   );
 
   for (genvar j = 0; j < 2; j++) begin : g_queue
-    fdp_segment_queue u_queue (
+    fdp_segment_queue #(
+      .STORED(j == 0 ? WINDOW_SEGMENT_STORED : CROP_SEGMENT_STORED),
+      .FIXED(SEGMENT_FIXED)
+    ) u_queue (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
