@@ -3,7 +3,7 @@ VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_DIR ?= build/views
 # placement gives a trial on an unrouted database, with neither GDS nor SPEF, and is never handed off
 VIEWS_PARASITICS ?= extracted
-VIEWS_FILES = fdp.gds fdp.lef fdp.v fdp_ss.spef fdp_ff.spef fdp_ss.lib fdp_ff.lib fdp_func.sdc fdp_shift.sdc
+VIEWS_FILES = fdp.gds fdp.lef fdp.v fdp_ss.spef fdp_ff.spef fdp_ss.lib fdp_ff.lib fdp_shift_ss.lib fdp_shift_ff.lib fdp_func.sdc fdp_shift.sdc
 VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) FDP_ODB=$(VIEWS_ODB) FDP_VIEWS=$(VIEWS_DIR) FDP_PARASITICS=$(VIEWS_PARASITICS) \
   openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/views.tcl
 # the flow's own settings, so the views use its corner Liberty and extraction rules
@@ -21,6 +21,8 @@ endif
 	@set -o pipefail; FDP_VIEWS_STEP=layout FDP_RCX_RULES='$(call views_flow,RCX_RULES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/layout.log
 	@set -o pipefail; FDP_VIEWS_STEP=ss FDP_LIBERTY='$(call views_flow,SLOW_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/ss.log
 	@set -o pipefail; FDP_VIEWS_STEP=ff FDP_LIBERTY='$(call views_flow,FAST_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/ff.log
+	@set -o pipefail; FDP_VIEWS_STEP=shift_ss FDP_LIBERTY='$(call views_flow,SLOW_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/shift_ss.log
+	@set -o pipefail; FDP_VIEWS_STEP=shift_ff FDP_LIBERTY='$(call views_flow,FAST_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/shift_ff.log
 	@set -o pipefail; FDP_VIEWS_STEP=func FDP_LIBERTY='$(call views_flow,SLOW_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/func.log
 	@set -o pipefail; FDP_VIEWS_STEP=shift FDP_LIBERTY='$(call views_flow,SLOW_LIB_FILES)' $(VIEWS_OPENROAD) 2>&1 | tee $(VIEWS_DIR)/logs/shift.log
 ifneq ($(VIEWS_PARASITICS),placement)
@@ -38,7 +40,7 @@ VIEWS_CHECK_OPENROAD = FLOW_HOME=$(FLOW_HOME) FDP_VIEWS=$(VIEWS_DIR) FDP_DIE='$(
 
 views-check:
 	@failed=""; \
-	for step in lef ss ff netlist; do \
+	for step in lef ss ff shift_ss shift_ff netlist; do \
 	  FDP_VIEWS_CHECK=$$step $(VIEWS_CHECK_OPENROAD) || failed="$$failed $$step"; \
 	done; \
 	klayout -b -r scripts/views_check.py -rd views=$(VIEWS_DIR) -rd die='$(DIE_AREA)' \

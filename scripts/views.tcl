@@ -25,7 +25,7 @@ set views [setting FDP_VIEWS]
 set step [setting FDP_VIEWS_STEP]
 set parasitics [setting FDP_PARASITICS]
 set constraints [file normalize [file dirname [info script]]/../constraints]
-if {$step ni {layout ss ff func shift}} { fail "unknown step '$step'" }
+if {$step ni {layout ss ff func shift shift_ss shift_ff}} { fail "unknown step '$step'" }
 if {$parasitics ni {extracted placement}} { fail "unknown parasitics '$parasitics'" }
 if {![file isfile $odb_path]} { fail "no database at $odb_path" }
 if {![file isdirectory $views]} { fail "no output folder at $views" }
@@ -117,7 +117,7 @@ if {$parasitics eq "placement"} {
   source $kit/setRC.tcl
   estimate_parasitics -placement
 } else {
-  set spef $views/fdp_[expr {$step eq "ff" ? "ff" : "ss"}].spef
+  set spef $views/fdp_[expr {$step in {ff shift_ff} ? "ff" : "ss"}].spef
   if {![file isfile $spef]} { fail "no SPEF at $spef" }
   read_spef $spef
 
@@ -163,10 +163,17 @@ if {$step in {func shift}} {
 # write_timing_model keeps set_driving_cell, which then adds the clock port's buffer to every arc of the model
 proc set_driving_cell {args} {}
 
-# functional mode, scan_en held at 0
 unset -nocomplain ::env(FDP_SCAN_FREE)
 set ::clock_tree_built 1
-read_sdc $constraints/fdp_func.sdc
+if {$step in {ss ff}} {
+  # functional mode, scan_en held at 0
+  read_sdc $constraints/fdp_func.sdc
+} else {
+  # with scan_en held at 1 OpenSTA passes no rising edge through the clock gates, and the model would lose most
+  # scan ports and every scan_en arc. scan_en is freed instead, so it is timed to every scan flop and clock gate.
+  read_sdc $constraints/fdp_shift.sdc
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 
 set liberty $views/fdp_$step.lib
@@ -205,3 +212,29 @@ if {![count_lines $liberty "*cell (\"fdp\")*"] || $liberty_pins != $ports || $li
     it has $liberty_pins pins and $setup, $hold and $launch arcs"
 }
 puts "views: $liberty with $liberty_pins pins, $setup setup, $hold hold and $launch clock-to-output arcs"
+if {$step in {ss ff}} { exit 0 }
+
+# scan ports of the shift model
+set pin ""
+set types {}
+foreach line [split $text "\n"] {
+  if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} continue
+  if {[regexp {timing_type : (setup|hold)_|timing_type : \w+_(edge);} $line -> check edge]} {
+    dict lappend types $pin [expr {$check ne "" ? $check : $edge}]
+  }
+}
+set scan_pins {}
+set short {}
+foreach {pattern needed} {scan_in* {setup hold} scan_en {setup hold} scan_out* edge} {
+  foreach term [$block getBTerms] {
+    set bit [$term getName]
+    if {![string match $pattern $bit]} continue
+    dict incr scan_pins [string trimright $pattern *]
+    foreach type $needed {
+      if {![dict exists $types $bit] || $type ni [dict get $types $bit]} { lappend short "$bit $type" }
+    }
+  }
+}
+if {[llength $short]} { fail "$liberty lacks [llength $short] scan arcs, such as [lrange $short 0 3]" }
+puts "views: $liberty with setup and hold arcs on [dict get $scan_pins scan_in] scan_in pins and scan_en,\
+  and clock-to-output arcs on [dict get $scan_pins scan_out] scan_out pins"

@@ -75,7 +75,7 @@ set kit [setting FLOW_HOME]/platforms/asap7
 lassign [setting FDP_DIE] die_x0 die_y0 die_x1 die_y1
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
-if {$step ni {lef ss ff netlist}} { error "unknown step '$step'" }
+if {$step ni {lef ss ff shift_ss shift_ff netlist}} { error "unknown step '$step'" }
 
 if {$step eq "lef"} {
   check files {
@@ -136,7 +136,7 @@ if {$step eq "lef"} {
 }
 
 # timing models
-if {$step in {ss ff}} {
+if {$step in {ss ff shift_ss shift_ff}} {
   set liberty $views/fdp_$step.lib
 
   check ${step}_read {
@@ -146,7 +146,8 @@ if {$step in {ss ff}} {
 
   check ${step}_cell {
     set cell [get_lib_cells -quiet */fdp]
-    list [expr {[llength $cell] == 1}] [expr {[llength $cell] ? "[get_full_name $cell]" : "no cell fdp"}]
+    list [expr {[llength $cell] == 1 && [get_full_name $cell] eq "fdp_$step/fdp"}] \
+      [expr {[llength $cell] ? "[get_full_name $cell], library fdp_$step expected" : "no cell fdp"}]
   }
 
   # opensta holds the area in single precision, a few thousandths of a um2 off at this size
@@ -194,6 +195,29 @@ if {$step in {ss ff}} {
   }
 }
 
+# scan ports in the shift mode, pins with each kind of arc
+if {$step in {shift_ss shift_ff}} {
+  check ${step}_scan {
+    set roles {}
+    foreach arcs [$cell timing_arc_sets] {
+      set role [$arcs role]
+      if {$role eq "Reg Clk to Q"} { set role output }
+      dict set roles [[$arcs to] name] $role 1
+    }
+    set ok 1
+    set counts {}
+    foreach {pattern needed} {scan_in* {setup hold} scan_en {setup hold} scan_mode {} scan_out* output} {
+      set bits [lmap name [dict keys [netlist_ports $views/fdp.v]] { if {![string match $pattern $name]} continue; set name }]
+      foreach role {setup hold output} {
+        set found [llength [lmap bit $bits { if {![dict exists $roles $bit $role]} continue; set bit }]]
+        if {$role in $needed && $found != [llength $bits]} { set ok 0 }
+        if {$found || $role in $needed} { lappend counts "$found of [llength $bits] [string trimright $pattern *] with $role" }
+      }
+    }
+    list $ok [join $counts ", "]
+  }
+}
+
 # a fast model written in a session that also held the slow corner carries the slow delays
 proc mean_delay {path} {
   set channel [open $path]
@@ -207,10 +231,10 @@ proc mean_delay {path} {
   return [list [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [llength $values]]
 }
 
-if {$step eq "ff"} {
-  check ff_faster {
-    lassign [mean_delay $views/fdp_ff.lib] fast count
-    lassign [mean_delay $views/fdp_ss.lib] slow
+if {$step in {ff shift_ff}} {
+  check ${step}_faster {
+    lassign [mean_delay $views/fdp_$step.lib] fast count
+    lassign [mean_delay $views/fdp_[string map {ff ss} $step].lib] slow
     list [expr {$fast < 0.9 * $slow}] [format "mean output delay %.1f ps at FF, %.1f ps at SS, over %d values" $fast $slow $count]
   }
 }
