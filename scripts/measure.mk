@@ -18,3 +18,23 @@ measure-clocks:
 
 measure-utilization:
 	FDP_ODB=$(MEASURE_ODB) FDP_FLOORPLAN_ODB=$(MEASURE_FLOORPLAN_ODB) $(MEASURE_OPENROAD) scripts/utilization.tcl
+
+# power by group, on a routed database with its extracted parasitics and a workload
+MEASURE_ACTIVITY ?=
+MEASURE_CORNER ?= SS
+
+.PHONY: measure-power
+
+measure-power:
+	FDP_ODB=$(MEASURE_ODB) FDP_SPEF=$(MEASURE_SPEF) FDP_ACTIVITY=$(MEASURE_ACTIVITY) FDP_CORNER=$(MEASURE_CORNER) \
+	  $(MEASURE_OPENROAD) scripts/power_split.tcl
+
+# port-path hold and setup at one corner and mode, on a routed database and its SPEF
+MEASURE_PORT_CORNER ?= FF
+MEASURE_PORT_MODE ?= func
+
+.PHONY: measure-ports
+
+measure-ports:
+	FDP_ODB=$(MEASURE_ODB) FDP_SPEF=$(MEASURE_SPEF) FDP_CORNER=$(MEASURE_PORT_CORNER) FDP_MODE=$(MEASURE_PORT_MODE) \
+	  $(MEASURE_OPENROAD) scripts/port_timing.tcl
