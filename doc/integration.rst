@@ -390,7 +390,10 @@ file                                   contents
 ``fdp.lef``                            abstract with every signal pin, VDD and VSS as the M9 straps,
                                        and obstructions on M1 to M9 over the outline
 ``fdp.v``                              netlist without fill, decap and tap cells
-``fdp_ss.lib``, ``fdp_ff.lib``         timing model of cell ``fdp`` at SS and at FF
+``fdp_ss.lib``, ``fdp_ff.lib``         timing model of cell ``fdp`` in the functional mode at SS and
+                                       at FF
+``fdp_shift_ss.lib``,                  timing model of cell ``fdp`` in the scan shift mode at SS and
+``fdp_shift_ff.lib``                   at FF
 ``fdp_ss.spef``, ``fdp_ff.spef``       extracted parasitics of every routed net
 ``fdp_func.sdc``, ``fdp_shift.sdc``    constraints of the functional and scan shift modes
 ``NOTES.txt``                          what each file holds, which figures are estimates, and the
@@ -417,20 +420,38 @@ apply at SS on the final database, so it needs no project script. Its port
 delays count from a named register clock pin near the mean arrival of the
 clock (``-reference_pin``), as the Port budgets section describes.
 
-The timing models have no arcs on these pins, which the top can leave
-unconstrained: ``scan_en`` and ``scan_mode`` (held at 0 in the functional
-mode), the unread address bits ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]``
-and ``csr_wstrb``, and the constant outputs ``csr_bresp[0]`` and
-``csr_rresp[0]``. There is no timing model of the scan shift mode. Shift runs
-at 100 MHz and is signed off inside the block.
+The functional mode uses ``fdp_ss.lib`` and ``fdp_ff.lib`` (libraries
+``fdp_ss`` and ``fdp_ff``), and the scan shift mode uses ``fdp_shift_ss.lib``
+and ``fdp_shift_ff.lib`` (libraries ``fdp_shift_ss`` and ``fdp_shift_ff``).
+Every library holds the one cell ``fdp``.
+
+The functional models have no arcs on these pins, which the top can leave
+unconstrained in that mode: ``scan_en`` and ``scan_mode`` (held at 0), the
+unread address bits ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]`` and
+``csr_wstrb``, and the constant outputs ``csr_bresp[0]`` and ``csr_rresp[0]``.
+
+The shift models are written from ``fdp_shift.sdc`` with both clocks at
+100 MHz and ``scan_mode`` held at 1, and with the case analysis on
+``scan_en`` removed. With ``scan_en`` held at 1, OpenSTA passes no rising
+edge through a clock gate, and a model written so keeps only 4 of the 16
+``scan_in`` arcs and no ``scan_en`` arc. With the case analysis removed,
+``scan_en`` has setup and hold arcs to both clocks, covering every scan flop
+and clock gate, and every ``scan_in`` and ``scan_out`` pin has its arcs. The
+shift models also give the functional ports arcs at 100 MHz, and, since the
+reset synchronizers are bypassed in that mode, combinational arcs from
+``rst_core_n`` and ``rst_ctrl_n`` to the ready and valid outputs and
+``csr_irq``. ``scan_mode`` has no arcs in either mode and must be held at 0
+in the functional mode and at 1 in the shift mode.
 
 ``make views-check`` reads every view back once: the LEF and each Liberty file
 into OpenROAD (each Liberty in a session of its own), the netlist and both
 SPEF files against the cell libraries, and the GDS into KLayout. It checks
 the macro's size against the outline, the pins against the netlist's ports,
 the supply pins on M9, the Liberty area, clock pins and arcs, that the FF
-model's mean output delay is below 90% of the SS model's (a model written
-while the slow corner was also loaded would carry the slow delays), the SPEF
+model's mean output delay is below 90% of the SS model's in each mode (a
+model written while the slow corner was also loaded would carry the slow
+delays), arcs on every ``scan_in``, ``scan_out`` and ``scan_en`` pin in the
+shift models, the SPEF
 design name and net names, and the GDS top cell, bounding box and layers. It fails
 on any warning of the tools. It does not read the SDC files back.
 
@@ -466,7 +487,7 @@ below are left for the chip team or were noted and not followed up.
 item                       state
 =========================  ============================================================================
 clock port offset          not set, set at the top from the insertion delays above
-timing models              no arcs on ``scan_en``, ``scan_mode``, the unread address bits and the
-                           constant response bits, and no model of the scan shift mode
+timing models              the functional models have no arcs on ``scan_en``, ``scan_mode``, the unread
+                           address bits and the constant response bits
 SRAM figures               estimates, from the typical-only views (see Estimates)
 =========================  ============================================================================

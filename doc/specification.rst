@@ -764,6 +764,67 @@ the project's Vt script and the leakage from its leakage script, both on
 the databases before and after the step. The SRAMs' leakage (1.031 mW, from
 their typical-only views) is an estimate and cannot change.
 
+Power
+=====
+
+Sign-off reports ``power_mw`` at SS on its simulated workload (the bench's
+``workload`` run on the final netlist) as the power of the block's instances
+plus the SRAM estimate of the requirements, 29.0 mW, which it adds as a
+constant. ``power_mw`` must not exceed 65.0 mW. Release 1.0 gave 72.71 mW
+on its Vt step database, of which the instances took 43.71 mW.
+
+The project's power script (``make measure-power``) splits the instances'
+power by group from the same activity, at SS or TT. The r10 record gives the
+split of release 1.0. The SRAM figures rest on the kit's typical-only views
+and are estimates.
+
+An SRAM's clock pin draws 1.345 pJ at every clock edge, 2.85 mW at the
+``clk_core`` rate, whether or not the cycle accesses the macro, and the eight
+of them took 22.82 mW of release 1.0's 43.71 mW. The SRAM clock gates remove
+the edges of idle cycles. Each saves about (1 - access share) x 2.85 mW,
+where the access share is the duty of the macro's ``ce_in`` on the workload.
+
+===============================  ============  ==============
+SRAM                             access share  saving, mW
+===============================  ============  ==============
+feature store                    21.6%         2.23
+NMS                              6.6%          2.66
+tile store, each of four         2.3%          2.78
+weight store 0 (stage one)       14.1%         2.45
+weight store 1 (stage two)       65.0%         1.00
+total                                          19.48
+===============================  ============  ==============
+
+The budget below sets each group of release 1.0 against the target. The
+clock network covers the port buffers, the trunk, the leaf buffers, the
+clock gates and their copies and the delay buffers, and from this release
+the SRAM clock gates.
+
+==========================================  ============  ============
+group, mW at SS                             release 1.0   budget
+==========================================  ============  ============
+clock network                               9.60          9.0
+register clock pins                         2.24          2.4
+flops, other                                1.13          1.3
+combinational logic                         6.71          7.2
+SRAM clock pins                             22.82         3.6
+SRAMs, other                                1.04          1.1
+SRAM views of sign-off                      0.18          0.2
+SRAM estimate of the requirements           29.00         29.0
+reserve                                                   11.2
+``power_mw``                                72.71         65.0
+==========================================  ============  ============
+
+Sign-off reads its own copies of the SRAM views, whose read arc is
+combinational, and charges 0.18 mW more than the kit's views for the read
+outputs and their loads. That is the row of its own above.
+
+The register clock gates leave little to gain on this workload. The 625
+ungated flops whose output toggles at under 5% of the clock rate draw
+0.60 mW at their clock pins, spread over 213 register groups, and the 795
+gated flops whose enable is high over 60% of the time draw 0.50 mW. The
+r10 record lists both.
+
 Critical paths
 ==============
 
