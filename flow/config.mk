@@ -53,7 +53,7 @@ export PDN_TCL = $(FDP_ROOT)/flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FDP_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FDP_ROOT)/flow/post_global_place.tcl
 
 # clock tree: pre_cts makes the leaf level (a gate copy or a buffer beside every cluster of registers
 # and every memory clock pin), and the tree builder balances the trunk from each port buffer to those
@@ -77,7 +77,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 ifneq ($(WORK_HOME),)
 FDP_RESULTS = $(WORK_HOME)/results/asap7/fdp/$(or $(FLOW_VARIANT),base)
 $(FDP_RESULTS)/2_1_floorplan.odb: $(FDP_ROOT)/flow/scan_swap.tcl $(FDP_ROOT)/flow/outline.mk
-$(FDP_RESULTS)/3_3_place_gp.odb: $(FDP_ROOT)/flow/scan_stitch.tcl $(FDP_ROOT)/flow/scan_enable_tree.tcl $(FDP_ROOT)/flow/clusters.tcl
+$(FDP_RESULTS)/3_3_place_gp.odb: $(FDP_ROOT)/flow/post_global_place.tcl $(FDP_ROOT)/flow/spares.tcl $(FDP_ROOT)/flow/scan_stitch.tcl $(FDP_ROOT)/flow/scan_enable_tree.tcl $(FDP_ROOT)/flow/clusters.tcl
 $(FDP_RESULTS)/4_1_cts.odb: $(FDP_ROOT)/flow/pre_cts.tcl $(FDP_ROOT)/flow/clusters.tcl $(FDP_ROOT)/flow/clock_balance.tcl $(FDP_ROOT)/flow/post_cts.tcl
 $(FDP_RESULTS)/5_1_grt.odb: $(FDP_ROOT)/flow/pre_global_route.tcl
 endif

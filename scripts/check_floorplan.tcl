@@ -289,6 +289,63 @@ verdict scan_chains [expr {[llength $problems] == 0 && [llength $lengths] == $ch
   "[llength $lengths] of $chains chains, $chained flops; [lrange $problems 0 3]"
 puts "      chain:flops:clock $lengths"
 
+# spare groups: each complete, RVT, inputs on its own tie, kept through repair, and one within
+# reach of every placed cell
+set spare_reach 30.0
+set spare_size 16
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} { dict lappend groups $group $inst }
+}
+set problems {}
+set centres {}
+dict for {group members} $groups {
+  if {[llength $members] != $spare_size} { lappend problems "$group has [llength $members] cells" }
+  set tie_net [[[$block findInst ${group}_tie] findITerm L] getNet]
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_R $master]} { lappend problems "[$inst getName] is $master" }
+    if {![string match DFF* $master] && ![$inst isDoNotTouch]} { lappend problems "[$inst getName] is not dont_touch" }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne $tie_net} { lappend problems "[$inst getName]/[[$pin getMTerm] getName] is not tied" }
+    }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set farthest [dict create]
+foreach inst [$block getInsts] {
+  if {[is_macro $inst] || [is_filler $inst] || [string match spare_* [$inst getName]]} continue
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set unit [lindex [split [$inst getName] /] 0]
+  if {![string match u_* $unit]} { set unit top }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach centre $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest eq ""} break
+  set nearest [um $block $nearest]
+  if {![dict exists $farthest $unit] || $nearest > [dict get $farthest $unit]} { dict set farthest $unit $nearest }
+}
+set far_units {}
+set worst 0.0
+dict for {unit distance} $farthest {
+  set worst [expr {max($worst, $distance)}]
+  if {$distance > $spare_reach} { lappend far_units [format "%s %.1f um" $unit $distance] }
+}
+if {![dict size $groups]} { lappend problems "no spare groups" }
+verdict spares [expr {[llength $problems] == 0 && [llength $far_units] == 0}] \
+  [format "%d groups, %d cells; farthest cell %.1f um from a group (limit %.0f); %s %s" [dict size $groups] \
+    [expr {[dict size $groups] * $spare_size}] $worst $spare_reach [lrange $problems 0 3] [join $far_units ", "]]
+
 # signals on M1 to M7, supplies on M8 and M9
 set max_layer [dict get $config MAX_ROUTING_LAYER]
 verdict signal_layers [expr {$max_layer eq "M7"}] "MAX_ROUTING_LAYER $max_layer"
