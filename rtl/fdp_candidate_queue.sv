@@ -24,6 +24,7 @@ module fdp_candidate_queue
   logic [2:0]       write_pointer;
   logic [2:0]       read_pointer;
   logic             pop;
+  logic             state_clk;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic       entry_clk;
@@ -57,7 +58,14 @@ module fdp_candidate_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  fdp_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(push || pop || rst),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       valid <= '0;
       write_pointer <= '0;

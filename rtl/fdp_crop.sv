@@ -167,11 +167,6 @@ module fdp_crop
 
   always_ff @(posedge clk) begin
     if (state == SETUP) begin
-      column_position <= left_position;
-      next_column_position <= left_position + 18'(candidate_step_x);
-      row_position <= {candidate.top[5:0], 12'd0};
-      group <= 4'd0;
-      crop_row <= 5'd0;
       row_start <= 1'b1;
     end else if (advance) begin
       if (need_read) begin
@@ -179,17 +174,54 @@ module fdp_crop
         row_start <= 1'b0;
       end
       if (row_done) begin
-        column_position <= left_position;
-        next_column_position <= left_position + 18'(step_x);
-        row_position <= row_position + 18'(step_y);
-        group <= 4'd0;
-        crop_row <= crop_row + 5'd1;
         row_start <= 1'b1;
-      end else if (issue) begin
-        column_position <= column_position + 18'({step_x, 1'b0});
-        next_column_position <= next_column_position + 18'({step_x, 1'b0});
-        group <= group + 4'd1;
       end
+    end
+  end
+
+  // column positions and group, which every issue moves
+  logic column_clk;
+
+  fdp_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(state == SETUP || issue || rst),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    if (state == SETUP) begin
+      column_position <= left_position;
+      next_column_position <= left_position + 18'(candidate_step_x);
+      group <= 4'd0;
+    end else if (row_done) begin
+      column_position <= left_position;
+      next_column_position <= left_position + 18'(step_x);
+      group <= 4'd0;
+    end else begin
+      column_position <= column_position + 18'({step_x, 1'b0});
+      next_column_position <= next_column_position + 18'({step_x, 1'b0});
+      group <= group + 4'd1;
+    end
+  end
+
+  // row position and crop row, which move at the end of a row
+  logic row_clk;
+
+  fdp_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(state == SETUP || row_done || rst),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (state == SETUP) begin
+      row_position <= {candidate.top[5:0], 12'd0};
+      crop_row <= 5'd0;
+    end else begin
+      row_position <= row_position + 18'(step_y);
+      crop_row <= crop_row + 5'd1;
     end
   end
 

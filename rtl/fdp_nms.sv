@@ -141,6 +141,7 @@ module fdp_nms
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic box_clk;
+  logic read_clk;
   logic kept_clk;
   logic bound_clk;
   logic width_clk;
@@ -153,6 +154,7 @@ module fdp_nms
   logic min_clk;
   logic count_clk;
   logic used_clk;
+  logic compare_clk;
 
   function automatic logic [11:0] span(input logic [11:0] low, input logic [11:0] high);
     logic [12:0] difference;
@@ -420,20 +422,19 @@ module fdp_nms
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each entry moves with its stage's active flag and is read only while that flag is set
+  fdp_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(issue_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_entry.own <= issue_own;
     read_entry.used <= slot_index_used && !issue_own;
     read_entry.last <= slot_index == LAST_SLOT && !issue_own;
     read_entry.index <= slot_index;
-    kept_entry <= read_entry;
-    bound_entry <= kept_entry;
-    width_entry <= bound_entry;
-    part_entry <= width_entry;
-    low_entry <= part_entry;
-    product_entry <= low_entry;
-    scale_entry <= product_entry;
-    fold_entry <= scale_entry;
-    compare_entry <= fold_entry;
   end
 
   // kept box register; the own entry runs the arriving box through the pipeline for its area
@@ -446,6 +447,7 @@ module fdp_nms
 
   always_ff @(posedge kept_clk) begin
     kept <= read_entry.own ? box : nms_box_t'(ram_rdata[58:0]);
+    kept_entry <= read_entry;
   end
 
   // intersection bounds and kept extents
@@ -464,6 +466,7 @@ module fdp_nms
     bound_width <= span(kept.x0, kept.x1);
     bound_height <= span(kept.y0, kept.y1);
     bound_at_least <= $signed(kept.score) >= $signed(box.score);
+    bound_entry <= kept_entry;
   end
 
   // widths
@@ -480,6 +483,7 @@ module fdp_nms
     inter_width <= span(bound_x0, bound_x1);
     inter_height <= span(bound_y0, bound_y1);
     width_at_least <= bound_at_least;
+    width_entry <= bound_entry;
   end
 
   // products in carry-save form
@@ -504,6 +508,7 @@ module fdp_nms
     part_area_sum <= area_rows[24:0];
     part_area_carry <= area_rows[ROW_BITS +: 25];
     part_at_least <= width_at_least;
+    part_entry <= width_entry;
   end
 
   // low twelve bits of the products
@@ -522,6 +527,7 @@ module fdp_nms
     low_area_sum <= part_area_sum[24:12];
     low_area_carry <= part_area_carry[24:12];
     low_at_least <= part_at_least;
+    low_entry <= part_entry;
   end
 
   // products
@@ -538,6 +544,7 @@ module fdp_nms
     product_inter <= inter_sum;
     product_area_sum <= {low_area_sum + low_area_carry + 13'(low_area[12]), low_area[11:0]};
     product_at_least <= low_at_least;
+    product_entry <= low_entry;
   end
 
   // the own entry meets itself, so its intersection is its area
@@ -570,6 +577,7 @@ module fdp_nms
     scaled_sum <= margin_rows[ROW_BITS-1:0];
     scaled_carry <= margin_rows[2*ROW_BITS-1:ROW_BITS];
     scale_at_least <= product_at_least;
+    scale_entry <= product_entry;
   end
 
   // low eighteen bits of the margin; only their carry is kept
@@ -592,14 +600,23 @@ module fdp_nms
     fold_sum <= scaled_sum[35:18];
     fold_carry <= scaled_carry[35:18];
     fold_at_least <= scale_at_least;
+    fold_entry <= scale_entry;
   end
 
   // compare: 256*inter > tiou*(area_sum - inter), as (256 + tiou)*inter > tiou*area_sum
   assign margin_high = fold_sum + fold_carry + 18'(fold_carry_in);
 
-  always_ff @(posedge clk) begin
+  fdp_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(fold_active || rst),
+    .test_enable(scan_en),
+    .gated_clk(compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     compare_overlap <= !margin_high[17];
     compare_at_least <= fold_at_least;
+    compare_entry <= fold_entry;
   end
 
   // search results

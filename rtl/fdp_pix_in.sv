@@ -169,6 +169,9 @@ module fdp_pix_in
   always_ff @(posedge descriptor_clk) begin
     descriptor <= head_data;
     descriptor_tlast <= head_last;
+    if (take_descriptor && first_of_frame) begin
+      frame_number <= head_data[62:59];
+    end
   end
 
   // start phase and source size check
@@ -219,6 +222,7 @@ module fdp_pix_in
   logic [8:0] row;
   logic       row_last;
   logic       tile_last_beat;
+  logic       beat_clk;
 
   assign row_last = column == width_field[8:3];
   assign tile_last_beat = row_last && row == height_field;
@@ -323,8 +327,6 @@ module fdp_pix_in
       err_length <= 1'b0;
       err_framing <= 1'b0;
       malformed <= 1'b0;
-      column <= 6'd0;
-      row <= 9'd0;
     end else begin
       frame_start <= 1'b0;
       err_desc <= 1'b0;
@@ -359,8 +361,6 @@ module fdp_pix_in
         end
 
         SEND_DESC: begin
-          column <= 6'd0;
-          row <= 9'd0;
           if (px_load) begin
             state <= descriptor_tlast ? SEND_END : PIXELS;
           end
@@ -373,8 +373,6 @@ module fdp_pix_in
               state <= WAIT_DESC;
             end
           end else if (pop) begin
-            column <= row_last ? 6'd0 : column + 6'd1;
-            row <= row_last ? row + 9'd1 : row;
             if (head_last && !tile_last_beat) begin
               err_length <= 1'b1;
               state <= WAIT_DESC;
@@ -400,9 +398,21 @@ module fdp_pix_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_descriptor && first_of_frame) begin
-      frame_number <= head_data[62:59];
+  // beat position, cleared while the descriptor is sent and moved by every pixel beat
+  fdp_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(state == SEND_DESC || (state == PIXELS && pop) || rst),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (rst || state == SEND_DESC) begin
+      column <= 6'd0;
+      row <= 9'd0;
+    end else begin
+      column <= row_last ? 6'd0 : column + 6'd1;
+      row <= row_last ? row + 9'd1 : row;
     end
   end
 

@@ -137,12 +137,21 @@ module fdp_resample
   assign row_upper = level_open && (source_row == row_position[20:12]
                      || (row_lower && level_row != 7'd63 && source_row == next_row_position[20:12]));
 
-  always_ff @(posedge clk) begin
+  logic row_clk;
+
+  fdp_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(fill_start || (take_pixels && px_row_end) || rst),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (fill_start) begin
       source_row <= 9'd0;
       level_row <= 7'd0;
       row_position <= {9'd0, phase_y};
-    end else if (take_pixels && px_row_end) begin
+    end else begin
       source_row <= source_row + 9'd1;
       if (row_lower) begin
         level_row <= level_row + 7'd1;
@@ -159,6 +168,8 @@ module fdp_resample
 
   fdp_resample_columns u_columns (
     .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
     .tile_clk(tile_clk),
     .descriptor_step(px_data[15:0]),
     .restart(fill_start || (take_pixels && px_row_end)),

@@ -1,5 +1,7 @@
 module fdp_resample_columns (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        tile_clk,
 
   input  logic [15:0] descriptor_step,
@@ -78,12 +80,21 @@ module fdp_resample_columns (
   end
 
   // column position tracks ix + 1, so bits 20:15 give the beat that holds both neighbours
-  always_ff @(posedge clk) begin
+  logic column_clk;
+
+  fdp_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(restart || advance || rst),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     if (restart) begin
       column_position <= {9'd1, phase_x};
       beat <= 6'd0;
       next_column <= 7'd0;
-    end else if (advance) begin
+    end else begin
       column_position <= advanced_position;
       beat <= beat + 6'd1;
       next_column <= next_column + 7'(count);

@@ -25,6 +25,7 @@ module fdp_write_combiner
   logic [5:0] word;
   logic       complete;
   logic       stream_end;
+  logic       addr_clk;
 
   // four bytes of one position, eight bytes a position
   assign slot = 3'(tag[7:6]) + position;
@@ -68,10 +69,15 @@ module fdp_write_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      write_addr <= word;
-    end
+  fdp_clock_gate u_addr_gate (
+    .clk(clk),
+    .enable(take || rst),
+    .test_enable(scan_en),
+    .gated_clk(addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    write_addr <= word;
   end
 
   always_ff @(posedge clk) begin
