@@ -38,3 +38,9 @@ MEASURE_PORT_MODE ?= func
 measure-ports:
 	FDP_ODB=$(MEASURE_ODB) FDP_SPEF=$(MEASURE_SPEF) FDP_CORNER=$(MEASURE_PORT_CORNER) FDP_MODE=$(MEASURE_PORT_MODE) \
 	  $(MEASURE_OPENROAD) scripts/port_timing.tcl
+
+# spare groups by location, for the integration notes
+.PHONY: spare-list
+
+spare-list:
+	FDP_ODB=$(MEASURE_ODB) $(MEASURE_OPENROAD) scripts/spare_list.tcl
