@@ -6,7 +6,9 @@ proc fdp_leaf_arrivals {clock} {
   foreach pin [get_pins -hierarchical */CLK] {
     if {![get_property $pin is_register_clock]} continue
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    if {[lsearch [get_name [get_property $pin clocks]] $clock] < 0} continue
+    # the spare flops' clock pins are tied low and carry no clock
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [lsearch [get_name $clocks] $clock] < 0} continue
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || $arrival < -1e30} continue
     dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $arrival
@@ -157,6 +159,73 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
+# Each leaf cell then takes the size and flavour whose arrival at its own registers comes nearest
+# the target, within the slew rule. A leaf of a few registers arrives about 20 ps before one of 24
+# with the same gate, which release 1.0 made up with some 1,500 delay buffers; a slower leaf cell
+# costs no cell and no clock power.
+set ::fdp_leaf_cells {
+  ICG {ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL
+       ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_R}
+  BUF {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_L
+       BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+}
+
+proc fdp_leaf_sinks {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set pins {}
+  foreach pin [[[$inst findITerm $output] getNet] getITerms] {
+    if {[fdp_is_sink $pin]} { lappend pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] }
+  }
+  return $pins
+}
+
+proc fdp_leaf_timing {pins} {
+  set sum 0.0
+  set slew 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return [list [expr {$sum / [llength $pins]}] $slew]
+}
+
+proc fdp_match_leaves {target} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set leaves 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set kind ICG
+    } elseif {[string match *_leaf_*_buffer [$inst getName]]} {
+      set kind BUF
+    } else {
+      continue
+    }
+    set pins [fdp_leaf_sinks $inst]
+    if {![llength $pins]} continue
+    incr leaves
+    lassign [fdp_leaf_timing $pins] arrival slew
+    set error [expr {$arrival - $target}]
+    if {abs($error) <= 4.0} continue
+    set ladder [dict get $::fdp_leaf_cells $kind]
+    set best $master
+    set best_error [expr {abs($error)}]
+    foreach candidate $ladder {
+      if {$candidate eq $master} continue
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      lassign [fdp_leaf_timing $pins] arrival slew
+      if {$slew <= 50.0 && abs($arrival - $target) < $best_error} {
+        set best $candidate
+        set best_error [expr {abs($arrival - $target)}]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $master} { incr swapped }
+  }
+  puts "leaf matching: $swapped of $leaves leaf cells changed size or flavour"
+}
+
 # then each leaf more than 12 ps early gets a chain of delay buffers ahead of its registers and
 # macros; the first stage drives them all and costs about twice a later one
 proc fdp_delay_leaf {net master} {
@@ -196,6 +265,19 @@ proc fdp_balance_leaves {target} {
     if {$inserted == 0} break
     estimate_parasitics -placement
   }
+}
+
+# matching speeds up the late leaves that set the first target, so the target is taken again from
+# the matched arrivals until it settles; on r11 one pass left the target above the 95th percentile
+# of the matched arrivals and 886 leaves more than 12 ps early
+for {set pass 1} {$pass <= 3} {incr pass} {
+  fdp_match_leaves $target
+  estimate_parasitics -placement
+  set arrivals [lsort -real [concat {*}[dict values [fdp_leaf_arrivals clk_core]]]]
+  set matched [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+  puts [format "clock balance target %.1f ps after matching pass %d" $matched $pass]
+  if {abs($matched - $target) < 2.0} break
+  set target $matched
 }
 
 # the stronger drivers of the last slew repair speed up some leaves, which are balanced once more
