@@ -498,9 +498,23 @@ Trim
    The target is the 90th percentile of the ``clk_core`` register arrivals.
    ``clk_ctrl``, whose trunk is two buffers deep, is delayed at its root by
    ``BUFx12f`` stages until its latest leaf is near the target. Every leaf
-   whose registers arrive more than 12 ps early on average then gets a chain
-   of ``BUFx4`` delay buffers between its driver and its registers, and the
-   slew repair and leaf trim run once more.
+   cell whose registers arrive more than 4 ps from the target on average
+   then takes the size and flavour that brings them nearest it, within the
+   slew rule, from ``ICGx1`` to ``ICGx5`` (or ``BUFx2`` to ``BUFx6f``) in
+   SLVT and the smaller sizes in LVT and RVT. This matching runs twice, the
+   slew repair runs again, and a third matching pass absorbs what the repair
+   changed. Only a leaf whose registers are still more than 12 ps early then
+   gets a chain of ``BUFx4`` delay buffers between its driver and its
+   registers, and a last slew repair follows.
+
+   A leaf of a few registers arrives about 20 ps before a leaf of 24 behind
+   the same gate, and the trunk spreads the leaves' inputs by about 15 ps.
+   Release 1.0 made that up with delay buffers alone, 1,575 ``BUFx4`` that
+   took 1.5 mW at SS. A slower leaf cell costs no cell and no clock power.
+   The slew repair after matching must come before the delay buffers,
+   because it strengthens trunk buffers whose loads the matching changed,
+   and on r12 a repair between two rounds of delay buffers left 562 leaves
+   early again. On r11's placement the tree now takes 802 delay buffers.
 
 The trees are judged at the tree stage with placement parasitics and the M6
 wire resistance for clock nets. On r04's final layout that estimate read the
@@ -684,6 +698,46 @@ pitch). The global router's M7 demand is far below what is left: in r05 it used
 M7, against 112,902 um on M2. The straps could be narrower or farther apart,
 but the IR limit of 2% (12.6 mV) at SS, with the SRAM powers of the
 requirements, is the tighter constraint, and M7 is not short of tracks.
+
+Spare cells
+===========
+
+The block carries spare cells, so that a fault found late can be mended in
+metal only. They stand in 35 groups on a 7 x 5 grid over the core, one at the
+centre of each grid cell, so that no point of the core is more than about
+24 um from a group. A centre that falls on an SRAM or its halo moves to the
+nearest free row beside it. Each group holds 15 RVT cells and the TIELO that
+ties every one of their inputs low:
+
+===============  =====  ==========================================================
+cell             count  use
+===============  =====  ==========================================================
+``INVx2``        2      inversion, and the select inverter of a mux
+``BUFx2``        1      buffering
+``BUFx4f``       1      buffering a long or heavy net
+``NAND2x1``      2      logic
+``NOR2x1``       2      logic
+``AOI21x1``      1      logic
+``OAI21x1``      1      logic
+``AOI22x1``      2      a 2:1 mux with an inverter, since the kit has no MUX2 cell
+``XOR2x1``       1      compare and parity
+``DFFHQNx1``     2      a register
+===============  =====  ==========================================================
+
+The groups are placed after global placement and legalized with the rest of
+the cells. Every spare but the flops is ``dont_touch``, so that repair
+neither removes nor resizes them. The flops stay free, because the tree
+builder stops on a ``dont_touch`` flop, and no repair step removes a flop
+without loads. The spare flops are not scan flops and are on no chain, and
+their clock pins are tied low like their other inputs, so they carry no
+clock and no timing path.
+
+The 560 spare cells (ties included) are 0.54% of the standard cells and leak
+0.07 uW at TT and 0.81 uW at SS, on r11's database after the tree. The
+floorplan check requires every group to be complete, RVT and tied, and a
+group within 30 um of every placed cell. On r11's global placement the
+farthest cell lay 24.3 um from a group. The integration notes give each
+group's location.
 
 Post-route ECO
 ==============

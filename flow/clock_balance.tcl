@@ -107,9 +107,11 @@ proc fdp_repair_clock_slew {} {
         set inst [sta::sta_to_db_inst [$driver instance]]
         set master [[$inst getMaster] getName]
         if {[dict exists $::fdp_stronger $master]} {
+          puts [format "clock slew %.1f ps behind %s, %s made %s" $worst [get_full_name $driver] $master [dict get $::fdp_stronger $master]]
           $inst swapMaster [[ord::get_db] findMaster [dict get $::fdp_stronger $master]]
           incr swapped
         } elseif {[string match BUF* $master] && ![string match *_port_buffer [$inst getName]] && [fdp_split_driver $inst]} {
+          puts [format "clock slew %.1f ps behind %s, split" $worst [get_full_name $driver]]
           incr split
         } else {
           puts [format "clock slew %.1f ps behind %s, left as it is" $worst [get_full_name $driver]]
@@ -267,20 +269,30 @@ proc fdp_balance_leaves {target} {
   }
 }
 
-# matching speeds up the late leaves that set the first target, so the target is taken again from
-# the matched arrivals until it settles; on r11 one pass left the target above the 95th percentile
-# of the matched arrivals and 886 leaves more than 12 ps early
-for {set pass 1} {$pass <= 3} {incr pass} {
-  fdp_match_leaves $target
-  estimate_parasitics -placement
+# Matching runs twice to the one target, since the first pass's choices load the trunk and their own
+# wires differently from the cells they replace. The slew repair then runs, and matching once more
+# absorbs what it changed. Only the leaves still more than 12 ps early get delay buffers, once. On
+# r12, taking the target afresh from the matched arrivals raised it by 3.6 ps a pass, and a slew
+# repair between two delay-buffer rounds left 562 leaves early again.
+proc fdp_match_report {pass target} {
   set arrivals [lsort -real [concat {*}[dict values [fdp_leaf_arrivals clk_core]]]]
-  set matched [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
-  puts [format "clock balance target %.1f ps after matching pass %d" $matched $pass]
-  if {abs($matched - $target) < 2.0} break
-  set target $matched
+  puts [format "matching pass %d: 90th percentile %.1f ps, target %.1f ps" $pass \
+    [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]] $target]
 }
 
-# the stronger drivers of the last slew repair speed up some leaves, which are balanced once more
+for {set pass 1} {$pass <= 2} {incr pass} {
+  fdp_match_leaves $target
+  estimate_parasitics -placement
+  fdp_match_report $pass $target
+}
+fdp_repair_clock_slew
+fdp_match_leaves $target
+estimate_parasitics -placement
+fdp_match_report 3 $target
 fdp_balance_leaves $target
 fdp_repair_clock_slew
-fdp_balance_leaves $target
+set early 0
+dict for {name values} [fdp_leaf_arrivals clk_core] {
+  if {$target - [fdp_mean $values] >= 12.0} { incr early }
+}
+puts "after the last slew repair: $early clk_core leaves more than 12 ps early, left as they are"
