@@ -68,11 +68,12 @@ jobs) took 33 min 24 s and ended:
    PASS  clocks       16 of 16 items passed, 919 s
    PASS  drc          3 of 3 items passed, 1650 s
    PASS  ir           2 of 2 items passed, 1986 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS fdp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The clone has no locked copy to compare with, so ``lock`` was not judged in
-this run. The limits file in the clone is the committed one, and
+The ``lock`` group was not applicable in this run, because the clone had no
+locked copy of the limits beside it for ``signoff`` to compare with. Its line
+in the report said so, naming the folder where that copy is looked for. The
+line is left out above. The limits file in the clone is the committed one, and
 ``signoff lock`` passed on it in the project's own checkout.
 
 =========================================  ================  ================
