@@ -380,6 +380,65 @@ setup at SS, func (sign-off)             +31.5 ps           +31.5 ps
 hold at FF, func (sign-off)              +6.3 ps            +6.3 ps
 =======================================  =================  ==================
 
+Spare cells
+===========
+
+The block carries 35 groups of spare cells for metal-only fixes, one group
+on each cell of a 7 x 5 grid over the core. Each group holds two ``INVx2``,
+a ``BUFx2``, a ``BUFx4f``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI21x1``,
+an ``OAI21x1``, two ``AOI22x1`` (a 2:1 mux with an inverter), an ``XOR2x1``
+and two ``DFFHQNx1``, all RVT, and a ``TIELO`` that ties every input of the
+group low. The cells are named ``spare_ROW_COLUMN_N`` and the tie
+``spare_ROW_COLUMN_tie``, with row 0 at the south edge and column 0 at the
+west. The spare flops are on no scan chain, and their clock pins are tied
+low with their other inputs. A fix disconnects the inputs it needs from the
+tie net and routes to them.
+
+The table is the output of ``make spare-list`` on r12's routed database
+(before its post-route ECO, which keeps every cell in place). Coordinates are
+the centre and the bounding box of each group, from the die's lower-left
+corner. The nearest unit is the unit of the closest logic cell.
+
+==========  ========  ========  ==============================  ==================
+group       x (um)    y (um)    bounding box (um)               nearest unit
+==========  ========  ========  ==============================  ==================
+spare_0_0      21.87     18.63   19.82  18.36 to  23.92  18.90  ``u_pix_in``
+spare_0_1      56.84     18.63   55.08  17.82 to  58.59  19.44  ``u_mac_array``
+spare_0_2      91.26     18.63   89.32  18.09 to  93.20  19.17  ``u_mac_array``
+spare_0_3     126.47     18.50  124.25  17.55 to 128.68  19.44  ``u_mac_array``
+spare_0_4     161.30     18.50  159.41  17.82 to 163.19  19.17  ``u_mac_array``
+spare_0_5     196.56     18.63  194.62  18.09 to 198.50  19.17  ``u_mac_array``
+spare_0_6     231.42     18.63  229.28  18.09 to 233.55  19.17  ``u_nms``
+spare_1_0      21.63     50.62   19.93  49.95 to  23.33  51.30  ``u_resample``
+spare_1_1      56.67     50.76   54.54  50.22 to  58.81  51.30  ``u_resample``
+spare_1_2      91.53     50.76   89.91  50.22 to  93.15  51.30  ``u_mac_array``
+spare_1_3     126.52     50.49  124.36  49.95 to 128.68  51.03  ``u_mac_array``
+spare_1_4     161.51     50.76  159.57  49.95 to 163.46  51.57  ``u_mac_array``
+spare_1_5     196.43     50.49  194.40  49.95 to 198.45  51.03  ``u_mac_array``
+spare_1_6     231.39     50.62  229.61  49.95 to 233.17  51.30  ``u_nms``
+spare_2_0      16.20     83.16   14.53  82.35 to  17.87  83.97  ``u_pix_in``
+spare_2_1      53.95     83.16   53.30  81.81 to  54.59  84.51  ``u_resample``
+spare_2_2      91.50     83.16   89.64  82.35 to  93.37  83.97  ``u_mac_array``
+spare_2_3     123.25     83.16  122.09  81.54 to 124.42  84.78  ``u_weight_store``
+spare_2_4     166.62     83.03  164.59  82.62 to 168.64  83.43  ``u_feature_store``
+spare_2_5     196.45     83.16  194.56  82.35 to 198.34  83.97  ``u_feature_store``
+spare_2_6     225.94     83.16  224.37  82.62 to 227.50  83.70  ``u_box``
+spare_3_0      15.71    115.29   13.55 114.48 to  17.87 116.10  ``u_resample``
+spare_3_1      53.84    115.56   53.08 114.21 to  54.59 116.91  ``u_tile_store``
+spare_3_2      91.42    115.83   89.53 115.29 to  93.31 116.37  ``u_crop``
+spare_3_3     123.66    115.42  122.90 114.21 to 124.42 116.64  ``u_weight_store``
+spare_3_4     166.54    115.56  164.43 114.75 to 168.64 116.37  ``u_feature_store``
+spare_3_5     196.21    115.69  194.40 115.02 to 198.02 116.37  ``u_feature_store``
+spare_3_6     208.79    115.69  206.60 115.02 to 210.98 116.37  ``u_crop``
+spare_4_0      22.00    147.56   20.09 146.88 to  23.92 148.23  ``u_resample``
+spare_4_1      56.70    147.69   54.54 147.42 to  58.86 147.96  ``u_tile_store``
+spare_4_2      91.58    147.56   90.07 146.61 to  93.10 148.50  ``u_crop``
+spare_4_3     126.44    147.56  124.25 146.88 to 128.63 148.23  ``u_weight_store``
+spare_4_4     161.46    147.69  159.35 147.15 to 163.57 148.23  ``u_mac_array``
+spare_4_5     196.64    147.82  194.89 146.88 to 198.40 148.77  ``u_box``
+spare_4_6     231.34    147.82  229.45 147.15 to 233.23 148.50  ``u_box``
+==========  ========  ========  ==============================  ==================
+
 Hand-off views
 ==============
 
