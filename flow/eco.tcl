@@ -40,7 +40,7 @@ set before_masters [dict create]
 foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 
-# slew and capacitance first, then hold at both corners; 5 ps of margin, since the wires are extracted
+# slew and capacitance first, then setup and hold; 5 ps of hold margin, since the wires are extracted
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed [$inst getName] }
@@ -69,6 +69,9 @@ foreach net [$block getNets] {
   $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
 }
 
+# setup, then hold at both corners; r12's routed database had one endpoint 1.2 ps short of setup
+# at SS, in the box unit, behind a 20 fF wire that the tree stage had estimated shorter
+repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
 
 # each clock port buffer stands inside its pin; the tree builder of r06 had moved the clk_core
