@@ -6,7 +6,8 @@ ECO_ODB = $(ECO_RESULTS)/6_final.odb
 FINAL_ODB = $(VT_RESULTS)/6_final.odb
 FINAL_SPEF = $(SIGNOFF_VT_OUT)/parasitics/SS.spef
 
-.PHONY: signoff signoff-steps signoff-run signoff-vt views-final measure-leakage-before
+.PHONY: signoff signoff-steps signoff-run signoff-vt views-final measure-leakage-before measure-power-before \
+  measure-power-final measure-ports-final power-target
 
 signoff: eco
 	$(MAKE) --no-print-directory signoff-steps
@@ -35,6 +36,21 @@ views-final:
 measure-leakage-before:
 	$(MAKE) --no-print-directory measure-leakage MEASURE_ODB=$(ECO_ODB)
 
+# power by group at TT on sign-off's workload, before and after the Vt step, each on the database,
+# parasitics and activity of its own sign-off run
+measure-power-before:
+	$(MAKE) --no-print-directory measure-power MEASURE_ODB=$(ECO_ODB) MEASURE_CORNER=TT \
+	  MEASURE_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef MEASURE_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl
+
+measure-power-final:
+	$(MAKE) --no-print-directory measure-power MEASURE_ODB=$(FINAL_ODB) MEASURE_CORNER=TT \
+	  MEASURE_SPEF=$(SIGNOFF_VT_OUT)/parasitics/TT.spef MEASURE_ACTIVITY=$(SIGNOFF_VT_OUT)/activity/activity.tcl
+
+# port-path hold at FF on the hand-off database, which the top's flat timing reads a little worse
+measure-ports-final:
+	$(MAKE) --no-print-directory measure-ports MEASURE_ODB=$(FINAL_ODB) MEASURE_SPEF=$(SIGNOFF_VT_OUT)/parasitics/FF.spef \
+	  MEASURE_PORT_CORNER=FF MEASURE_PORT_MODE=func
+
 # the release bars on the ECO's database, run after make signoff; nothing may stand in signoff/pending
 SIGNOFF_RELEASE_OUT ?= build/signoff/fdp-release
 
@@ -46,3 +62,7 @@ release:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(ECO_RESULTS) --out $(SIGNOFF_RELEASE_OUT) -j $(NUM_CORES) --release 2>&1 | \
 	  tee $(SIGNOFF_RELEASE_OUT).log; \
 	tail -1 $(SIGNOFF_RELEASE_OUT).log | grep -q '^SIGNOFF PASS'
+
+# the specification's power target on the hand-off database, from sign-off's own figure
+power-target:
+	python3 scripts/power_target.py $(SIGNOFF_VT_OUT)/report.json

@@ -9,7 +9,8 @@ cd "$(dirname "$0")/.."
 # its drc group alone runs for about 45 minutes
 side_cores=2
 steps=(signoff-run vt-step signoff-vt views-final views-check measure-clocks measure-utilization measure-vt
-  measure-leakage-before measure-leakage scan-flush xcheck check-floorplan)
+  measure-leakage-before measure-leakage measure-power-before measure-power-final measure-ports-final power-target scan-flush xcheck
+  check-floorplan)
 logs=build/signoff/steps
 results=$logs/results
 
@@ -40,7 +41,10 @@ early=$!
 
 # the Vt step chooses its swaps on the sign-off run's extracted parasitics
 step signoff-run "$@"
+step measure-power-before "$@" NUM_CORES=$side_cores &
+before=$!
 step vt-step "$@"
+wait $before
 
 # beside the Vt step's sign-off run: the views and the checks on the Vt step's database
 {
@@ -55,7 +59,10 @@ late=$!
 
 # the clock report reads the Vt step's sign-off parasitics
 step signoff-vt "$@"
+step power-target "$@"
 step measure-clocks "$@"
+step measure-power-final "$@"
+step measure-ports-final "$@"
 wait $early $late
 
 for name in "${steps[@]}"; do
