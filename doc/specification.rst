@@ -745,9 +745,11 @@ Post-route ECO
 The last timing and electrical misses are fixed on the routed database by a
 scripted ECO, so that the flow's own stages stay as they are. The ECO
 extracts the routed wires, reads the parasitics at every corner, and runs
-slew and capacitance repair and then hold repair with a 5 ps margin, smaller
-than the flow's 15 ps because the wires are now extracted rather than
-estimated. Clock nets are left out of that repair, so a clock driver whose
+slew and capacitance repair, then setup repair with a 2 ps margin, then hold
+repair with a 5 ps margin, smaller than the flow's 15 ps because the wires
+are now extracted rather than estimated. The setup repair was added when
+r12's routed database had one endpoint 1.2 ps short at SS behind a wire that
+the tree stage had estimated shorter. Clock nets are left out of that repair, so a clock driver whose
 loads see more than 50 ps at SS on the extracted wires is given the next
 stronger buffer, which keeps every tree pin within 60 ps at TT after routing
 (the tree stage judged the drivers on estimated wires). Each clock port
@@ -789,15 +791,16 @@ timed at SS and FF. These cells keep their flavour:
 * every cell with less than 60 ps of setup slack at SS.
 
 SLVT cells go to LVT first, because that removes most of a cell's leakage for
-the smallest delay increase. LVT cells go on to RVT only while the RVT share is
-under its target. Cells are taken in falling order of setup slack, in batches
+the smallest delay increase, and LVT cells then go on to RVT. Cells are taken in falling order of setup slack, in batches
 of 2,000, and slack is measured again before every batch. A batch is kept only
 if functional setup at SS keeps its starting value, every other setup and hold
 check stays at or above the lower of its starting value and zero, no total
 negative slack grows and no count of setup, hold, slew or capacitance
-violations rises. A batch that fails is undone and tried again in halves. The
-step stops at SLVT 20% and RVT 40% of the standard cells, five points inside
-the limits.
+violations rises. A batch that fails is undone and tried again in halves.
+Release 1.0's step stopped at SLVT 20% and RVT 40% of the standard cells,
+five points inside the limits. From release 1.1 it goes on while any batch
+is kept, since every swap that slack allows saves leakage, and the mix only
+moves further inside the limits. The figures below are release 1.0's.
 
 ======================================  ================  ================
 figure (r08 after the ECO)              before            after
@@ -829,8 +832,11 @@ on its Vt step database, of which the instances took 43.71 mW.
 
 The project's power script (``make measure-power``) splits the instances'
 power by group from the same activity, at SS or TT. The r10 record gives the
-split of release 1.0. The SRAM figures rest on the kit's typical-only views
-and are estimates.
+split of release 1.0, and the r12 record the split of the release 1.1 changes
+on r12's routed database, where sign-off gave 52.14 mW before the Vt step.
+The SRAM figures rest on the kit's typical-only views and are estimates.
+``make signoff`` holds sign-off's ``power_mw`` on the Vt step's database to
+65.0 mW.
 
 An SRAM's clock pin draws 1.345 pJ at every clock edge, 2.85 mW at the
 ``clk_core`` rate, whether or not the cycle accesses the macro, and the eight
@@ -854,20 +860,23 @@ clock network covers the port buffers, the trunk, the leaf buffers, the
 clock gates and their copies and the delay buffers, and from this release
 the SRAM clock gates.
 
-==========================================  ============  ============
-group, mW at SS                             release 1.0   budget
-==========================================  ============  ============
-clock network                               9.60          9.0
-register clock pins                         2.24          2.4
-flops, other                                1.13          1.3
-combinational logic                         6.71          7.2
-SRAM clock pins                             22.82         3.6
-SRAMs, other                                1.04          1.1
-SRAM views of sign-off                      0.18          0.2
-SRAM estimate of the requirements           29.00         29.0
+==========================================  ============  ============  ============
+group, mW at SS                             release 1.0   budget        r12
+==========================================  ============  ============  ============
+clock network                               9.60          9.0           7.86
+register clock pins                         2.24          2.4           1.98
+flops, other                                1.13          1.3           1.14
+combinational logic                         6.71          7.2           7.64
+SRAM clock pins                             22.82         3.6           3.32
+SRAMs, other                                1.04          1.1           1.04
+SRAM views of sign-off                      0.18          0.2           0.17
+SRAM estimate of the requirements           29.00         29.0          29.00
 reserve                                                   11.2
-``power_mw``                                72.71         65.0
-==========================================  ============  ============
+``power_mw``                                72.71         65.0          52.14
+==========================================  ============  ============  ============
+
+r12's combinational logic is over its budget line before any Vt step. Its
+leakage at SS is 2.11 mW, against 1.49 mW after release 1.0's Vt step.
 
 Sign-off reads its own copies of the SRAM views, whose read arc is
 combinational, and charges 0.18 mW more than the kit's views for the read
