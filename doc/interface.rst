@@ -235,10 +235,13 @@ nor the tile size limits the rate.
 Mutation results
 ================
 
-The sign-off mutant check leaves four survivors in its default draw. None of
-them changes a record, a register value or a response, and none can be told
-from the design at the ports and registers above, so no bench run answers
-them.
+The sign-off mutant check leaves three survivors in its default draw, all in
+control logic. None of them changes a record, a register value or a
+response, and none can be told from the design at the ports and registers
+above, so no bench run answers them. Mutant 28 survived in release 1.0 and
+is listed below with its reason. Since the SRAM clock gates, the chip enable
+that it holds high also opens the SRAM's clock gate, and sign-off sets it
+aside as a change of an SRAM's pins while idle.
 
 ======  ==================================  ==================================================
 mutant  change                              reason it cannot be seen
