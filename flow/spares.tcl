@@ -35,6 +35,8 @@ proc inside_macro {x y} {
 
 set groups 0
 set cells 0
+set ::spare_cells {}
+set ::spare_ties {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {[$core xMin] + ([$core dx] * (2 * $column + 1)) / (2 * $columns)}]
@@ -88,11 +90,16 @@ for {set row 0} {$row < $rows} {incr row} {
       incr cells
     }
 
-    foreach member $members {
-      if {![string match DFF* [[$member getMaster] getName]]} { $member setDoNotTouch 1 }
-    }
-    $tie_net setDoNotTouch 1
+    lappend ::spare_cells {*}$members
+    lappend ::spare_ties $tie_net
     incr groups
   }
 }
+
+# supplies first, since global_connect skips a dont_touch cell; r12 left 490 spares unpowered
+global_connect
+foreach cell $::spare_cells {
+  if {![string match DFF* [[$cell getMaster] getName]]} { $cell setDoNotTouch 1 }
+}
+foreach net $::spare_ties { $net setDoNotTouch 1 }
 utl::info FLW 942 "spare cells: $groups groups of [llength $spare_masters] cells and a tie, $cells cells"

@@ -289,8 +289,8 @@ verdict scan_chains [expr {[llength $problems] == 0 && [llength $lengths] == $ch
   "[llength $lengths] of $chains chains, $chained flops; [lrange $problems 0 3]"
 puts "      chain:flops:clock $lengths"
 
-# spare groups: each complete, RVT, inputs on its own tie, kept through repair, and one within
-# reach of every placed cell
+# spare groups: each complete, RVT, powered, inputs on its own tie, kept through repair, and one
+# within reach of every placed cell
 set spare_reach 30.0
 set spare_size 16
 set groups [dict create]
@@ -310,6 +310,9 @@ dict for {group members} $groups {
     if {![string match DFF* $master] && ![$inst isDoNotTouch]} { lappend problems "[$inst getName] is not dont_touch" }
     foreach pin [$inst getITerms] {
       if {[$pin isInputSignal] && [$pin getNet] ne $tie_net} { lappend problems "[$inst getName]/[[$pin getMTerm] getName] is not tied" }
+      if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+        lappend problems "[$inst getName]/[[$pin getMTerm] getName] has no supply"
+      }
     }
     set box [$inst getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
