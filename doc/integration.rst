@@ -263,6 +263,27 @@ hold, func             TT      +19.5
 setup, scan shift      SS      +1,516.4
 =====================  ======  ===========
 
+The port paths' own hold slack at FF, from the project's port script
+(``make measure-ports``) on r09's Vt step database and sign-off's FF
+parasitics, in the functional mode, agrees with sign-off's endpoints to
+0.1 ps. A top's flat timing read input paths 4 to 6 ps worse than the block
+alone, so the input rows are the ones to watch.
+
+==========  ================  ================  ==============================
+ports       input to          register to       worst input path
+            register (ps)     output (ps)
+==========  ================  ================  ==============================
+``pix_*``   +13.1             +87.1
+``cand_*``  +15.5             +57.1
+``csr_*``   +8.5              +63.9             ``csr_wvalid``
+``scan_*``  +11.0             +55.5
+resets      +15.7             n/a
+==========  ================  ================  ==============================
+
+In r12, a run of the release 1.1 changes that is not handed off, the worst
+input path was ``pix_tuser`` at +3.9 ps. Release 1.1's own run will give
+these figures for its views.
+
 Resets
 ======
 

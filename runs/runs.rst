@@ -11,7 +11,10 @@ with the figures of the whole signoff run on it. r07 was cut off in its ECO,
 and r08, one ``make signoff`` from a clean checkout, gave the figures of
 release 1.0 from its sign-off run on the ECO's database, before the Vt
 step. r09 repeated r08 at one commit with the locked limits compared, and
-gave the same figures.
+gave the same figures. r10 ran no flow: it is the power split of r09's Vt
+step database. r11 stopped after global routing, and r13 is the tree stage
+alone on r11's placement. r12's figures before its ECO are from a ``signoff``
+run of the slack and power groups on its routed database.
 
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
 run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow    DRC    area (um2, std cells / util)   record
@@ -26,4 +29,8 @@ r06e   5b89e17     sign-off      +23.6            0         +6.8     0 (grt)    
 r07    5b89e17     final stage   +33.2 (final)    0         met      0 (grt)     0      14,837 / 57%                   r07_clean_checkout.rst
 r08    5b89e17     sign-off      +31.5            0         +6.3     0 (grt)     0      14,698 / 56.7%                 r08_make_signoff.rst
 r09    5b89e17     sign-off      +31.5            0         +6.3     0 (grt)     0      14,698 / 56.7%                 r09_release_repeat.rst
+r10    5b89e17     analysis      n/a              n/a       n/a      n/a         n/a    n/a                            r10_power_split.rst
+r11    255d8ce     global route  +0.6 (grt)       0         met      0 (grt)     n/a    n/a                            r11_sram_gates_and_leaves.rst
+r12    3d1e8e0     sign-off      +23.4            0         +3.9     0 (grt)     0      14,653 / 56.6%                 r12_power_recovery.rst
+r13    255d8ce     tree stage    -1.9 (cts)       -2.6      met      n/a         n/a    n/a                            r11_sram_gates_and_leaves.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================

@@ -10,26 +10,30 @@ sets thresholds and loads weights over AXI4-Lite. The block is one flat ASAP7
 hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 1.06 GHz.
 
-![Routed layout of r08 after the post-route ECO and the Vt step, cells coloured by unit](runs/r08_final.png)
+![Routed layout of r12 before its post-route ECO, cells coloured by unit, with a key](runs/r12_final.png)
 
-Release 1.0. Every figure below comes from run r09 (record in
+Release 1.0 is signed off. Its figures come from run r09 (record in
 `runs/r09_release_repeat.rst`), one `make signoff` from a clean checkout of
-commit 61180d9 (RTL commit 5b89e17), unless a row names another source. r09
-repeated the earlier run r08 (`runs/r08_make_signoff.rst`) figure for figure.
-Bench and function figures come from the commit that carries this file.
+commit 61180d9 (RTL commit 5b89e17), which ended `make signoff: PASS`, and
+`make release` then ended `SIGNOFF PASS fdp`. Release 1.0 stays buildable
+from commit 61180d9.
 
-One `make signoff NUM_CORES=12` from a clean checkout of 61180d9 ran for
-4 h 48 min and ended `make signoff: PASS`. It rebuilt the flow to GDS, ran the
-post-route ECO, and signed off the ECO's database with the whole `signoff`
-run (`SIGNOFF PASS fdp`, both modes, `lock` among the 28 groups passed). It
-then ran the Vt step and its own `signoff` run with the `[frozen]` table
-(`SIGNOFF PASS fdp_vt`, 29 groups), wrote the hand-off views from the Vt
-step's database and read each back, and passed every project check: the
-clock report, utilization, Vt mix, leakage before and after, scan flush,
-four-state check and floorplan check. `signoff/pending` is empty.
-`make release` then ran `signoff --release` on r09's ECO database in the
-same clone and ended `SIGNOFF PASS fdp` (29 groups, `lock` and `record`
-among them, release true), so the design is signed off.
+Release 1.1 is in progress and is not signed off. It brings the power on
+sign-off's workload under the specification's 65.0 mW, adds spare cells and
+closes the hand-off findings of release 1.0. Its changes are in: each SRAM's
+clock gated by its chip enable, the 42 flops with a tied D input removed, the
+quietest ungated register groups behind clock gates, leaf cells matched to the
+clock target instead of delay buffers, 35 groups of spare cells, the Vt step
+going on toward RVT while slack allows, timing models of the scan shift mode,
+a key on the layout picture, and a power split and port timing script. Run
+r12 took them through the flow to GDS at commit 7cf31f1, through the
+post-route ECO of commit 56fddcb and through one whole `signoff` run on the
+ECO's database (record in `runs/r12_power_recovery.rst`). The figures of the
+release 1.1 column below come from r12 where they name it. Later commits mend
+what r12 found and have not been through a routed run. The release run, one `make signoff` from a clean
+checkout, has not been made yet, so the Vt step, its sign-off run, the
+hand-off views and the project's checks on the final database have no
+release 1.1 figures.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
@@ -39,65 +43,114 @@ timing, and no second timer is used.
 The RTL is frozen at commit 5b89e17, with `LANES` = 24 and an outline of
 248.67 x 165.78 um (die), which the 54% starting utilization gives. A later
 RTL change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+named in its commit. Release 1.1 changed it three times, each for a reason
+named in its commit: the SRAM clock gates (commit 3dc7ebb, sign-off's power
+report), the removal of the 42 flops whose D input the final netlist tied
+(255d8ce, a hand-off finding of release 1.0), and clock gates on quiet
+ungated registers (3d1e8e0, the r10 power split). The locked bench passes on
+each unchanged.
 
 ## Targets
 
-| target | requirement | measured | status |
-|---|---|---|---|
-| core clock | 943 ps at SS with OCV | setup WNS +31.5 ps at SS, TNS 0, `signoff` on the ECO's database and on the Vt step's | met |
-| control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` | met |
-| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes | met |
-| hold | at SS and FF | +6.3 ps at FF, +31.7 ps at SS, `signoff` on the ECO's database; +6.3 ps at FF and +33.7 ps at SS after the Vt step | met |
-| insertion delay | at most 350 ps, both clocks | clk_core 287.6 ps latest, clk_ctrl 288.1 ps at SS, extracted parasitics, project clock report on the Vt step's database | met |
-| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 41.1 ps, clk_ctrl 21.3 ps at SS; means 6.6 ps apart (project clock report) | met |
-| clock slew | 60 ps at TT at every tree pin | register clock pins 39.4 ps (`signoff`); every tree pin at most 57.1 ps at TT, worst at `clkbuf_leaf_24_clk_core_root/A`, project clock report | met |
-| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | in the SDC through `at_mean_arrival`; port registers at most 13.4 ps from the mean (47.2 ps allowed), `signoff` clocks | met |
-| modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,518.1 ps at SS on the ECO's database, +1,516.4 ps after the Vt step | met |
-| full scan | every flop on 16 chains | 13,910 scan flops on 16 chains of 236 to 912 flops; `scripts/scan_flush.sh` shifts 1,232 cycles through every chain of the Vt step's final netlist and passes | met |
-| clock gating | throughout | 216 gates in RTL, 1,621 clock-gate cells in the final netlist after one copy per cluster of registers | met |
-| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.71% final, project utilization script | met, frozen |
-| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes; detailed routing clean after five passes, the ECO's reroute after eight | met |
-| static IR drop | 2% per rail at SS | VDD 1.15% (7.24 mV), VSS 1.29% (8.14 mV), `signoff` ir | met |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.09%, LVT 19.73%, RVT 61.17% after the Vt step (30.66%, 8.17% and 61.17% before), the Vt step's report; 19.09% and 61.17% also by the project Vt script | met |
-| TT leakage before and after the Vt step | reported | 1.408 mW before (standard cells 0.377 mW, SRAMs 1.031 mW, an estimate), 1.304 mW after (standard cells 0.273 mW), project leakage script | reported |
-| window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | met |
-| crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327.5 cycles at 24 lanes (budget 1,365) | met |
-| bit exactness | records equal the reference model | nine bench runs pass | met |
-| coverage | 90% lines and branches | 99.83% lines, 98.85% branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | met |
-| four-state reset | no control output unknown after reset | `scripts/xcheck.sh` passes | met |
-| gate-level bench | on the synthesised and final netlists | `signoff` gatesim passes on both, on the ECO's database and on the Vt step's | met |
-| equivalence | final netlist against the synthesised one and the RTL | `signoff` equiv and rtl pass, on the ECO's database and on the Vt step's | met |
-| DRC and LVS | no error class beyond a stock block's | `signoff` drc and lvs pass on both databases; ASAP7 has no LVS deck, see the r06 record | met |
-| size | about 100,000 placed cells at 24 lanes (corrected from 50,000 at the first synthesis) | 91,648 cells without buffers and ties, `signoff` size (97,482 after synthesis) | met |
-| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | `make views` wrote all of them from the Vt step's database, and `make views-check` read each back and passed its 29 checks | met |
+Release 1.0's figures come from r09. The release 1.1 column gives r12's
+figures where r12 measured them, and names the stage. A row whose release 1.1
+cell reads "not run" has no release 1.1 figure yet.
+
+| target | requirement | release 1.0 (r09) | release 1.1 work (r12) | status |
+|---|---|---|---|---|
+| power | `power_mw` at most 65.0 mW on sign-off's workload at SS (specification, Power) | 72.71 mW on the Vt step's database, 22.82 mW of it at the eight SRAM clock pins | 52.17 mW, `signoff` on r12's ECO database before any Vt step; 3.32 mW of it at the SRAM clock pins (project power script on r12's routed database) | met on r12; the release run's Vt step database not yet measured |
+| core clock | 943 ps at SS with OCV | setup WNS +31.5 ps at SS, TNS 0, `signoff` on the ECO's database and on the Vt step's | setup WNS +23.4 ps at SS, TNS 0, `signoff` on r12's ECO database; the worst path is a clock-gating check at an RVT gate copy (r12 record) | met in 1.0 and on r12 |
+| control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` | no setup miss at any corner, `signoff` on r12's ECO database | met |
+| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes | unchanged SDCs; `signoff --early` sdc passes on r12's global placement | met in 1.0 |
+| hold | at SS and FF | +6.3 ps at FF, +31.7 ps at SS on the ECO's database; +6.3 ps at FF and +33.7 ps at SS after the Vt step | +3.9 ps at FF (input `pix_tuser`), +16.0 ps at SS, `signoff` on r12's ECO database | met in 1.0 and on r12, less margin at FF |
+| insertion delay | at most 350 ps, both clocks | clk_core 287.6 ps latest, clk_ctrl 288.1 ps at SS, extracted parasitics, project clock report on the Vt step's database | clk_core 292.4 ps latest at SS, extracted parasitics, project clock report on r12's ECO database | met in 1.0 and on r12 |
+| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 41.1 ps, clk_ctrl 21.3 ps at SS; means 6.6 ps apart (project clock report) | clk_core 38.0 ps, clk_ctrl 10.2 ps at SS, means 3.4 ps apart, project clock report on r12's ECO database; 26.7 ps with the committed tree script on r13's tree stage estimate | met in 1.0 and on r12 |
+| clock slew | 60 ps at TT at every tree pin | every tree pin at most 57.1 ps at TT, project clock report | 69.8 ps at TT at `clkbuf_leaf_223_clk_core_root/A`, five trunk pins over 60 ps behind a BUFx24 net, project clock report on r12's ECO database; the ECO now splits such a net (not yet run) | met in 1.0, missed on r12 |
+| clock-network cells | the specification's tree, fewest delay cells | 1,586 delay buffers, 1,621 clock gates (all SLVT), 193 leaf buffers | 1,049 delay buffers, 1,631 clock gates and 151 leaf buffers (973 leaf cells RVT, 275 LVT, 534 SLVT); 802 delay buffers with the committed tree script on r11's placement (r13) | improved |
+| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | port registers at most 13.4 ps from the mean (47.2 ps allowed), `signoff` clocks; port-path hold at FF at least +8.5 ps (`csr_wvalid`), project port script | `signoff` clocks passes; port-path hold at FF at least +3.9 ps (`pix_tuser`), project port script on r12's ECO database | met |
+| modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,518.1 ps at SS on the ECO's database | both timed by `signoff`; shift setup +1,522.8 ps at SS on r12's ECO database | met |
+| full scan | every flop on 16 chains | 13,910 scan flops on 16 chains; `scripts/scan_flush.sh` passes on the Vt step's netlist | 13,862 scan flops on 16 chains (floorplan check on r12's global placement); scan flush not run | met in 1.0 |
+| clock gating | throughout | 216 gates in RTL, 1,621 clock-gate cells in the final netlist | 234 gates in RTL (eight of them on the SRAM clocks), 1,631 clock-gate cells | met |
+| spare cells | groups for metal-only fixes within about 30 um of every unit (release 1.1) | none | 35 groups, 560 cells (0.54% of the standard cells), farthest placed cell 24.3 um from a group, floorplan check; 0.07 uW leakage at TT | met |
+| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.71% final | same die, 54.1% at floorplan, 56.6% in the flow's final report | met, frozen |
+| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes | detailed routing clean after seven passes, the ECO's reroute after seven | met in 1.0 and on r12 |
+| static IR drop | 2% per rail at SS | VDD 1.15%, VSS 1.29%, `signoff` ir | not computed: `signoff` ir stopped on r12 because 490 spare cells had no supply on a net; the spare script is mended, not yet run | met in 1.0, open |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.09%, LVT 19.73%, RVT 61.17% after the Vt step | not run (the Vt step now goes on toward RVT while slack allows) | met in 1.0 |
+| TT leakage before and after the Vt step | reported | 1.408 mW before, 1.304 mW after (SRAMs 1.031 mW, an estimate) | not run | reported in 1.0 |
+| window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | 78.14 cycles, bench | met |
+| crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327.5 cycles at 24 lanes (budget 1,365) | 1,327.5 cycles, bench | met |
+| bit exactness | records equal the reference model | nine bench runs pass | the locked bench's nine runs pass | met |
+| coverage | 90% lines and branches | 99.83% lines, 98.85% branches | 99.84% lines, 98.86% branches | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 30 of 30, 17 of 20 (`signoff` on r12's ECO database) | met |
+| four-state reset | no control output unknown after reset | `scripts/xcheck.sh` passes | passes | met |
+| gate-level bench | on the synthesised and final netlists | `signoff` gatesim passes on both | `signoff` gatesim passes on both, on r12's ECO database | met |
+| equivalence | final netlist against the synthesised one and the RTL | `signoff` equiv and rtl pass | `signoff` equiv and rtl pass on r12's ECO database | met |
+| DRC and LVS | no error class beyond a stock block's | `signoff` drc and lvs pass | `signoff` drc and lvs pass on r12's ECO database, routing clean | met |
+| size | about 100,000 placed cells at 24 lanes | 91,648 cells without buffers and ties, `signoff` size | 90,817 logic cells, 103,422 placed, `signoff` size on r12's ECO database | met |
+| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all written from the Vt step's database and read back (29 checks) | Liberty of the scan shift mode added; on release 1.0's database all views and 46 checks pass | met in 1.0 |
 
 ## Status
 
-Closed: the specification, interface document and review table; the reference
-model and its self-test; the full RTL at 24 lanes, frozen; the self-checking
-bench with nine runs; coverage and mutants, with the reasons of the four
-survivors in the interface document; the four-state reset check; the scan
-flush simulation; the measurement scripts, each seen to fail on a bad input;
-the constraints by mode; the flow to GDS with scan stitching, a `scan_en` tree
-by location, macro and pin placement, the power grid, the two-level clock
-trees, post-tree repair and routing; the post-route ECO, which sizes clock
-drivers on extracted wires and reroutes; the Vt step and its frozen sign-off;
-the hand-off views and their read-back; one `make signoff` from a clean
-checkout (r08, repeated at one commit as r09) that passes every step. CI ran
-for 19.5 minutes (1,171 s) at the landing of commit fc708f9, inside the aim of
-20 minutes. The flow's synthesis and global placement take most of it, and the
-function checks run beside them.
+Closed in release 1.0: the specification, interface document and review
+table; the reference model and its self-test; the full RTL at 24 lanes; the
+self-checking bench with nine runs; coverage and mutants; the four-state
+reset check; the scan flush simulation; the measurement scripts, each seen to
+fail on a bad input; the constraints by mode; the flow to GDS with scan
+stitching, a `scan_en` tree by location, macro and pin placement, the power
+grid, the two-level clock trees, post-tree repair and routing; the post-route
+ECO; the Vt step and its frozen sign-off; the hand-off views and their
+read-back; one `make signoff` from a clean checkout that passes every step.
 
-Open:
+Closed for release 1.1, in the repository:
 
-- The timing models have no arcs on `scan_en`, `scan_mode`, the unread
-  address bits and the constant response bits, and there is no model of the
-  scan shift mode (see the integration notes). Every figure that rests on the
-  SRAMs' typical-only views is an estimate.
+- The power split of release 1.0 by group at SS and TT (r10 record,
+  `make measure-power`), the SRAM access shares and the gating-efficiency
+  lists, and a Power section in the specification with the budget by group.
+- The SRAM clock gates, reviewed like the plan (review table, CG-1 to CG-4).
+- Leaf cells matched to the clock target before any delay buffer (r11 and
+  r13 record, specification, Clock trees).
+- Clock gates on the quiet ungated register groups with a load condition
+  (285 flops). The lanes' activation registers, loaded every cycle, stay
+  ungated.
+- The 42 tied flops, removed at their cause (specification, Test modes).
+- Spare cells, with their count, share and leakage in the specification and
+  their locations in the integration notes, held by the floorplan check.
+- Timing models of the scan shift mode, written by `make views` and read
+  back by `make views-check`; the integration notes say which model serves
+  which mode.
+- A key on the layout picture naming each unit's colour, the clock network,
+  the spares and each SRAM.
+- `make signoff` now also splits power at TT before and after the Vt step,
+  reads the port-path hold at FF on the hand-off database, and holds
+  sign-off's `power_mw` to 65.0 mW.
 
-Neither item is a miss of a target, so `signoff/pending` is empty.
+Open for release 1.1:
+
+- The release run: one `make signoff` from a clean checkout, then
+  `make release`. Its record must give the worst setup path at SS and the
+  worst hold path at FF as report lines, and the port-path hold at FF. Until
+  it is made, release 1.1 is not signed off and the figures above that read
+  "not run" have no release 1.1 value.
+- r12's sign-off run on its ECO database passed 26 groups and failed
+  three: `grid` and `ir`, because 490 spare cells had no supply on a net
+  (global_connect skips a dont_touch cell), and `record`, because
+  `power_mw` fell from the 73.71 mW that `runs/signoff.csv` holds for
+  release 1.0 to 52.17 mW. The project's clock report on the same database
+  found five trunk pins over 60 ps at TT (69.8 ps worst) behind a net
+  already driven by a BUFx24. The spare script and the ECO are mended for
+  the first two causes, and neither mend has been through a routed run.
+  The four items stand in `signoff/pending`.
+- r12's worst hold slack at FF is +3.9 ps on the input `pix_tuser`, against
+  +6.3 ps in release 1.0, and the top's flat timing reads input paths 4 to
+  6 ps worse. The worst setup path at SS is a clock-gating check at an RVT
+  gate copy (69.7 ps of setup time), which the leaf matching chose for its
+  delay.
+- Every figure that rests on the SRAMs' typical-only views is an estimate,
+  the SRAM powers in `power_mw` among them.
+
+CI ran for 19.5 minutes (1,171 s) at the landing of commit fc708f9, inside
+the aim of 20 minutes. The flow's synthesis and global placement take most of
+it, and the function checks run beside them.
 
 ## Tools
 
@@ -115,14 +168,15 @@ kit under `$FLOW_HOME/platforms/asap7` is used.
 | `make function` | `signoff run` on the function group |
 | `make global-place`, `make place`, `make cts`, `make route`, `make finish` | the flow in `build/flow` up to that stage |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
-| `make eco` | the post-route repair on extracted wires (slew, hold, clock port buffers) and a detailed reroute on the updated guides, then the final stage and GDS, in the flow variant `eco` |
+| `make eco` | the post-route repair on extracted wires (slew, setup, hold, clock port buffers) and a detailed reroute on the updated guides, then the final stage and GDS, in the flow variant `eco` |
 | `make vt-step` | the Vt step on the ECO's database: same-footprint flavour swaps by slack, then the GDS, in the flow variant `vt` |
 | `make views` | the hand-off views from the final database into `build/views` |
 | `make views-check` | reads every view back once (LEF and each Liberty in OpenROAD, netlist and SPEF, GDS in KLayout) |
-| `make signoff` | the flow to GDS, the ECO, the whole `signoff` run on the ECO's database, the Vt step and its own `signoff` run, the views from the Vt step's database and their read-back, then the project's own measurements and the floorplan check; fails unless every step passes |
+| `make signoff` | the flow to GDS, the ECO, the whole `signoff` run on the ECO's database, the Vt step and its own `signoff` run, the views from the Vt step's database and their read-back, then the project's own measurements (power split, port timing and the power target among them) and the floorplan check; fails unless every step passes |
 | `make signoff-steps` | the steps of `make signoff` after the ECO, on the databases that exist; the views and the short checks run beside the two `signoff` runs, and each step's log is in `build/signoff/steps/` |
 | `make release` | after `make signoff`, the `signoff --release` run on the ECO's database, which fails while anything stands in `signoff/pending` |
-| `make measure-clocks`, `measure-utilization`, `measure-vt`, `measure-leakage`, `scan-flush` | the project's own measurements, one at a time |
+| `make measure-clocks`, `measure-utilization`, `measure-vt`, `measure-leakage`, `measure-power`, `measure-ports`, `spare-list`, `scan-flush` | the project's own measurements, one at a time |
+| `make power-target` | sign-off's `power_mw` on the Vt step's database against the specification's 65.0 mW |
 | `make picture` | the layout picture |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 
