@@ -148,9 +148,10 @@ Open for release 1.1:
 - Every figure that rests on the SRAMs' typical-only views is an estimate,
   the SRAM powers in `power_mw` among them.
 
-CI ran for 19.5 minutes (1,171 s) at the landing of commit fc708f9, inside
-the aim of 20 minutes. The flow's synthesis and global placement take most of
-it, and the function checks run beside them.
+`.ci/run` on a clean clone of commit 2ea3048 ran for 19.5 minutes (1,172 s)
+on this machine and passed its seven steps, inside the aim of 20 minutes. The
+flow's synthesis and global placement take most of it, and the function
+checks run beside them.
 
 ## Tools
 
