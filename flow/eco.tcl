@@ -116,7 +116,16 @@ if {$splits} { global_connect }
 # setup, then hold at both corners; r12's routed database had one endpoint 1.2 ps short of setup
 # at SS, in the box unit, behind a 20 fF wire that the tree stage had estimated shorter
 repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
+# the hold repair reads every port's min delay 6 ps tighter (see the SDC), since a top's flat timing
+# reads a block's port paths 4 to 6 ps worse; r12 had +3.9 ps at FF on pix_tuser
+set ::env(FDP_PORT_HOLD_MARGIN) 6
+read_sdc $::env(FDP_SDC_FILE)
+set_propagated_clock [all_clocks]
 repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
+unset ::env(FDP_PORT_HOLD_MARGIN)
+read_sdc $::env(FDP_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -min
 
 # each clock port buffer stands inside its pin; the tree builder of r06 had moved the clk_core
 # buffer 83 um inward, which left the port's weak driver on that wire with 83 ps of slew at TT
