@@ -281,8 +281,12 @@ resets      +15.7             n/a
 ==========  ================  ================  ==============================
 
 In r12, a run of the release 1.1 changes that is not handed off, the worst
-input path was ``pix_tuser`` at +3.9 ps. Release 1.1's own run will give
-these figures for its views.
+input path was ``pix_tuser`` at +3.9 ps. The post-route ECO now repairs
+hold on port paths with 6 ps more margin, and on r14's ECO database (not
+handed off) the same script gave at least +13.2 ps on every input
+(``csr_rready``), +20.5 ps on the pixel inputs and +13.3 ps on
+``cand_tready``, and at least +53.5 ps on every output. Release 1.1's own
+run will give these figures for its views.
 
 Resets
 ======
@@ -415,8 +419,8 @@ west. The spare flops are on no scan chain, and their clock pins are tied
 low with their other inputs. A fix disconnects the inputs it needs from the
 tie net and routes to them.
 
-The table is the output of ``make spare-list`` on r12's routed database
-(before its post-route ECO, which keeps every cell in place). Coordinates are
+The table is the output of ``make spare-list`` on r14's routed database
+(before its post-route ECO and Vt step, which keep every cell in place). Coordinates are
 the centre and the bounding box of each group, from the die's lower-left
 corner. The nearest unit is the unit of the closest logic cell.
 
@@ -433,28 +437,28 @@ spare_0_6     231.42     18.63  229.28  18.09 to 233.55  19.17  ``u_nms``
 spare_1_0      21.63     50.62   19.93  49.95 to  23.33  51.30  ``u_resample``
 spare_1_1      56.67     50.76   54.54  50.22 to  58.81  51.30  ``u_resample``
 spare_1_2      91.53     50.76   89.91  50.22 to  93.15  51.30  ``u_mac_array``
-spare_1_3     126.52     50.49  124.36  49.95 to 128.68  51.03  ``u_mac_array``
+spare_1_3     126.52     50.35  124.36  49.68 to 128.68  51.03  ``u_mac_array``
 spare_1_4     161.51     50.76  159.57  49.95 to 163.46  51.57  ``u_mac_array``
 spare_1_5     196.43     50.49  194.40  49.95 to 198.45  51.03  ``u_mac_array``
 spare_1_6     231.39     50.62  229.61  49.95 to 233.17  51.30  ``u_nms``
 spare_2_0      16.20     83.16   14.53  82.35 to  17.87  83.97  ``u_pix_in``
 spare_2_1      53.95     83.16   53.30  81.81 to  54.59  84.51  ``u_resample``
 spare_2_2      91.50     83.16   89.64  82.35 to  93.37  83.97  ``u_mac_array``
-spare_2_3     123.25     83.16  122.09  81.54 to 124.42  84.78  ``u_weight_store``
+spare_2_3     123.36     83.16  122.31  81.54 to 124.42  84.78  ``u_weight_store``
 spare_2_4     166.62     83.03  164.59  82.62 to 168.64  83.43  ``u_feature_store``
 spare_2_5     196.45     83.16  194.56  82.35 to 198.34  83.97  ``u_feature_store``
 spare_2_6     225.94     83.16  224.37  82.62 to 227.50  83.70  ``u_box``
-spare_3_0      15.71    115.29   13.55 114.48 to  17.87 116.10  ``u_resample``
+spare_3_0      15.69    115.29   13.50 114.48 to  17.87 116.10  ``u_resample``
 spare_3_1      53.84    115.56   53.08 114.21 to  54.59 116.91  ``u_tile_store``
 spare_3_2      91.42    115.83   89.53 115.29 to  93.31 116.37  ``u_crop``
-spare_3_3     123.66    115.42  122.90 114.21 to 124.42 116.64  ``u_weight_store``
+spare_3_3     123.69    115.42  122.96 114.21 to 124.42 116.64  ``u_weight_store``
 spare_3_4     166.54    115.56  164.43 114.75 to 168.64 116.37  ``u_feature_store``
-spare_3_5     196.21    115.69  194.40 115.02 to 198.02 116.37  ``u_feature_store``
+spare_3_5     196.34    115.69  194.67 115.02 to 198.02 116.37  ``u_feature_store``
 spare_3_6     208.79    115.69  206.60 115.02 to 210.98 116.37  ``u_crop``
 spare_4_0      22.00    147.56   20.09 146.88 to  23.92 148.23  ``u_resample``
 spare_4_1      56.70    147.69   54.54 147.42 to  58.86 147.96  ``u_tile_store``
 spare_4_2      91.58    147.56   90.07 146.61 to  93.10 148.50  ``u_crop``
-spare_4_3     126.44    147.56  124.25 146.88 to 128.63 148.23  ``u_weight_store``
+spare_4_3     126.44    147.56  124.25 146.88 to 128.63 148.23  ``u_box``
 spare_4_4     161.46    147.69  159.35 147.15 to 163.57 148.23  ``u_mac_array``
 spare_4_5     196.64    147.82  194.89 146.88 to 198.40 148.77  ``u_box``
 spare_4_6     231.34    147.82  229.45 147.15 to 233.23 148.50  ``u_box``

@@ -495,6 +495,9 @@ Root and trunk
 Trim
    After the trunk, a clock net whose loads see more than 50 ps of slew at SS
    gets a stronger driver, or a second one once it has the strongest buffer.
+   A trunk net gets the same at 45 ps, because routing raised one ``BUFx24``
+   trunk net of r14 from 49.9 ps on the tree stage's wires to 72.3 ps on the
+   extracted ones, where the other trunk nets rose by at most 16%.
    The target is the 90th percentile of the ``clk_core`` register arrivals.
    ``clk_ctrl``, whose trunk is two buffers deep, is delayed at its root by
    ``BUFx12f`` stages until its latest leaf is near the target. Every leaf
@@ -747,12 +750,20 @@ scripted ECO, so that the flow's own stages stay as they are. The ECO
 extracts the routed wires, reads the parasitics at every corner, and runs
 slew and capacitance repair, then setup repair with a 2 ps margin, then hold
 repair with a 5 ps margin, smaller than the flow's 15 ps because the wires
-are now extracted rather than estimated. The setup repair was added when
+are now extracted rather than estimated. For the hold repair every port's
+min delay is read 6 ps tighter (``FDP_PORT_HOLD_MARGIN`` in the functional
+SDC, 0 everywhere else), because a top's flat timing reads a block's port
+paths 4 to 6 ps worse than the block alone. r12, repaired without it, ended
+at +3.9 ps on ``pix_tuser`` at FF. The setup repair was added when
 r12's routed database had one endpoint 1.2 ps short at SS behind a wire that
 the tree stage had estimated shorter. Clock nets are left out of that repair, so a clock driver whose
 loads see more than 50 ps at SS on the extracted wires is given the next
 stronger buffer, which keeps every tree pin within 60 ps at TT after routing
-(the tree stage judged the drivers on estimated wires). Each clock port
+(the tree stage judged the drivers on estimated wires). A net that a
+``BUFx24`` already drives is reported and left, because a second driver adds
+wires that the repair cannot time until the reroute. In r14 the ECO split
+five such nets, and their copies clocked three scan paths about 40 ps later
+than the hold repair had seen, which missed hold at FF by 1.7 ps. Each clock port
 buffer is then put back inside its pin, because
 the tree builder moves the root driver to the trunk and leaves the port's
 weak driver on the long wire. Only new, resized and moved cells may move in

@@ -63,55 +63,18 @@ foreach net [$block getNets] {
     set slew [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max]
     set worst [expr {max($worst, $slew)}]
   }
-  if {$driver eq "" || $worst <= 50.0 || ![dict exists $stronger [[$driver getMaster] getName]]} continue
+  if {$driver eq "" || $worst <= 50.0} continue
+  # a net that the strongest buffer already drives is left as it is. A second driver would add
+  # wires that the repairs below cannot time: on r14 such copies clocked three scan paths 40 ps
+  # later than the hold repair saw, which missed hold at FF by 1.7 ps. The tree stage splits them.
+  if {![dict exists $stronger [[$driver getMaster] getName]]} {
+    puts [format "eco: clock driver %s %s, %.1f ps at its loads, left as it is" [$driver getName] [[$driver getMaster] getName] $worst]
+    continue
+  }
   puts [format "eco: clock driver %s %s, %.1f ps at its loads, made %s" [$driver getName] \
     [[$driver getMaster] getName] $worst [dict get $stronger [[$driver getMaster] getName]]]
   $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
 }
-
-# a clock net that is already driven by the strongest buffer gets a second one for the far half of
-# its loads; on r12 a BUFx24 trunk net of ten loads over 35 um reached 69.8 ps at TT after routing,
-# its wire rather than its driver setting the slew
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set worst 0.0
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} { set driver [$pin getInst]; continue }
-    set slew [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max]
-    set worst [expr {max($worst, $slew)}]
-    lappend loads [list $pin {*}[lrange [$pin getAvgXY] 1 2]]
-  }
-  if {$driver eq "" || $worst <= 50.0 || [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_SL" || [llength $loads] < 2} continue
-  lassign [$driver getLocation] driver_x driver_y
-  set loads [lsort -real -index 0 [lmap load $loads {
-    lassign $load pin x y
-    list [expr {hypot($x - $driver_x, $y - $driver_y)}] $pin $x $y
-  }]]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_split_[incr splits]]
-  set copy_net [odb::dbNet_create $block eco_clock_split_net_$splits]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  set xs {}
-  set ys {}
-  foreach load $far {
-    lassign $load distance pin x y
-    $pin disconnect
-    $pin connect $copy_net
-    lappend xs $x
-    lappend ys $y
-  }
-  $copy setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $copy setPlacementStatus PLACED
-  puts [format "eco: clock driver %s BUFx24, %.1f ps at its loads, split for its %d farthest loads" [$driver getName] $worst [llength $far]]
-}
-# the copies' wires are unknown until the reroute, so the repairs below time their loads without
-# them, and sign-off judges the result on extracted wires
-if {$splits} { global_connect }
 
 # setup, then hold at both corners; r12's routed database had one endpoint 1.2 ps short of setup
 # at SS, in the box unit, behind a 20 fF wire that the tree stage had estimated shorter

@@ -10,7 +10,7 @@ sets thresholds and loads weights over AXI4-Lite. The block is one flat ASAP7
 hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 1.06 GHz.
 
-![Routed layout of r12 before its post-route ECO, cells coloured by unit, with a key](runs/r12_final.png)
+![Routed layout of r14 before its post-route ECO, cells coloured by unit, with a key](runs/r14_route.png)
 
 Release 1.0 is signed off. Its figures come from run r09 (record in
 `runs/r09_release_repeat.rst`), one `make signoff` from a clean checkout of
@@ -25,15 +25,21 @@ clock gated by its chip enable, the 42 flops with a tied D input removed, the
 quietest ungated register groups behind clock gates, leaf cells matched to the
 clock target instead of delay buffers, 35 groups of spare cells, the Vt step
 going on toward RVT while slack allows, timing models of the scan shift mode,
-a key on the layout picture, and a power split and port timing script. Run
-r12 took them through the flow to GDS at commit 7cf31f1, through the
-post-route ECO of commit 56fddcb and through one whole `signoff` run on the
-ECO's database (record in `runs/r12_power_recovery.rst`). The figures of the
-release 1.1 column below come from r12 where they name it. Later commits mend
-what r12 found and have not been through a routed run. The release run, one `make signoff` from a clean
-checkout, has not been made yet, so the Vt step, its sign-off run, the
-hand-off views and the project's checks on the final database have no
-release 1.1 figures.
+a key on the layout picture, a power split and port timing script, and a
+6 ps hold margin on port paths in the post-route ECO.
+
+Run r14 was the release run: one `make signoff` from a clean checkout of
+commit 78255da (record in `runs/r14_release_1_1.rst`). Its flow, ECO and
+sign-off of the ECO's database ran, and sign-off failed one group: hold at
+FF, -1.7 ps on three scan paths in the requantiser. Their capture clock runs
+through copies of `BUFx24` trunk drivers that the ECO had added for clock
+slew, whose wires the ECO's hold repair could not see. Everything else in
+that sign-off run passed, `grid` and `ir` among them, which r12 had failed.
+The commit after r14 removes the split from the ECO and gives trunk nets a
+lower slew bar at the tree stage instead. That change has been through the
+tree stage on r14's placement only (see the r14 record), not through a
+routed run. The figures of the release 1.1 column below come from r14's ECO
+database where they name it, and from r12 where they name that run.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
@@ -56,38 +62,38 @@ Release 1.0's figures come from r09. The release 1.1 column gives r12's
 figures where r12 measured them, and names the stage. A row whose release 1.1
 cell reads "not run" has no release 1.1 figure yet.
 
-| target | requirement | release 1.0 (r09) | release 1.1 work (r12) | status |
+| target | requirement | release 1.0 (r09) | release 1.1 work (r14, r12) | status |
 |---|---|---|---|---|
-| power | `power_mw` at most 65.0 mW on sign-off's workload at SS (specification, Power) | 72.71 mW on the Vt step's database, 22.82 mW of it at the eight SRAM clock pins | 52.17 mW, `signoff` on r12's ECO database before any Vt step; 3.32 mW of it at the SRAM clock pins (project power script on r12's routed database) | met on r12; the release run's Vt step database not yet measured |
-| core clock | 943 ps at SS with OCV | setup WNS +31.5 ps at SS, TNS 0, `signoff` on the ECO's database and on the Vt step's | setup WNS +23.4 ps at SS, TNS 0, `signoff` on r12's ECO database; the worst path is a clock-gating check at an RVT gate copy (r12 record) | met in 1.0 and on r12 |
-| control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` | no setup miss at any corner, `signoff` on r12's ECO database | met |
-| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes | unchanged SDCs; `signoff --early` sdc passes on r12's global placement | met in 1.0 |
-| hold | at SS and FF | +6.3 ps at FF, +31.7 ps at SS on the ECO's database; +6.3 ps at FF and +33.7 ps at SS after the Vt step | +3.9 ps at FF (input `pix_tuser`), +16.0 ps at SS, `signoff` on r12's ECO database | met in 1.0 and on r12, less margin at FF |
-| insertion delay | at most 350 ps, both clocks | clk_core 287.6 ps latest, clk_ctrl 288.1 ps at SS, extracted parasitics, project clock report on the Vt step's database | clk_core 292.4 ps latest at SS, extracted parasitics, project clock report on r12's ECO database | met in 1.0 and on r12 |
-| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 41.1 ps, clk_ctrl 21.3 ps at SS; means 6.6 ps apart (project clock report) | clk_core 38.0 ps, clk_ctrl 10.2 ps at SS, means 3.4 ps apart, project clock report on r12's ECO database; 26.7 ps with the committed tree script on r13's tree stage estimate | met in 1.0 and on r12 |
-| clock slew | 60 ps at TT at every tree pin | every tree pin at most 57.1 ps at TT, project clock report | 69.8 ps at TT at `clkbuf_leaf_223_clk_core_root/A`, five trunk pins over 60 ps behind a BUFx24 net, project clock report on r12's ECO database; the ECO now splits such a net (not yet run) | met in 1.0, missed on r12 |
-| clock-network cells | the specification's tree, fewest delay cells | 1,586 delay buffers, 1,621 clock gates (all SLVT), 193 leaf buffers | 1,049 delay buffers, 1,631 clock gates and 151 leaf buffers (973 leaf cells RVT, 275 LVT, 534 SLVT); 802 delay buffers with the committed tree script on r11's placement (r13) | improved |
-| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | port registers at most 13.4 ps from the mean (47.2 ps allowed), `signoff` clocks; port-path hold at FF at least +8.5 ps (`csr_wvalid`), project port script | `signoff` clocks passes; port-path hold at FF at least +3.9 ps (`pix_tuser`), project port script on r12's ECO database | met |
-| modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,518.1 ps at SS on the ECO's database | both timed by `signoff`; shift setup +1,522.8 ps at SS on r12's ECO database | met |
-| full scan | every flop on 16 chains | 13,910 scan flops on 16 chains; `scripts/scan_flush.sh` passes on the Vt step's netlist | 13,862 scan flops on 16 chains (floorplan check on r12's global placement); scan flush not run | met in 1.0 |
-| clock gating | throughout | 216 gates in RTL, 1,621 clock-gate cells in the final netlist | 234 gates in RTL (eight of them on the SRAM clocks), 1,631 clock-gate cells | met |
-| spare cells | groups for metal-only fixes within about 30 um of every unit (release 1.1) | none | 35 groups, 560 cells (0.54% of the standard cells), farthest placed cell 24.3 um from a group, floorplan check; 0.07 uW leakage at TT | met |
-| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.71% final | same die, 54.1% at floorplan, 56.6% in the flow's final report | met, frozen |
-| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes | detailed routing clean after seven passes, the ECO's reroute after seven | met in 1.0 and on r12 |
-| static IR drop | 2% per rail at SS | VDD 1.15%, VSS 1.29%, `signoff` ir | not computed: `signoff` ir stopped on r12 because 490 spare cells had no supply on a net; the spare script is mended, not yet run | met in 1.0, open |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.09%, LVT 19.73%, RVT 61.17% after the Vt step | not run (the Vt step now goes on toward RVT while slack allows) | met in 1.0 |
-| TT leakage before and after the Vt step | reported | 1.408 mW before, 1.304 mW after (SRAMs 1.031 mW, an estimate) | not run | reported in 1.0 |
+| power | `power_mw` at most 65.0 mW on sign-off's workload at SS (specification, Power) | 72.71 mW on the Vt step's database, 22.82 mW of it at the eight SRAM clock pins | 51.87 mW, `signoff` on r14's ECO database before the Vt step (r12: 52.17 mW); the project power script gives 23.64 mW for the instances at TT on the same database | met before the Vt step; the Vt step's database not yet measured |
+| core clock | 943 ps at SS with OCV | setup WNS +31.5 ps at SS, TNS 0, `signoff` on the ECO's database and on the Vt step's | setup WNS +2.9 ps at SS, TNS 0, `signoff` on r14's ECO database (r12: +23.4 ps); the ECO's clock split cost the margin (r14 record) | met, with little margin in r14 |
+| control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` | no setup miss at any corner, `signoff` on r14's ECO database | met |
+| uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes | unchanged; `signoff` sdc passes on r14's ECO database | met |
+| hold | at SS and FF | +6.3 ps at FF, +31.7 ps at SS on the ECO's database; +6.3 ps at FF and +33.7 ps at SS after the Vt step | -1.7 ps at FF on three scan paths captured behind the ECO's clock split copies, +32.8 ps at SS, `signoff` on r14's ECO database; the split is removed since | missed on r14 |
+| insertion delay | at most 350 ps, both clocks | clk_core 287.6 ps latest, clk_ctrl 288.1 ps at SS, project clock report on the Vt step's database | clk_core 292.4 ps latest at SS, project clock report on r12's ECO database; `signoff` clocks passes on r14's | met on r12 |
+| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 41.1 ps, clk_ctrl 21.3 ps at SS; means 6.6 ps apart (project clock report) | clk_core 38.0 ps, clk_ctrl 10.2 ps at SS, means 3.4 ps apart, project clock report on r12's ECO database; sign-off's `clock_skew_ns` 46.2 ps on r14's (36.3 ps on r12's) | met on r12; r14 not measured by the project's report |
+| clock slew | 60 ps at TT at every tree pin | every tree pin at most 57.1 ps at TT, project clock report | 69.8 ps at TT behind `clkbuf_5_18_0_clk_core_root` on r12's ECO database; the trunk net behind it read 72.3 ps at SS on r14's routed wires, and the tree stage now splits such nets | missed on r12, open |
+| clock-network cells | the specification's tree, fewest delay cells | 1,586 delay buffers, 1,621 clock gates (all SLVT), 193 leaf buffers | 329 delay buffers in r14's tree stage (1,049 in r12) | improved |
+| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | port registers at most 13.4 ps from the mean (47.2 ps allowed), `signoff` clocks; port-path hold at FF at least +8.5 ps (`csr_wvalid`), project port script | `signoff` clocks passes; port-path hold at FF at least +13.2 ps (`csr_rready`), project port script on r14's ECO database with sign-off's parasitics | met |
+| modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,518.1 ps at SS on the ECO's database | both timed by `signoff`; shift setup +1,486.3 ps at SS on r14's ECO database, shift hold misses with the functional one | open with hold |
+| full scan | every flop on 16 chains | 13,910 scan flops on 16 chains; `scripts/scan_flush.sh` passes on the Vt step's netlist | 13,862 scan flops on 16 chains (floorplan check on r14's ECO database); scan flush not run | met in 1.0 |
+| clock gating | throughout | 216 gates in RTL, 1,621 clock-gate cells in the final netlist | 234 gates in RTL (eight of them on the SRAM clocks) | met |
+| spare cells | groups for metal-only fixes within about 30 um of every unit (release 1.1) | none | 35 groups, 560 cells, farthest placed cell 24.5 um from a group, floorplan check on r14's ECO database; `signoff` grid and ir pass with them | met |
+| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.71% final | same die, 56.41% on r14's ECO database (`signoff` size) | met, frozen |
+| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes | detailed routing of r14 clean after five passes, the ECO's reroute after six; `signoff` routing passes | met |
+| static IR drop | 2% per rail at SS | VDD 1.15%, VSS 1.29%, `signoff` ir | `signoff` ir passes on r14's ECO database | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.09%, LVT 19.73%, RVT 61.17% after the Vt step | SLVT 27.74%, LVT 8.52%, RVT 63.74% before r14's Vt step, which had not ended at the time of this README | open until a Vt step ends |
+| TT leakage before and after the Vt step | reported | 1.408 mW before, 1.304 mW after (SRAMs 1.031 mW, an estimate) | 1.349 mW before the Vt step (r14's ECO database); after not measured | open |
 | window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | 78.14 cycles, bench | met |
 | crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327.5 cycles at 24 lanes (budget 1,365) | 1,327.5 cycles, bench | met |
 | bit exactness | records equal the reference model | nine bench runs pass | the locked bench's nine runs pass | met |
-| coverage | 90% lines and branches | 99.83% lines, 98.85% branches | 99.84% lines, 98.86% branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 30 of 30, 17 of 20 (`signoff` on r12's ECO database) | met |
-| four-state reset | no control output unknown after reset | `scripts/xcheck.sh` passes | passes | met |
-| gate-level bench | on the synthesised and final netlists | `signoff` gatesim passes on both | `signoff` gatesim passes on both, on r12's ECO database | met |
-| equivalence | final netlist against the synthesised one and the RTL | `signoff` equiv and rtl pass | `signoff` equiv and rtl pass on r12's ECO database | met |
-| DRC and LVS | no error class beyond a stock block's | `signoff` drc and lvs pass | `signoff` drc and lvs pass on r12's ECO database, routing clean | met |
-| size | about 100,000 placed cells at 24 lanes | 91,648 cells without buffers and ties, `signoff` size | 90,817 logic cells, 103,422 placed, `signoff` size on r12's ECO database | met |
-| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all written from the Vt step's database and read back (29 checks) | Liberty of the scan shift mode added; on release 1.0's database all views and 46 checks pass | met in 1.0 |
+| coverage | 90% lines and branches | 99.83% lines, 98.85% branches | 99.83% lines, 98.86% branches (`signoff` on r14's ECO database) | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 30 of 30, 17 of 20 (`signoff` on r14's ECO database) | met |
+| four-state reset | no control output unknown after reset | `scripts/xcheck.sh` passes | passes (r14) | met |
+| gate-level bench | on the synthesised and final netlists | `signoff` gatesim passes on both | `signoff` gatesim passes on both, on r14's ECO database | met |
+| equivalence | final netlist against the synthesised one and the RTL | `signoff` equiv and rtl pass | `signoff` equiv and rtl pass on r14's ECO database | met |
+| DRC and LVS | no error class beyond a stock block's | `signoff` drc and lvs pass | `signoff` drc and lvs pass on r14's ECO database | met |
+| size | about 100,000 placed cells at 24 lanes | 91,648 cells without buffers and ties, `signoff` size | 90,817 logic cells, 102,644 placed, `signoff` size on r14's ECO database | met |
+| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all written from the Vt step's database and read back (29 checks) | Liberty of the scan shift mode added; on release 1.0's database all views and 46 checks pass; no release 1.1 views yet | met in 1.0 |
 
 ## Status
 
@@ -123,28 +129,34 @@ Closed for release 1.1, in the repository:
 - `make signoff` now also splits power at TT before and after the Vt step,
   reads the port-path hold at FF on the hand-off database, and holds
   sign-off's `power_mw` to 65.0 mW.
+- Supplies of the spare cells, connected before they are made `dont_touch`:
+  `signoff` grid and ir pass on r14's ECO database.
+- A 6 ps hold margin on port paths in the ECO's hold repair: the worst
+  input path at FF is +13.2 ps on r14's ECO database (r12: +3.9 ps).
 
 Open for release 1.1:
 
 - The release run: one `make signoff` from a clean checkout, then
-  `make release`. Its record must give the worst setup path at SS and the
-  worst hold path at FF as report lines, and the port-path hold at FF. Until
-  it is made, release 1.1 is not signed off and the figures above that read
-  "not run" have no release 1.1 value.
-- r12's sign-off run on its ECO database passed 26 groups and failed
-  three: `grid` and `ir`, because 490 spare cells had no supply on a net
-  (global_connect skips a dont_touch cell), and `record`, because
-  `power_mw` fell from the 73.71 mW that `runs/signoff.csv` holds for
-  release 1.0 to 52.17 mW. The project's clock report on the same database
-  found five trunk pins over 60 ps at TT (69.8 ps worst) behind a net
-  already driven by a BUFx24. The spare script and the ECO are mended for
-  the first two causes, and neither mend has been through a routed run.
-  The four items stand in `signoff/pending`.
-- r12's worst hold slack at FF is +3.9 ps on the input `pix_tuser`, against
-  +6.3 ps in release 1.0, and the top's flat timing reads input paths 4 to
-  6 ps worse. The worst setup path at SS is a clock-gating check at an RVT
-  gate copy (69.7 ps of setup time), which the leaf matching chose for its
-  delay.
+  `make release`. r14 failed in the sign-off of its ECO database on hold at
+  FF (-1.7 ps, three endpoints), behind the ECO's clock split. The split is
+  removed and the tree stage's trunk bar lowered, and no routed run has
+  used that change yet. The hold misses stand in `signoff/pending`.
+- The clock slew at TT behind `clkbuf_5_18_0_clk_core_root`: 69.8 ps on
+  r12's ECO database, and 72.3 ps at SS on r14's routed wires before the
+  ECO. The trunk bar of the tree stage is meant to split that net; why its
+  extracted slew exceeds its estimate by 45%, against 16% at most on the
+  other level-5 trunk nets, was not found.
+- Setup at SS was +2.9 ps on r14's ECO database, against +23.4 ps on r12's.
+  The worst path is the box unit's `feed_size[6]` behind a 20 fF wire, as
+  in r12 before its ECO.
+- `make signoff` now takes longer than a working session allows: on r14 the
+  flow took 2 h 33 min at 12 threads, the ECO 76 min and the sign-off of the
+  ECO's database 43 min. The Vt step then started from SLVT 27.7% with
+  26,298 candidates for LVT, and swapped two batches of 2,000 in its first
+  13 minutes, against 14 minutes for the whole step in release 1.0.
+- The release record must give the worst setup path at SS and the worst
+  hold path at FF as report lines and the port-path hold at FF, on the
+  release run's databases.
 - Every figure that rests on the SRAMs' typical-only views is an estimate,
   the SRAM powers in `power_mw` among them.
 
