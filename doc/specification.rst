@@ -495,9 +495,6 @@ Root and trunk
 Trim
    After the trunk, a clock net whose loads see more than 50 ps of slew at SS
    gets a stronger driver, or a second one once it has the strongest buffer.
-   A trunk net gets the same at 45 ps, because routing raised one ``BUFx24``
-   trunk net of r14 from 49.9 ps on the tree stage's wires to 72.3 ps on the
-   extracted ones, where the other trunk nets rose by at most 16%.
    The target is the 90th percentile of the ``clk_core`` register arrivals.
    ``clk_ctrl``, whose trunk is two buffers deep, is delayed at its root by
    ``BUFx12f`` stages until its latest leaf is near the target. Every leaf

@@ -88,8 +88,7 @@ proc fdp_split_driver {inst} {
 }
 
 # routing slows the clock edges by a fifth or so, so a clock net whose loads see more than 50 ps at
-# the slow corner gets the next stronger driver, or a second one once the strongest is in place.
-# Trunk nets get 45 ps, because r14's routing turned one BUFx24 trunk net's 49.9 ps into 72.3 ps
+# the slow corner gets the next stronger driver, or a second one once the strongest is in place
 set ::fdp_stronger {
   BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
@@ -104,8 +103,8 @@ proc fdp_repair_clock_slew {} {
         lassign $entry driver loads
         set worst 0.0
         foreach load $loads { set worst [expr {max($worst, [get_property $load slew_max])}] }
+        if {$worst <= 50.0} continue
         set inst [sta::sta_to_db_inst [$driver instance]]
-        if {$worst <= ([regexp {^clkbuf_[0-9]} [$inst getName]] ? 45.0 : 50.0)} continue
         set master [[$inst getMaster] getName]
         if {[dict exists $::fdp_stronger $master]} {
           puts [format "clock slew %.1f ps behind %s, %s made %s" $worst [get_full_name $driver] $master [dict get $::fdp_stronger $master]]

@@ -66,7 +66,7 @@ foreach net [$block getNets] {
   if {$driver eq "" || $worst <= 50.0} continue
   # a net that the strongest buffer already drives is left as it is. A second driver would add
   # wires that the repairs below cannot time: on r14 such copies clocked three scan paths 40 ps
-  # later than the hold repair saw, which missed hold at FF by 1.7 ps. The tree stage splits them.
+  # later than the hold repair saw, which missed hold at FF by 1.7 ps.
   if {![dict exists $stronger [[$driver getMaster] getName]]} {
     puts [format "eco: clock driver %s %s, %.1f ps at its loads, left as it is" [$driver getName] [[$driver getMaster] getName] $worst]
     continue

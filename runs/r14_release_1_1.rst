@@ -148,24 +148,32 @@ was not found.
 Fix
 ===
 
-The commit after r14 removes the split from the ECO, which now reports a
-``BUFx24`` net over 50 ps at SS and leaves it, and gives trunk nets a 45 ps
-bar at the tree stage instead of 50 ps, so that such a net is split or
-upsized there, where the tree's own matching and every later repair time it.
-On r14's final tree-stage estimates, 17 trunk nets lie over 45 ps, four of
-them ``BUFx24`` nets (``clkbuf_5_16_0``, ``5_17_0``, ``5_18_0`` and
-``5_20_0``). The tree stage alone with this change, rerun on r14's placement
-at three threads, split those four besides the two nets that r14's tree had
-split (``clkbuf_5_2_0`` and ``5_22_0``):
+The ECO no longer splits a clock net. It reports a ``BUFx24`` net over
+50 ps at SS and leaves it, since a second driver adds wires that its
+repairs cannot time before the reroute.
+
+A 45 ps slew bar for trunk nets at the tree stage, in place of 50 ps, was
+tried as the place to split such nets, where the tree's own matching and
+every later repair time them. On r14's final tree-stage estimates 17 trunk
+nets lie over 45 ps, four of them ``BUFx24`` nets (``clkbuf_5_16_0``,
+``5_17_0``, ``5_18_0`` and ``5_20_0``). The tree stage alone with that bar,
+rerun on r14's placement at three threads, split those four besides the two
+nets that r14's tree had split (``clkbuf_5_2_0`` and ``5_22_0``), but the
+stronger trunk drivers loaded the level-2 nets, whose drivers the last slew
+repair then made stronger after the delay buffers were in place:
 
 .. code-block:: text
 
-   clock slew round 2: 19 drivers made stronger, 0 split
-   clock slew round 3: 8 drivers made stronger, 0 split
-   clock slew 49.9 ps behind clkbuf_5_18_0_clk_core_root/Y, split
    clock slew round 4: 0 drivers made stronger, 6 split
+   matching pass 3: 90th percentile 284.5 ps, target 280.8 ps
+   clock balance round 1: 727 delay buffers
+   clock slew 61.3 ps behind clkbuf_2_0_0_clk_core_root/Y, BUFx8_ASAP7_75t_SL made BUFx12f_ASAP7_75t_SL
+   clock slew 56.5 ps behind clkbuf_2_2_0_clk_core_root/Y, BUFx8_ASAP7_75t_SL made BUFx12f_ASAP7_75t_SL
+   after the last slew repair: 1183 clk_core leaves more than 12 ps early, left as they are
 
-@@TREE
+r14's own tree stage left 329 delay buffers and no early leaf. The bar was
+therefore withdrawn, and the tree stage is as r14 ran it. The slew behind
+``clkbuf_5_18_0_clk_core_root`` stays open.
 
 Other steps
 ===========
@@ -215,5 +223,4 @@ What was not run
 ``make release``, since the ECO's sign-off run failed. The Vt step's
 database, its sign-off run, the hand-off views, the scan flush, the clock
 report and the power split after the Vt step have no figures in this
-record. The fix after r14 has been through the tree stage only, on r14's
-placement, and no routed run has used it.
+record. No routed run has used the ECO without its split.

@@ -35,11 +35,12 @@ FF, -1.7 ps on three scan paths in the requantiser. Their capture clock runs
 through copies of `BUFx24` trunk drivers that the ECO had added for clock
 slew, whose wires the ECO's hold repair could not see. Everything else in
 that sign-off run passed, `grid` and `ir` among them, which r12 had failed.
-The commit after r14 removes the split from the ECO and gives trunk nets a
-lower slew bar at the tree stage instead. That change has been through the
-tree stage on r14's placement only (see the r14 record), not through a
-routed run. The figures of the release 1.1 column below come from r14's ECO
-database where they name it, and from r12 where they name that run.
+The split is now removed from the ECO, and no routed run has used the ECO
+without it. A lower slew bar for trunk nets at the tree stage, tried in its
+place on r14's placement, left 1,183 leaves early and was withdrawn (r14
+record), so the slew behind that trunk net is open again. The figures of
+the release 1.1 column below come from r14's ECO database where they name
+it, and from r12 where they name that run.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
@@ -71,7 +72,7 @@ cell reads "not run" has no release 1.1 figure yet.
 | hold | at SS and FF | +6.3 ps at FF, +31.7 ps at SS on the ECO's database; +6.3 ps at FF and +33.7 ps at SS after the Vt step | -1.7 ps at FF on three scan paths captured behind the ECO's clock split copies, +32.8 ps at SS, `signoff` on r14's ECO database; the split is removed since | missed on r14 |
 | insertion delay | at most 350 ps, both clocks | clk_core 287.6 ps latest, clk_ctrl 288.1 ps at SS, project clock report on the Vt step's database | clk_core 292.4 ps latest at SS, project clock report on r12's ECO database; `signoff` clocks passes on r14's | met on r12 |
 | clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 41.1 ps, clk_ctrl 21.3 ps at SS; means 6.6 ps apart (project clock report) | clk_core 38.0 ps, clk_ctrl 10.2 ps at SS, means 3.4 ps apart, project clock report on r12's ECO database; sign-off's `clock_skew_ns` 46.2 ps on r14's (36.3 ps on r12's) | met on r12; r14 not measured by the project's report |
-| clock slew | 60 ps at TT at every tree pin | every tree pin at most 57.1 ps at TT, project clock report | 69.8 ps at TT behind `clkbuf_5_18_0_clk_core_root` on r12's ECO database; the trunk net behind it read 72.3 ps at SS on r14's routed wires, and the tree stage now splits such nets | missed on r12, open |
+| clock slew | 60 ps at TT at every tree pin | every tree pin at most 57.1 ps at TT, project clock report | 69.8 ps at TT behind `clkbuf_5_18_0_clk_core_root` on r12's ECO database; the trunk net behind it read 72.3 ps at SS on r14's routed wires before the ECO | missed on r12, open |
 | clock-network cells | the specification's tree, fewest delay cells | 1,586 delay buffers, 1,621 clock gates (all SLVT), 193 leaf buffers | 329 delay buffers in r14's tree stage (1,049 in r12) | improved |
 | port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | port registers at most 13.4 ps from the mean (47.2 ps allowed), `signoff` clocks; port-path hold at FF at least +8.5 ps (`csr_wvalid`), project port script | `signoff` clocks passes; port-path hold at FF at least +13.2 ps (`csr_rready`), project port script on r14's ECO database with sign-off's parasitics | met |
 | modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,518.1 ps at SS on the ECO's database | both timed by `signoff`; shift setup +1,486.3 ps at SS on r14's ECO database, shift hold misses with the functional one | open with hold |
@@ -139,13 +140,15 @@ Open for release 1.1:
 - The release run: one `make signoff` from a clean checkout, then
   `make release`. r14 failed in the sign-off of its ECO database on hold at
   FF (-1.7 ps, three endpoints), behind the ECO's clock split. The split is
-  removed and the tree stage's trunk bar lowered, and no routed run has
-  used that change yet. The hold misses stand in `signoff/pending`.
+  removed, and no routed run has used the ECO without it. The hold misses
+  stand in `signoff/pending`.
 - The clock slew at TT behind `clkbuf_5_18_0_clk_core_root`: 69.8 ps on
   r12's ECO database, and 72.3 ps at SS on r14's routed wires before the
-  ECO. The trunk bar of the tree stage is meant to split that net; why its
-  extracted slew exceeds its estimate by 45%, against 16% at most on the
-  other level-5 trunk nets, was not found.
+  ECO, which no longer splits such a net. Why that net's extracted slew
+  exceeds the tree stage's estimate by 45%, against 16% at most on the
+  other level-5 trunk nets, was not found. A 45 ps bar for trunk nets at
+  the tree stage split it, but left 1,183 leaves more than 12 ps early on
+  r14's placement, and was withdrawn.
 - Setup at SS was +2.9 ps on r14's ECO database, against +23.4 ps on r12's.
   The worst path is the box unit's `feed_size[6]` behind a 20 fF wire, as
   in r12 before its ECO.
