@@ -89,9 +89,11 @@ cell area                        14,697.7 um2      14,652.9 um2      14,579.0 um
 ===============================  ================  ================  ================
 
 The three failing paths are scan paths inside the requantiser, each from one
-flop's ``QN`` straight into the next flop's ``SI``. Each is captured through
-one of the five ``BUFx24`` copies that the ECO had added, and launched
-through an unchanged trunk net:
+flop's ``QN`` straight into the next flop's ``SI``. All three are captured
+behind ``clkbuf_3_4_0_clk_core_root``, whose net the ECO's copies had
+joined: two through the copy ``eco_clock_split_4`` (52.9 ps at FF) and one
+through ``clkbuf_5_17_0_clk_core_root`` (50.0 ps), the driver that copy
+was split from. The worst is launched through an unchanged trunk net:
 
 .. code-block:: text
 
@@ -131,10 +133,12 @@ the repair saw +36.4 ps where sign-off found -1.7 ps. The copy alone
 accounts for 34.6 ps of the difference (18.3 against 52.9 ps). Running the
 placement estimate and reading the SPEF again did not give the copies'
 nets any wire in that session (the same 18.3 ps), so the split cannot be
-timed before the reroute. The same copies cost setup: WNS at SS fell from
-+23.4 ps in r12 to +2.9 ps, at the box unit's ``feed_size[6]`` behind the
-20 fF wire of r12's pre-ECO miss, and sign-off's ``clock_skew_ns`` rose from
-36.3 to 46.2 ps.
+timed before the reroute. Setup WNS at SS fell from +23.4 ps in r12 to
++2.9 ps, at the box unit's ``feed_size[6]`` behind the 20 fF wire of r12's
+pre-ECO miss, whose clocks pass no copy. The ECO read a worst setup slack
+of +6.97 ps before its changes and found no setup miss to repair. Sign-off's ``clock_skew_ns``
+rose from 36.3 to 46.2 ps, and how much of that the copies caused was not
+measured.
 
 The split was the ECO's answer to r12's TT slew miss behind
 ``clkbuf_5_18_0_clk_core_root``. r14's tree put that net at 49.9 ps at SS
