@@ -736,7 +736,9 @@ The 560 spare cells (ties included) are 0.54% of the standard cells and leak
 0.07 uW at TT and 0.81 uW at SS, on r11's database after the tree. The
 floorplan check requires every group to be complete, RVT and tied, and a
 group within 30 um of every placed cell. On r11's global placement the
-farthest cell lay 24.3 um from a group. The integration notes give each
+farthest cell lay 24.3 um from a group, and on r14's ECO database 24.5 um.
+The spare supplies are connected before the cells are made ``dont_touch``,
+which ``global_connect`` skips. The integration notes give each
 group's location.
 
 Post-route ECO
