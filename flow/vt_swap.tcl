@@ -227,7 +227,7 @@ set slvt_target $::env(FDP_VT_SLVT_TARGET)
 set rvt_target $::env(FDP_VT_RVT_TARGET)
 # cells under 60 ps of setup slack at SS, about 6% of the core period, count as near-critical
 set guard 60.0
-set batch_size 2000
+set batch_size 4000
 set min_batch 64
 set rejected 0
 set original [dict create]

@@ -4,10 +4,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# the views and the short checks keep two cores each beside the sign-off runs, which are
-# held to the rest; a sign-off run takes most of an hour whatever its job count, because
-# its drc group alone runs for about 45 minutes
+# The two sign-off runs share the cores, and the views and the short checks keep two of them.
+# A sign-off run takes most of an hour whatever its job count, because its drc group alone runs for
+# about 45 minutes, so the Vt step and its sign-off run go beside the ECO's sign-off run.
 side_cores=2
+run_cores=6
 steps=(signoff-run vt-step signoff-vt views-final views-check measure-clocks measure-utilization measure-vt
   measure-leakage-before measure-leakage measure-power-before measure-power-final measure-ports-final power-target scan-flush xcheck
   check-floorplan)
@@ -31,7 +32,7 @@ step() {
 rm -rf "$logs"
 mkdir -p "$results"
 
-# beside the ECO's sign-off run: checks that need only the ECO's database or the RTL
+# checks that need only the ECO's database or the RTL
 {
   step measure-leakage-before "$@" NUM_CORES=$side_cores
   step xcheck "$@"
@@ -39,14 +40,15 @@ mkdir -p "$results"
 } &
 early=$!
 
-# the Vt step chooses its swaps on the sign-off run's extracted parasitics
-step signoff-run "$@"
-step measure-power-before "$@" NUM_CORES=$side_cores &
-before=$!
-step vt-step "$@"
-wait $before
+# the ECO's sign-off run, then the power split on its parasitics and activity
+{
+  step signoff-run "$@" NUM_CORES=$run_cores
+  step measure-power-before "$@" NUM_CORES=$side_cores
+} &
+eco=$!
 
-# beside the Vt step's sign-off run: the views and the checks on the Vt step's database
+# the Vt step reads the ECO's own extraction; the clock report reads the Vt step's sign-off parasitics
+step vt-step "$@" NUM_CORES=$run_cores
 {
   step views-final "$@" NUM_CORES=$side_cores
   step views-check "$@" NUM_CORES=$side_cores
@@ -56,10 +58,9 @@ wait $before
   step scan-flush "$@"
 } &
 late=$!
-
-# the clock report reads the Vt step's sign-off parasitics
-step signoff-vt "$@"
+step signoff-vt "$@" NUM_CORES=$run_cores
 step power-target "$@"
+wait $eco
 step measure-clocks "$@"
 step measure-power-final "$@"
 step measure-ports-final "$@"

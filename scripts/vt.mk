@@ -5,12 +5,15 @@ VT_LOGS = $(BUILD)/logs/asap7/fdp/$(VT_VARIANT)
 VT_REPORTS = $(BUILD)/reports/asap7/fdp/$(VT_VARIANT)
 VT_INPUT ?= $(RESULTS)/6_final.odb
 VT_INPUT_SDC ?= $(dir $(VT_INPUT))6_1_fill.sdc
-VT_SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-VT_SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
-# shares in percent: the swaps go on toward RVT for leakage while slack allows, well past the
-# specification's limits of 25 and 35
-VT_SLVT_TARGET ?= 0
-VT_RVT_TARGET ?= 100
+# the final stage's extraction of the input database, which is the same file that sign-off extracts
+# (one set of RC rules for every corner; r14's copies compared equal byte for byte), so the step
+# need not wait for the sign-off run
+VT_SPEF_SS ?= $(dir $(VT_INPUT))6_final.spef
+VT_SPEF_FF ?= $(VT_SPEF_SS)
+# shares in percent, well inside the specification's limits of 25 and 35. SLVT cells carry most
+# of the cells' leakage, and the candidates left below 10% have little slack to give.
+VT_SLVT_TARGET ?= 10
+VT_RVT_TARGET ?= 70
 
 .PHONY: vt-step
 
