@@ -228,7 +228,9 @@ set rvt_target $::env(FDP_VT_RVT_TARGET)
 # cells under 60 ps of setup slack at SS, about 6% of the core period, count as near-critical
 set guard 60.0
 set batch_size 4000
-set min_batch 64
+# every rejected half costs two timing updates, and on r14 most batches held one such part, so a
+# failing part stops being halved at 1,000 cells
+set min_batch 1000
 set rejected 0
 set original [dict create]
 sta::set_cmd_scene [sta::find_scene func_ss]

@@ -10,10 +10,10 @@ VT_INPUT_SDC ?= $(dir $(VT_INPUT))6_1_fill.sdc
 # need not wait for the sign-off run
 VT_SPEF_SS ?= $(dir $(VT_INPUT))6_final.spef
 VT_SPEF_FF ?= $(VT_SPEF_SS)
-# shares in percent, well inside the specification's limits of 25 and 35. SLVT cells carry most
-# of the cells' leakage, and the candidates left below 10% have little slack to give.
-VT_SLVT_TARGET ?= 10
-VT_RVT_TARGET ?= 70
+# shares in percent, with margin inside the specification's limits of 25 and 35. The cells leak
+# 0.32 mW of the block's 1.35 mW at TT (r14), so swaps past these stops save little and cost time.
+VT_SLVT_TARGET ?= 20
+VT_RVT_TARGET ?= 65
 
 .PHONY: vt-step
 
