@@ -492,6 +492,17 @@ Root and trunk
    about 1,780 leaf cells. It does not see the leaf nets, so it builds nothing
    below a gate. Clock nets are routed on M4 to M7.
 
+   The tree builder leaves each buffer of the last trunk level at its branch
+   point, not among the sink-cluster buffers that it drives. On r14's
+   placement such a buffer stood up to 45 um from its farthest load, and the
+   routed net of ``clkbuf_5_18_0_clk_core_root`` reached 72.3 ps of slew at
+   SS against 49.9 ps estimated. Its 66 um of wire ran on M4 to M6, and the
+   estimate takes the resistance of M6 throughout.
+   Each of these buffers is therefore moved to the centre of the bounding
+   box of its loads before the trim. On r14's placement that brings every
+   last-level trunk net within 34 um of its driver, and the longer input
+   wires are left to the trim's slew rule.
+
 Trim
    After the trunk, a clock net whose loads see more than 50 ps of slew at SS
    gets a stronger driver, or a second one once it has the strongest buffer.
@@ -792,8 +803,11 @@ step writes a new database, DEF, netlist and GDS, and its own sign-off
 configuration holds every layer, the ports, the placement and the clock tree
 to the closed database.
 
-Timing is judged on sign-off's extracted parasitics, which stay exact after a
-swap because the swapped cell drives and loads the same wires. Both modes are
+Timing is judged on the ECO's extracted parasitics, which stay exact after a
+swap because the swapped cell drives and loads the same wires. The ECO's
+final stage and sign-off extract with the same tool, rules and via
+resistances, and on r14 their files were equal byte for byte, so the step
+starts as soon as the ECO ends, beside the ECO's sign-off run. Both modes are
 timed at SS and FF. These cells keep their flavour:
 
 * every cell on a clock net (tree buffers, clock gates, registers),
@@ -802,15 +816,23 @@ timed at SS and FF. These cells keep their flavour:
 
 SLVT cells go to LVT first, because that removes most of a cell's leakage for
 the smallest delay increase, and LVT cells then go on to RVT. Cells are taken in falling order of setup slack, in batches
-of 2,000, and slack is measured again before every batch. A batch is kept only
+of 4,000, and slack is measured again before every batch. A batch is kept only
 if functional setup at SS keeps its starting value, every other setup and hold
 check stays at or above the lower of its starting value and zero, no total
 negative slack grows and no count of setup, hold, slew or capacitance
-violations rises. A batch that fails is undone and tried again in halves.
-Release 1.0's step stopped at SLVT 20% and RVT 40% of the standard cells,
-five points inside the limits. From release 1.1 it goes on while any batch
-is kept, since every swap that slack allows saves leakage, and the mix only
-moves further inside the limits. The figures below are release 1.0's.
+violations rises. A batch that fails is undone and tried again in halves,
+down to parts of 1,000 cells, and a failing part smaller than that keeps
+its flavour. Each tried half costs a timing update of both modes at both
+corners, and on r14's ECO database a batch of 4,000 that was halved down to
+125 cells took 22 minutes.
+
+The step stops at SLVT 20% and RVT 65% of the standard cells, five points
+inside the SLVT limit and 30 points above the RVT one. An open-ended step on
+r14's ECO database, which went on while any batch was kept, had swapped
+23,561 cells and was still running after 85 minutes, with the batches' worst
+setup slack down to 62 ps. The standard cells leak 0.32 mW of the block's
+1.35 mW at TT there, so the swaps past these stops save a small part of
+that. The figures below are release 1.0's.
 
 ======================================  ================  ================
 figure (r08 after the ECO)              before            after
