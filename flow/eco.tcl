@@ -2,6 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
 set block [ord::get_db_block]
 
+# the flow's stages each set the project's dont-use list, which loading a database does not; r15's
+# hold repair, without it, put a 130 ps HB4xp67 hold cell on cand_tready and missed setup at SS
+set_dont_use $::env(DONT_USE_CELLS)
+
 # names as the final stage writes them, so that the SPEF and the netlist agree
 source [file join [file dirname [info script]] final_report.tcl]
 
@@ -84,7 +88,9 @@ repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
 set ::env(FDP_PORT_HOLD_MARGIN) 6
 read_sdc $::env(FDP_SDC_FILE)
 set_propagated_clock [all_clocks]
-repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
+# a new hold cell's nets have no wires until the reroute (the repair falls back to wire load models),
+# so setup keeps 10 ps against what the routed wires add
+repair_timing -hold -setup_margin 10 -hold_margin 5 -verbose
 unset ::env(FDP_PORT_HOLD_MARGIN)
 read_sdc $::env(FDP_SDC_FILE)
 set_propagated_clock [all_clocks]
