@@ -760,7 +760,12 @@ scripted ECO, so that the flow's own stages stay as they are. The ECO
 extracts the routed wires, reads the parasitics at every corner, and runs
 slew and capacitance repair, then setup repair with a 2 ps margin, then hold
 repair with a 5 ps margin, smaller than the flow's 15 ps because the wires
-are now extracted rather than estimated. For the hold repair every port's
+are now extracted rather than estimated. The hold repair keeps 10 ps of
+setup slack, because the nets of a new hold cell have no wires until the
+reroute. The ECO sets the project's dont-use list itself, since loading a
+database does not. In r15, without both, the hold repair put a 130 ps
+``HB4xp67`` on ``cand_tready``, and the routed path missed setup at SS by
+18.1 ps. For the hold repair every port's
 min delay is read 6 ps tighter (``FDP_PORT_HOLD_MARGIN`` in the functional
 SDC, 0 everywhere else), because a top's flat timing reads a block's port
 paths 4 to 6 ps worse than the block alone. r12, repaired without it, ended

@@ -60,4 +60,147 @@ printed the same lines.
 Flow
 ====
 
-{{FLOW}}
+================  ========  ===============================================
+stage             took      result
+================  ========  ===============================================
+synthesis         10 min
+floorplan         6 min
+placement         28 min    placement equal to r14's
+clock tree        35 min    21 delay buffers, 2,882 hold buffers
+global route      23 min    overflow 0, WNS -0.0 ps (estimate), 455 hold
+                            buffers
+detailed route    56 min    19,802, 1,801, 760, 9, 0 violations
+final stage       16 min    GDS
+ECO               87 min    3 hold buffers, reroute clean after five passes
+Vt step           13 min    9,323 cells changed flavour
+================  ========  ===============================================
+
+The stages ran beside short trials and reports of this session, so their
+times are not a measure of the flow alone.
+
+The project's clock report on the routed database before the ECO, with its
+own extraction, in the functional mode:
+
+.. code-block:: text
+
+   func   TT  clk_core  slew 17986 pins, worst 47.9 ps at clkbuf_leaf_180_clk_core_root/A, 0 over 60 ps
+   func   TT  result    met
+   func   SS  clk_core  15240 sinks (13628 registers, 8 macros, 1604 gates)  insertion 207.8 min 293.0 max  mean 259.8  skew 54.6
+   func   SS  clocks    mean insertion delays differ by 1.1 ps (clk_core 259.8, clk_ctrl 258.7), at most 30 ps
+   func   SS  result    met
+
+The TT slew that r12 and r14 missed behind ``clkbuf_5_18_0_clk_core_root``
+is met there, with 12.1 ps to spare at the worst pin. The skew at SS is
+54.6 ps against the specification's 60 ps. Its spread comes from the SRAM
+clock pins (255.9 to 293.0 ps), while the registers lie between 238.4 and
+279.0 ps.
+
+ECO
+===
+
+Before its changes the ECO read +19.09 ps of setup and +2.75 ps of hold. It
+gave three trunk drivers the next stronger buffer (``clkbuf_5_21_0``,
+``clkbuf_5_18_0`` and ``clkbuf_3_6_0``, 52.3 to 52.8 ps at SS), reported
+eleven leaf clock gates between 50.0 and 52.8 ps as left, since the ECO
+resizes only buffers, and found no setup miss. Its hold repair, with the
+6 ps port margin, fixed three endpoints with three hold cells:
+
+.. code-block:: text
+
+   [INFO RSZ-0098] No setup violations found
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+
+Sign-off of the ECO's database
+==============================
+
+The ``signoff`` run (6 jobs, ``--record``) failed one check of the slack
+group:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 1130 s
+           fail setup/func/SS: -0.018115 ns (at least 0), cand_tready to u_cand_out/u_skid_gate/u_icg_clone2/ENA; 2 of 30263 endpoints miss, by 0.03036 ns in all
+
+Both failing endpoints are enables of clock-gate copies in the candidate
+output, reached from ``cand_tready`` through a hold cell that the ECO had
+added:
+
+.. code-block:: text
+
+                              0.4700    0.7289 v input external delay
+     1    3.9997    0.0252    0.0099    0.7388 v cand_tready (in)
+     1    2.4877    0.0209    0.0400    0.7788 v hold11993/Y (BUFx2_ASAP7_75t_R)
+     2    3.8172    0.0232    0.0338    0.8126 v input36/Y (BUFx2_ASAP7_75t_L)
+     1    2.3956    0.0617    0.1301    0.9428 v u_cand_out/hold14438/Y (HB4xp67_ASAP7_75t_R)
+     4    2.4861    0.0528    0.0420    0.9847 ^ u_cand_out/_491_/Y (NOR2x1_ASAP7_75t_R)
+     7   10.6298    0.1200    0.0609    1.0456 ^ u_cand_out/_499_/Y (AO21x1_ASAP7_75t_SL)
+                    0.1223    0.0095    1.0551 ^ u_cand_out/u_skid_gate/u_icg_clone2/ENA (ICGx1_ASAP7_75t_R)
+                                        1.0551   data arrival time
+    10   29.8362    0.0287    0.0363    1.1205 ^ clkbuf_5_21_0_clk_core_root/Y (BUFx24_ASAP7_75t_SL)
+     7   17.2206    0.0223    0.0252    1.1457 ^ clkbuf_leaf_193_clk_core_root/Y (BUFx12f_ASAP7_75t_SL)
+                    0.0225    0.0012    1.1469 ^ u_cand_out/u_skid_gate/u_icg_clone2/CLK (ICGx1_ASAP7_75t_R)
+                             -0.0280    1.1189   clock uncertainty
+                             -0.0819    1.0370   library setup time
+                                        1.0370   data required time
+                                       -0.0181   slack (VIOLATED)
+
+On the routed database before the ECO, timed with its own extraction at SS,
+the same path had +124.1 ps and no ``hold14438``. ``HB4xp67`` matches the
+project's dont-use list (``*xp*_ASAP7*``), but the ECO loads a database and
+never set that list, which every flow stage sets for itself. The hold repair
+judged the cell's setup cost on nets without wires (the EST-0027 warning),
+and the routed cell took 130.1 ps with a 61.7 ps output slew.
+
+Every other check of the run passed, hold at FF among them (+5.9 ps, from
+``u_resample/fill_wr_data[9]`` to the data input of ``u_tile_store/u_ram3``):
+
+.. code-block:: text
+
+   func SS setup   -18.1 ps     func SS hold   +35.2 ps
+   func TT setup  +130.6 ps     func TT hold   +18.9 ps
+   func FF setup  +204.9 ps     func FF hold    +5.9 ps
+   shift SS setup +1,511.8 ps   shift FF hold   +5.9 ps
+
+Fix
+===
+
+The ECO now sets the project's dont-use list after loading its database,
+and its hold repair keeps 10 ps of setup slack, since a new hold cell's nets
+have no wires until the reroute. No routed run has used the fixed ECO.
+
+Vt step
+=======
+
+The Vt step started with the ECO's sign-off run, on the ECO's own
+extraction, and ended in 13 minutes:
+
+.. code-block:: text
+
+   vt: before: SLVT 28438 (27.81%), LVT 8746 (8.55%), RVT 65088 (63.64%)
+   vt: before: func_ss   setup worst    -18.02 ps  tns     -30.16 ps
+   vt: SL to L: 4000 of 4000 swapped, 4000 in all, SLVT 24438 (23.90%), LVT 12746 (12.46%), RVT 65088 (63.64%)
+   vt: SL to L: 4000 of 4000 swapped, 8000 in all, SLVT 20438 (19.98%), LVT 16746 (16.37%), RVT 65088 (63.64%)
+   vt: L to R: 4000 of 4000 swapped, 4000 in all, SLVT 20438 (19.98%), LVT 12746 (12.46%), RVT 69088 (67.55%)
+   vt: after: func_ss   setup worst    -18.01 ps  tns     -30.16 ps
+   vt: after: func_ff   hold  worst      2.76 ps  tns       0.00 ps
+   vt: 9323 cells changed flavour
+   vt: run time 12.7 min
+
+Every batch was kept whole. The step held setup at its starting figure, so
+its database carries the same setup miss. The TT leakage of the ECO's
+database, before the step, is 1.355 mW (cells 0.324 mW, SRAMs 1.031 mW, an
+estimate).
+
+``runs/r15_eco.png`` is the layout picture of the ECO's database
+(``make picture``).
+
+What was not run
+================
+
+The sign-off run of the Vt step's database, the hand-off views, the scan
+flush, the clock report, the power split and the port script on that
+database were still running when this record was written, and their
+figures are not part of it. ``make release`` was not started, since the
+ECO's sign-off run failed.

@@ -10,7 +10,7 @@ sets thresholds and loads weights over AXI4-Lite. The block is one flat ASAP7
 hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 1.06 GHz.
 
-![Routed layout of r14 before its post-route ECO, cells coloured by unit, with a key](runs/r14_route.png)
+![Routed layout of r15 after its post-route ECO, cells coloured by unit, with a key](runs/r15_eco.png)
 
 Release 1.0 is signed off. Its figures come from run r09 (record in
 `runs/r09_release_repeat.rst`), one `make signoff` from a clean checkout of
@@ -28,19 +28,20 @@ going on toward RVT while slack allows, timing models of the scan shift mode,
 a key on the layout picture, a power split and port timing script, and a
 6 ps hold margin on port paths in the post-route ECO.
 
-Run r14 was the release run: one `make signoff` from a clean checkout of
-commit 78255da (record in `runs/r14_release_1_1.rst`). Its flow, ECO and
-sign-off of the ECO's database ran, and sign-off failed one group: hold at
-FF, -1.7 ps on three scan paths in the requantiser. Their capture clock runs
-through copies of `BUFx24` trunk drivers that the ECO had added for clock
-slew, whose wires the ECO's hold repair could not see. Everything else in
-that sign-off run passed, `grid` and `ir` among them, which r12 had failed.
-The split is now removed from the ECO, and no routed run has used the ECO
-without it. A lower slew bar for trunk nets at the tree stage, tried in its
-place on r14's placement, left 1,183 leaves early and was withdrawn (r14
-record), so the slew behind that trunk net is open again. The figures of
-the release 1.1 column below come from r14's ECO database where they name
-it, and from r12 where they name that run.
+Run r15 is the latest release run: one `make signoff` from a clean checkout
+of commit 7b7c352 (record in `runs/r15_release_1_1.rst`). It is the first
+routed run with the last trunk level centred on its loads, which met the
+60 ps clock slew at TT on the routed database before the ECO (47.9 ps at
+worst), with 21 delay buffers in the tree. The sign-off run of its ECO
+database failed one check: setup at SS, -18.1 ps on two clock-gate enables
+reached from `cand_tready`, behind a 130 ps `HB4xp67` hold cell that the
+ECO's hold repair had taken from outside the project's dont-use list. Hold
+at FF passed there (+5.9 ps). The ECO now sets that list and keeps 10 ps of
+setup in its hold repair, and no routed run has used it yet. The Vt step
+of r15 ended in 13 minutes at SLVT 19.98% and RVT 67.55%. Its sign-off run,
+the views and the project's measurements of its database had not finished
+when this README was written. The figures of the release 1.1 column below
+come from r15 where they name it, and otherwise from r14 and r12.
 
 The block is one flat level, so its flat timing in `signoff` is its sign-off
 timing, and no second timer is used.
@@ -63,17 +64,17 @@ Release 1.0's figures come from r09. The release 1.1 column gives r12's
 figures where r12 measured them, and names the stage. A row whose release 1.1
 cell reads "not run" has no release 1.1 figure yet.
 
-| target | requirement | release 1.0 (r09) | release 1.1 work (r14, r12) | status |
+| target | requirement | release 1.0 (r09) | release 1.1 work (r15, r14, r12) | status |
 |---|---|---|---|---|
 | power | `power_mw` at most 65.0 mW on sign-off's workload at SS (specification, Power) | 72.71 mW on the Vt step's database, 22.82 mW of it at the eight SRAM clock pins | 51.87 mW, `signoff` on r14's ECO database before the Vt step (r12: 52.17 mW); the project power script gives 23.64 mW for the instances at TT on the same database | met before the Vt step; the Vt step's database not yet measured |
-| core clock | 943 ps at SS with OCV | setup WNS +31.5 ps at SS, TNS 0, `signoff` on the ECO's database and on the Vt step's | setup WNS +2.9 ps at SS, TNS 0, `signoff` on r14's ECO database (r12: +23.4 ps); the ECO's clock split cost the margin (r14 record) | met, with little margin in r14 |
+| core clock | 943 ps at SS with OCV | setup WNS +31.5 ps at SS, TNS 0, `signoff` on the ECO's database and on the Vt step's | setup WNS -18.1 ps at SS on two clock-gate enables behind the ECO's hold cell, TNS -30.4 ps, `signoff` on r15's ECO database; +124.1 ps on that path and +19.1 ps at worst on the routed database before the ECO | missed on r15, ECO fixed, not rerun |
 | control clock | 1,886 ps, edge-aligned | no setup miss at any corner, `signoff` | no setup miss at any corner, `signoff` on r14's ECO database | met |
 | uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes | unchanged; `signoff` sdc passes on r14's ECO database | met |
-| hold | at SS and FF | +6.3 ps at FF, +31.7 ps at SS on the ECO's database; +6.3 ps at FF and +33.7 ps at SS after the Vt step | -1.7 ps at FF on three scan paths captured behind the ECO's clock split copies, +32.8 ps at SS, `signoff` on r14's ECO database; the split is removed since | missed on r14 |
+| hold | at SS and FF | +6.3 ps at FF, +31.7 ps at SS on the ECO's database; +6.3 ps at FF and +33.7 ps at SS after the Vt step | +5.9 ps at FF, +35.2 ps at SS, `signoff` on r15's ECO database | met on r15 |
 | insertion delay | at most 350 ps, both clocks | clk_core 287.6 ps latest, clk_ctrl 288.1 ps at SS, project clock report on the Vt step's database | clk_core 292.4 ps latest at SS, project clock report on r12's ECO database; `signoff` clocks passes on r14's | met on r12 |
 | clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 41.1 ps, clk_ctrl 21.3 ps at SS; means 6.6 ps apart (project clock report) | clk_core 38.0 ps, clk_ctrl 10.2 ps at SS, means 3.4 ps apart, project clock report on r12's ECO database; sign-off's `clock_skew_ns` 46.2 ps on r14's (36.3 ps on r12's) | met on r12; r14 not measured by the project's report |
-| clock slew | 60 ps at TT at every tree pin | every tree pin at most 57.1 ps at TT, project clock report | 69.8 ps at TT behind `clkbuf_5_18_0_clk_core_root` on r12's ECO database; the trunk net behind it read 72.3 ps at SS on r14's routed wires before the ECO | missed on r12, open |
-| clock-network cells | the specification's tree, fewest delay cells | 1,586 delay buffers, 1,621 clock gates (all SLVT), 193 leaf buffers | 329 delay buffers in r14's tree stage (1,049 in r12) | improved |
+| clock slew | 60 ps at TT at every tree pin | every tree pin at most 57.1 ps at TT, project clock report | 47.9 ps at worst at TT, project clock report on r15's routed database before the ECO (r12: 69.8 ps behind `clkbuf_5_18_0_clk_core_root`) | met before the ECO on r15; the final database not yet measured |
+| clock-network cells | the specification's tree, fewest delay cells | 1,586 delay buffers, 1,621 clock gates (all SLVT), 193 leaf buffers | 21 delay buffers in r15's tree stage (329 in r14, 1,049 in r12) | improved |
 | port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | port registers at most 13.4 ps from the mean (47.2 ps allowed), `signoff` clocks; port-path hold at FF at least +8.5 ps (`csr_wvalid`), project port script | `signoff` clocks passes; port-path hold at FF at least +13.2 ps (`csr_rready`), project port script on r14's ECO database with sign-off's parasitics | met |
 | modes | functional, scan shift at 100 MHz | both timed by `signoff`; shift setup +1,518.1 ps at SS on the ECO's database | both timed by `signoff`; shift setup +1,486.3 ps at SS on r14's ECO database, shift hold misses with the functional one | open with hold |
 | full scan | every flop on 16 chains | 13,910 scan flops on 16 chains; `scripts/scan_flush.sh` passes on the Vt step's netlist | 13,862 scan flops on 16 chains (floorplan check on r14's ECO database); scan flush not run | met in 1.0 |
@@ -82,8 +83,8 @@ cell reads "not run" has no release 1.1 figure yet.
 | outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.25% at floorplan, 56.71% final | same die, 56.41% on r14's ECO database (`signoff` size) | met, frozen |
 | routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes | detailed routing of r14 clean after five passes, the ECO's reroute after six; `signoff` routing passes | met |
 | static IR drop | 2% per rail at SS | VDD 1.15%, VSS 1.29%, `signoff` ir | `signoff` ir passes on r14's ECO database | met |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.09%, LVT 19.73%, RVT 61.17% after the Vt step | SLVT 27.74%, LVT 8.52%, RVT 63.74% before r14's Vt step, which had not ended at the time of this README | open until a Vt step ends |
-| TT leakage before and after the Vt step | reported | 1.408 mW before, 1.304 mW after (SRAMs 1.031 mW, an estimate) | 1.349 mW before the Vt step (r14's ECO database); after not measured | open |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.09%, LVT 19.73%, RVT 61.17% after the Vt step | SLVT 19.98%, LVT 12.46%, RVT 67.55% after r15's Vt step (its own count), from SLVT 27.81% | met on r15 |
+| TT leakage before and after the Vt step | reported | 1.408 mW before, 1.304 mW after (SRAMs 1.031 mW, an estimate) | 1.355 mW before r15's Vt step (cells 0.324 mW); after not measured | open |
 | window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | 78.14 cycles, bench | met |
 | crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327.5 cycles at 24 lanes (budget 1,365) | 1,327.5 cycles, bench | met |
 | bit exactness | records equal the reference model | nine bench runs pass | the locked bench's nine runs pass | met |
@@ -138,35 +139,32 @@ Closed for release 1.1, in the repository:
 Open for release 1.1:
 
 - The release run: one `make signoff` from a clean checkout, then
-  `make release`. r14 failed in the sign-off of its ECO database on hold at
-  FF (-1.7 ps, three endpoints), behind the ECO's clock split. The split is
-  removed, and no routed run has used the ECO without it. The hold misses
-  stand in `signoff/pending`.
-- The clock slew at TT behind `clkbuf_5_18_0_clk_core_root`: 69.8 ps on
-  r12's ECO database, and 72.3 ps at SS on r14's routed wires before the
-  ECO, which no longer splits such a net. Why that net's extracted slew
-  exceeds the tree stage's estimate by 45%, against 16% at most on the
-  other level-5 trunk nets, was not found. A 45 ps bar for trunk nets at
-  the tree stage split it, but left 1,183 leaves more than 12 ps early on
-  r14's placement, and was withdrawn.
-- Setup at SS was +2.9 ps on r14's ECO database, against +23.4 ps on r12's.
-  The worst path is the box unit's `feed_size[6]` behind a 20 fF wire, as
-  in r12 before its ECO.
-- `make signoff` now takes longer than a working session allows: on r14 the
-  flow took 2 h 33 min at 12 threads, the ECO 76 min and the sign-off of the
-  ECO's database 43 min. The Vt step then started from SLVT 27.7% with
-  26,298 candidates for LVT, and swapped two batches of 2,000 in its first
-  13 minutes, against 14 minutes for the whole step in release 1.0.
+  `make release`. r15 failed in the sign-off of its ECO database on setup at
+  SS (-18.1 ps, two endpoints), behind a hold cell outside the dont-use
+  list. The ECO is fixed and no routed run has used it. The miss stands in
+  `signoff/pending` for the ECO's and the Vt step's databases.
+- The clock skew of `clk_core` at SS was 54.6 ps on r15's routed database
+  before the ECO, against 60 ps. The centred trunk is faster, so the
+  balance target fell from 272.7 to 257.1 ps and the late leaves stayed
+  late.
+- r15's Vt step database has no sign-off figure, no views, no clock report,
+  power split or port figure in this README, and sign-off's `power_mw` of
+  r15 was not read.
 - The release record must give the worst setup path at SS and the worst
   hold path at FF as report lines and the port-path hold at FF, on the
-  release run's databases.
+  release run's databases. r15's record gives both paths of its ECO
+  database.
+- `make signoff` took 4 h 20 min from a clean checkout to the end of r15's
+  ECO at 14 threads, beside other work, and its steps after the ECO about
+  an hour more, so a release run must start early in a working session.
 - Every figure that rests on the SRAMs' typical-only views is an estimate,
   the SRAM powers in `power_mw` among them.
 
 `.ci/run` on a clean clone of commit 2ea3048 ran for 19.5 minutes (1,172 s)
-on this machine and passed its seven steps, inside the aim of 20 minutes. The
-flow's synthesis and global placement take most of it, and the function
-checks run beside them.
+on this machine and passed its seven steps. CI on the landing of commit
+3e06af1 passed in 1,956 s, over the aim of 20 minutes. The flow's synthesis
+and global placement take most of it, and the function checks run beside
+them.
 
 ## Tools
 
