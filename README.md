@@ -23,8 +23,9 @@ sign-off's workload under the specification's 65.0 mW, adds spare cells and
 closes the hand-off findings of release 1.0. Its changes are in: each SRAM's
 clock gated by its chip enable, the 42 flops with a tied D input removed, the
 quietest ungated register groups behind clock gates, leaf cells matched to the
-clock target instead of delay buffers, 35 groups of spare cells, the Vt step
-going on toward RVT while slack allows, timing models of the scan shift mode,
+clock target instead of delay buffers, 35 groups of spare cells, a Vt step that stops at SLVT 20% and RVT 65%
+and starts beside the ECO's sign-off run, the last trunk level centred on
+its loads, timing models of the scan shift mode,
 a key on the layout picture, a power split and port timing script, and a
 6 ps hold margin on port paths in the post-route ECO.
 
