@@ -153,7 +153,8 @@ never set that list, which every flow stage sets for itself. The hold repair
 judged the cell's setup cost on nets without wires (the EST-0027 warning),
 and the routed cell took 130.1 ps with a 61.7 ps output slew.
 
-Every other check of the run passed, hold at FF among them (+5.9 ps, from
+Every other group that finished before the session ended passed, hold at FF
+among them (+5.9 ps, from
 ``u_resample/fill_wr_data[9]`` to the data input of ``u_tile_store/u_ram3``):
 
 .. code-block:: text
@@ -201,6 +202,20 @@ What was not run
 
 The sign-off run of the Vt step's database, the hand-off views, the scan
 flush, the clock report, the power split and the port script on that
-database were still running when this record was written, and their
-figures are not part of it. ``make release`` was not started, since the
-ECO's sign-off run failed.
+database were still running when the working session ended, and the
+session's end stopped them. Of the steps after the ECO, the TT leakage
+before the Vt step, the four-state check, the floorplan check, the Vt step
+and the views (written in 1,402 s) had passed; ``make views-check`` was
+stopped part way, after every Liberty check that it had reached had
+passed. The sign-off run of the ECO's database was stopped too, after the
+slack and corners groups: its ``power``, ``gatesim``, ``drc``, ``clocks``,
+``ir`` and ``routing`` groups have no r15 figure. ``make release`` was not
+started, since the ECO's sign-off run failed.
+
+The fixed ECO was then run on r15's routed database, up to its reroute, as a
+trial: its hold repair inserted three ``BUFx2_ASAP7_75t_R`` cells and no cell
+of the dont-use list, found no setup miss, and left +5.63 ps of hold with
+the port margin on the extracted wires. On global-route estimates of the
+new wires, the path from ``cand_tready`` to
+``u_cand_out/u_skid_gate/u_icg_clone2/ENA`` then had +176.9 ps at SS. The
+trial did not route, so it gives no sign-off figure.
