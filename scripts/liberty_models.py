@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
 # usage: liberty_models.py NETLIST MODELS_FOLDER OUTPUT
+# Writes a model of every kit cell of the netlist that has no model of its own in MODELS_FOLDER:
+# combinational cells from their Liberty functions, and integrated clock gates of the kind
+# latch_posedge_precontrol from their Liberty pin roles. Any other sequential cell is an error.
 import glob
 import gzip
 import os
@@ -33,17 +36,23 @@ def read_liberty(path, wanted, cells):
                 name = text[6:text.index(")")].strip().strip('"')
                 cell = name if name in wanted else None
                 if cell:
-                    cells[cell] = {"pins": [], "sequential": False}
+                    cells[cell] = {"pins": [], "sequential": False, "clock_gate": None}
             elif cell and depth == 2:
                 if text.startswith("pin ("):
                     pin = {"name": text[5:text.index(")")].strip().strip('"'), "direction": None, "function": None}
                     cells[cell]["pins"].append(pin)
                 elif re.match(r"(ff|latch|ff_bank|latch_bank|statetable|clock_gating_integrated_cell)\b", text):
                     cells[cell]["sequential"] = True
+                    match = re.match(r'clock_gating_integrated_cell\s*:\s*"?(\w+)"?\s*;', text)
+                    if match:
+                        cells[cell]["clock_gate"] = match.group(1)
             elif cell and pin and depth == 3:
                 match = re.match(r'(direction|function)\s*:\s*"?([^";]*)"?\s*;', text)
                 if match:
                     pin[match.group(1)] = match.group(2).strip()
+                match = re.match(r"clock_gate_(clock|enable|test|out)_pin\s*:\s*true\s*;", text)
+                if match:
+                    pin["role"] = match.group(1)
             depth += line.count("{") - line.count("}")
             if depth < 3:
                 pin = None
@@ -58,6 +67,26 @@ def expression(function):
     if text.strip() in ("0", "1"):
         return "1'b" + text.strip()
     return text
+
+
+def clock_gate_model(name, cell):
+    """A positive-edge integrated clock gate: the enable or the test enable, latched while the clock
+    is low, gates the clock. Returns None unless the Liberty view gives exactly that kind and roles."""
+    if cell["clock_gate"] != "latch_posedge_precontrol":
+        return None
+    roles = {pin.get("role"): pin for pin in cell["pins"] if pin["direction"] in ("input", "output")}
+    if set(roles) != {"clock", "enable", "test", "out"} or len(roles) != 4:
+        return None
+    if roles["out"]["direction"] != "output" or any(roles[r]["direction"] != "input" for r in ("clock", "enable", "test")):
+        return None
+    clock, enable, test, out = (roles[r]["name"] for r in ("clock", "enable", "test", "out"))
+    return (f"module {name} (output logic {out}, input logic {enable}, input logic {test}, input logic {clock});\n"
+            f"  logic enable_latched;\n"
+            f"  always_latch begin\n"
+            f"    if (!{clock}) enable_latched = {enable} | {test};\n"
+            f"  end\n"
+            f"  assign {out} = {clock} & enable_latched;\n"
+            f"endmodule\n")
 
 
 def main():
@@ -79,6 +108,7 @@ def main():
 
     errors = []
     modules = []
+    generated = []
     for name in sorted(wanted):
         # tap, fill and decap cells have no Liberty view and no connections
         if name not in cells:
@@ -89,7 +119,12 @@ def main():
             continue
         cell = cells[name]
         if cell["sequential"]:
-            errors.append(f"{name} is sequential and needs a model in {models}")
+            model = clock_gate_model(name, cell)
+            if model is None:
+                errors.append(f"{name} is sequential and needs a model in {models}")
+            else:
+                modules.append(model)
+                generated.append(name)
             continue
         ports = []
         body = []
@@ -114,7 +149,8 @@ def main():
         sys.exit(1)
     with open(output, "w") as target:
         target.write("\n".join(modules))
-    print(f"liberty_models: {len(modules)} cell models, {len(used) - len(wanted)} cells with models of their own")
+    print(f"liberty_models: {len(modules)} cell models, {len(generated)} of them clock gates from their Liberty roles"
+          f" ({' '.join(generated) or 'none'}), {len(used) - len(wanted)} cells with models of their own")
 
 
 if __name__ == "__main__":

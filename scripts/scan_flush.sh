@@ -14,7 +14,7 @@ database=${1:-build/flow/results/asap7/fdp/base/3_place.odb}
 report=${2:-$(dirname "$database" | sed 's|/results/|/reports/|')/scan_chains.txt}
 build=${FDP_SCAN_BUILD:-build/scanflush}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-jobs=8
+jobs=${FDP_SCAN_JOBS:-8}
 
 for tool in openroad verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
