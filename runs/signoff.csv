@@ -2,20 +2,20 @@ name,figure,value
 fdp,bench_crop_cycles,1327.53
 fdp,bench_lanes,24
 fdp,bench_window_cycles,78.14
-fdp,cell_area_um2,14697.7
+fdp,cell_area_um2,14547.2
 fdp,core_area_um2,39452.8
 fdp,crop_rate,0.972312
 fdp,die_area_um2,41224.5
 fdp,excepted_endpoints,0
 fdp,exceptions,4
-fdp,hold_slack_ns,0.006267
+fdp,hold_slack_ns,0.005182
 fdp,period_ns,0.943
-fdp,power_mw,73.7099
-fdp,setup_slack_ns,0.03152
-fdp,synth_cells,97482
-fdp,timed_endpoints,60860
+fdp,power_mw,51.7661
+fdp,setup_slack_ns,0.0293
+fdp,synth_cells,96640
+fdp,timed_endpoints,60772
 fdp,window_rate,0.915703
-fdp,wire_length_um,496745
+fdp,wire_length_um,500491
 fdp_vt,bench_crop_cycles,1327.53
 fdp_vt,bench_lanes,24
 fdp_vt,bench_window_cycles,78.14
