@@ -5,16 +5,17 @@ Haweswater-FDP integration
 Haweswater-FDP is delivered as one flat ASAP7 hard macro with eight SRAM
 macros inside. It is placed between the ISP, which abuts its west edge, and
 the NoC bridge to its east. The host port, both clocks, the resets and the
-scan ports enter from the north. The design handed off is release 1.0, the
-Vt step database (flow variant ``vt``) of run r08, which is one
-``make signoff`` from a clean checkout. The figures below come from that
-database or from r08's sign-off of the ECO database before it, unless they
-name another run. The ECO and the Vt step change no macro, pin or outline, and
-r08 placed the macros and pins with the same scripts as r06, so the floorplan
-figures of r06 stand. Both sign-off runs of r08 (the ECO database and the
-Vt step database) ended ``SIGNOFF PASS``, and every project check passed.
-Run r09 repeated r08 from a clean checkout of one commit, with the locked
-limits compared, and gave the same figures in every step.
+scan ports enter from the north. The design handed off is release 1.1, the
+Vt step database (flow variant ``vt``) of run r16, which is one
+``make signoff`` from a clean checkout of one commit. The figures below come
+from that database or from r16's sign-off of the ECO database before it,
+unless they name another run. The ECO and the Vt step change no macro, pin or
+outline, and every run since r06 placed the macros and pins with the same
+scripts, so the floorplan figures of r06 stand. Both sign-off runs of r16
+(the ECO database and the Vt step database) ended ``SIGNOFF PASS``, every
+project check passed, and ``make release`` ended ``SIGNOFF PASS`` on the
+ECO database. Release 1.0 was the Vt step database of r08, repeated by r09;
+where a figure changed, the tables give both.
 
 Outline
 =======
@@ -58,8 +59,9 @@ instance                         master            orientation  lower-left corne
 Run r06 leaves one M4 pitch between stacked memories, so the M4 spacing miss
 of r04 between the stacked tile memories is gone. Detailed routing of r06
 ended clean after five passes, and the routing, drc and lvs checks of its
-sign-off pass, as they do in r08. The block holds 103,751 standard cells in
-r08 (taps, fill and decap left out), at a utilization of 56.71%.
+sign-off pass, as they do in r16. The block holds 102,272 standard cells in
+r16 (taps, fill and decap left out; 103,751 in r08), at a utilization of
+56.33% (56.71% in r08).
 
 Pin map
 =======
@@ -169,22 +171,25 @@ port buffers back inside their pins and routed the design again, and the flow
 now places them there after the tree is built. One trunk pin of r06e then saw
 63.7 ps at TT behind a driver that the tree stage had sized on estimated
 wires, so the ECO now gives every clock driver whose loads see more than 50 ps
-at SS on the extracted wires the next stronger buffer. In r08 it strengthened
-eight drivers, and every tree pin stays within the Specification's 60 ps at TT.
+at SS on the extracted wires the next stronger buffer. In r16 it strengthened
+three trunk drivers (eight in r08), and every tree pin stays within the
+Specification's 60 ps at TT.
 
 =====================================================  ========  ========  ============================
-check (r08 after the Vt step, routed)                  figure    limit     source
+check (r16 after the Vt step, routed)                  figure    limit     source
 =====================================================  ========  ========  ============================
-registers on port paths, from the clock mean           13.4 ps   47.2 ps   sign-off
-slew at the register clock pins, TT                    39.4 ps   60 ps     sign-off
-slew at every tree pin, TT (worst at                   57.1 ps   60 ps     project's clock report
-``clkbuf_leaf_24_clk_core_root/A``)
+registers on port paths, from the clock mean           16.1 ps   47.2 ps   sign-off
+slew at the register clock pins, TT                    37.5 ps   60 ps     sign-off
+slew at every tree pin, TT (worst at                   47.3 ps   60 ps     project's clock report
+``clkbuf_leaf_199_clk_core_root/A``)
 =====================================================  ========  ========  ============================
+
+In r08 (release 1.0) the same checks gave 13.4 ps, 39.4 ps and 57.1 ps.
 
 Insertion delay
 ---------------
 
-The figures below come from the project's clock report on r08's Vt step
+The figures below come from the project's clock report on r16's Vt step
 database with the extracted parasitics of its sign-off run, in the functional mode. Arrivals are
 late arrivals with the 5% derate. The range covers every clock pin of the
 tree, the clock-gate inputs included, while the mean and the skew cover the
@@ -193,16 +198,21 @@ register and SRAM clock pins. At TT only the mean and the skew are given.
 ==========  ======  ====================  ===============  ==========
 clock       corner  insertion delay (ps)  mean (ps)        skew (ps)
 ==========  ======  ====================  ===============  ==========
-clk_core    SS      214.6 to 287.6        267.9            41.1
-clk_ctrl    SS      230.9 to 288.1        274.5            21.3
-clk_core    FF      143.2 to 194.5        179.0            29.1
-clk_ctrl    FF      152.2 to 190.8        180.2            15.9
-clk_core    TT                            209.6            32.5
-clk_ctrl    TT                            212.2            17.8
+clk_core    SS      207.8 to 294.2        259.2            59.7
+clk_ctrl    SS      207.7 to 264.1        258.7            17.0
+clk_core    FF      139.0 to 195.5        170.1            42.8
+clk_ctrl    FF      137.4 to 172.9        166.9            15.8
+clk_core    TT                            200.7            47.6
+clk_ctrl    TT                            198.3            15.4
 ==========  ======  ====================  ===============  ==========
 
-The means differ by 6.6 ps at SS and 1.3 ps at FF, against the
-Specification's 30 ps. The figures are the same in the ``shift`` mode.
+The means differ by 0.5 ps at SS and 3.1 ps at FF, against the
+Specification's 30 ps. The figures are the same in the ``shift`` mode. The
+skew of ``clk_core`` at SS, 59.7 ps, lies 0.3 ps inside the Specification's
+60 ps: the latest pin is the NMS SRAM's clock behind its clock gate
+(294.2 ps), the eight SRAM clock pins lie between 255.8 and 294.2 ps and
+the registers between 234.5 and 279.7 ps. Release 1.0 (r08) had 41.1 ps,
+with ``clk_core`` from 214.6 to 287.6 ps at SS.
 
 For balancing, the top takes the mean as the block's latency behind each
 clock port. The port budgets count from the mean arrival at the registers,
@@ -244,49 +254,43 @@ mean of its clock at every corner (``at_mean_arrival``), so each budget is
 the time that the top may spend between that mean clock arrival and the
 block's pin.
 Registers on port paths must lie within 47.2 ps of that mean (5% of the core
-period), a limit of the Specification, and in r08's sign-off they lie at most
-13.4 ps from it. The project's constraint files source ``/opt/signoff/sdc.tcl`` of the
+period), a limit of the Specification, and in r16's sign-off they lie at most
+16.1 ps from it in the functional mode (13.4 ps in r08). The project's constraint files source ``/opt/signoff/sdc.tcl`` of the
 installed ``signoff`` command, which defines ``at_mean_arrival``. The SDC
 views are written with those references resolved to register clock pins, so
 a top-level timer reads them without that file.
 
-With these budgets the sign-off of r08's Vt step database gives the worst
-slacks below, on extracted parasitics.
+With these budgets the sign-off of r16's Vt step database gives the worst
+slacks below, on extracted parasitics (release 1.0, r08, in brackets).
 
-=====================  ======  ===========
+=====================  ======  ========================
 check                  corner  slack (ps)
-=====================  ======  ===========
-setup, func            SS      +31.5
-hold, func             FF      +6.3
-hold, func             SS      +33.7
-hold, func             TT      +19.5
-setup, scan shift      SS      +1,516.4
-=====================  ======  ===========
+=====================  ======  ========================
+setup, func            SS      +29.3 (+31.5)
+hold, func             FF      +5.2 (+6.3)
+hold, func             SS      +35.2 (+33.7)
+hold, func             TT      +18.8 (+19.5)
+setup, scan shift      SS      +1,498.2 (+1,516.4)
+=====================  ======  ========================
 
 The port paths' own hold slack at FF, from the project's port script
-(``make measure-ports``) on r09's Vt step database and sign-off's FF
-parasitics, in the functional mode, agrees with sign-off's endpoints to
-0.1 ps. A top's flat timing read input paths 4 to 6 ps worse than the block
-alone, so the input rows are the ones to watch.
+(``make measure-ports``) on r16's Vt step database and its sign-off run's FF
+parasitics, in the functional mode, is given below, with release 1.0's
+(r09's Vt step database) in brackets. A top's flat timing read input paths
+4 to 6 ps worse than the block alone, so the input column is the one to
+watch; the post-route ECO repairs hold on port paths with 6 ps more margin
+than on other paths for that reason.
 
 ==========  ================  ================  ==============================
 ports       input to          register to       worst input path
             register (ps)     output (ps)
 ==========  ================  ================  ==============================
-``pix_*``   +13.1             +87.1
-``cand_*``  +15.5             +57.1
-``csr_*``   +8.5              +63.9             ``csr_wvalid``
-``scan_*``  +11.0             +55.5
-resets      +15.7             n/a
+``pix_*``   +15.7 (+13.1)     +91.0 (+87.1)     ``pix_tdata[51]``
+``cand_*``  +19.9 (+15.5)     +63.3 (+57.1)     ``cand_tready``
+``csr_*``   +14.1 (+8.5)      +57.7 (+63.9)     ``csr_awaddr[4]``
+``scan_*``  +13.3 (+11.0)     +52.5 (+55.5)     ``scan_in[12]``
+resets      +18.3 (+15.7)     n/a               ``rst_core_n``
 ==========  ================  ================  ==============================
-
-In r12, a run of the release 1.1 changes that is not handed off, the worst
-input path was ``pix_tuser`` at +3.9 ps. The post-route ECO now repairs
-hold on port paths with 6 ps more margin, and on r14's ECO database (not
-handed off) the same script gave at least +13.2 ps on every input
-(``csr_rready``), +20.5 ps on the pixel inputs and +13.3 ps on
-``cand_tready``, and at least +53.5 ps on every output. Release 1.1's own
-run will give these figures for its views.
 
 Resets
 ======
@@ -365,12 +369,14 @@ here.
 ============================================  ===============  ===============  ========================
 grid                                          VDD drop         VSS drop         source
 ============================================  ===============  ===============  ========================
+r16, mesh at 10.8 um centred on the core      0.61% (3.9 mV)   0.71% (4.4 mV)   sign-off, at a trunk buffer
 r08, mesh at 10.8 um centred on the core      1.15% (7.2 mV)   1.29% (8.1 mV)   sign-off, at the NMS SRAM
 r04, grid at 21.6 um above M6                 2.81% (17.7 mV)  not read         sign-off, at the NMS SRAM
 ============================================  ===============  ===============  ========================
 
-The r08 figures are the drops of the block's own grid, from its M9 pins down,
-and stay within the 2% that the block takes. At the 21.6 um pitch of r04 the
+The r16 and r08 figures are the drops of the block's own grid, from its M9
+pins down, and stay within the 2% that the block takes. In r16 the worst
+drop of both rails lies at ``clkbuf_5_8_0_clk_core_root`` (17.4, 112.9 um). At the 21.6 um pitch of r04 the
 last M8 and M9 straps stopped 20 um short of the east edge (the
 Specification, Power grid).
 
@@ -384,26 +390,28 @@ touches no port, pin, wire, placement or clock tree. Its own sign-off
 configuration holds these frozen, so the outline, pin map and clock figures
 in this document stand after it.
 
-The step ran on r08's ECO database. Its own sign-off run found no change
+The step ran on r16's ECO database. Its own sign-off run found no change
 to ports, pins, pin order, outline, placement, clock tree, logic or any metal
-and via layer, and ended ``SIGNOFF PASS``. The
-cell shares come from the project's Vt script and the leakage from its
-leakage script. Cells counted are the standard cells without taps, fill and
-decap.
+and via layer, and ended ``SIGNOFF PASS``. The cell shares come from the
+step's own count before it and from the project's Vt script after it, and
+the leakage from the project's leakage script. Cells counted are the
+standard cells without taps, fill and decap. The step stops once SLVT is at
+most 20% and RVT at least 65% (the Specification, Vt step).
 
-=======================================  =================  ==================
-figure (r08)                             ECO database       after the Vt step
-=======================================  =================  ==================
-cells counted                            103,751            103,751
-SLVT share of cells                      30.66%             19.09%
-LVT share of cells                       8.17%              19.73%
-RVT share of cells                       61.17%             61.17%
-leakage at TT                            1.408 mW           1.304 mW
-leakage at TT, standard cells            0.377 mW           0.273 mW
-leakage at TT, SRAMs                     1.031 mW           1.031 mW
-setup at SS, func (sign-off)             +31.5 ps           +31.5 ps
-hold at FF, func (sign-off)              +6.3 ps            +6.3 ps
-=======================================  =================  ==================
+=======================================  =================  ==================  ==================
+figure                                   r16, ECO database  r16, after the      r08, after the
+                                                            Vt step (1.1)       Vt step (1.0)
+=======================================  =================  ==================  ==================
+cells counted                            102,272            102,272             103,751
+SLVT share of cells                      27.81%             19.98%              19.09%
+LVT share of cells                       8.55%              12.46%              19.73%
+RVT share of cells                       63.64%             67.55%              61.17%
+leakage at TT                            1.355 mW           1.283 mW            1.304 mW
+leakage at TT, standard cells            0.324 mW           0.252 mW            0.273 mW
+leakage at TT, SRAMs                     1.031 mW           1.031 mW            1.031 mW
+setup at SS, func (sign-off)             +29.3 ps           +29.3 ps            +31.5 ps
+hold at FF, func (sign-off)              +5.2 ps            +5.2 ps             +6.3 ps
+=======================================  =================  ==================  ==================
 
 Spare cells
 ===========
@@ -419,8 +427,9 @@ west. The spare flops are on no scan chain, and their clock pins are tied
 low with their other inputs. A fix disconnects the inputs it needs from the
 tie net and routes to them.
 
-The table is the output of ``make spare-list`` on r14's routed database
-(before its post-route ECO and Vt step, which keep every cell in place). Coordinates are
+The table is the output of ``make spare-list`` on r16's Vt step database,
+the one handed off; r16's routed database before the ECO gives the same
+table. Coordinates are
 the centre and the bounding box of each group, from the die's lower-left
 corner. The nearest unit is the unit of the closest logic cell.
 
@@ -437,11 +446,11 @@ spare_0_6     231.42     18.63  229.28  18.09 to 233.55  19.17  ``u_nms``
 spare_1_0      21.63     50.62   19.93  49.95 to  23.33  51.30  ``u_resample``
 spare_1_1      56.67     50.76   54.54  50.22 to  58.81  51.30  ``u_resample``
 spare_1_2      91.53     50.76   89.91  50.22 to  93.15  51.30  ``u_mac_array``
-spare_1_3     126.52     50.35  124.36  49.68 to 128.68  51.03  ``u_mac_array``
+spare_1_3     126.52     50.49  124.36  49.95 to 128.68  51.03  ``u_mac_array``
 spare_1_4     161.51     50.76  159.57  49.95 to 163.46  51.57  ``u_mac_array``
 spare_1_5     196.43     50.49  194.40  49.95 to 198.45  51.03  ``u_mac_array``
 spare_1_6     231.39     50.62  229.61  49.95 to 233.17  51.30  ``u_nms``
-spare_2_0      16.20     83.16   14.53  82.35 to  17.87  83.97  ``u_pix_in``
+spare_2_0      16.20     83.30   14.53  82.62 to  17.87  83.97  ``u_pix_in``
 spare_2_1      53.95     83.16   53.30  81.81 to  54.59  84.51  ``u_resample``
 spare_2_2      91.50     83.16   89.64  82.35 to  93.37  83.97  ``u_mac_array``
 spare_2_3     123.36     83.16  122.31  81.54 to 124.42  84.78  ``u_weight_store``
@@ -451,14 +460,14 @@ spare_2_6     225.94     83.16  224.37  82.62 to 227.50  83.70  ``u_box``
 spare_3_0      15.69    115.29   13.50 114.48 to  17.87 116.10  ``u_resample``
 spare_3_1      53.84    115.56   53.08 114.21 to  54.59 116.91  ``u_tile_store``
 spare_3_2      91.42    115.83   89.53 115.29 to  93.31 116.37  ``u_crop``
-spare_3_3     123.69    115.42  122.96 114.21 to 124.42 116.64  ``u_weight_store``
+spare_3_3     123.53    115.42  122.63 114.21 to 124.42 116.64  ``u_weight_store``
 spare_3_4     166.54    115.56  164.43 114.75 to 168.64 116.37  ``u_feature_store``
-spare_3_5     196.34    115.69  194.67 115.02 to 198.02 116.37  ``u_feature_store``
-spare_3_6     208.79    115.69  206.60 115.02 to 210.98 116.37  ``u_crop``
+spare_3_5     196.24    115.83  194.45 115.02 to 198.02 116.64  ``u_feature_store``
+spare_3_6     208.79    115.56  206.60 115.02 to 210.98 116.10  ``u_crop``
 spare_4_0      22.00    147.56   20.09 146.88 to  23.92 148.23  ``u_resample``
 spare_4_1      56.70    147.69   54.54 147.42 to  58.86 147.96  ``u_tile_store``
 spare_4_2      91.58    147.56   90.07 146.61 to  93.10 148.50  ``u_crop``
-spare_4_3     126.44    147.56  124.25 146.88 to 128.63 148.23  ``u_box``
+spare_4_3     126.58    147.56  124.52 146.88 to 128.63 148.23  ``u_box``
 spare_4_4     161.46    147.69  159.35 147.15 to 163.57 148.23  ``u_mac_array``
 spare_4_5     196.64    147.82  194.89 146.88 to 198.40 148.77  ``u_box``
 spare_4_6     231.34    147.82  229.45 147.15 to 233.23 148.50  ``u_box``
@@ -539,11 +548,14 @@ shift models, the SPEF
 design name and net names, and the GDS top cell, bounding box and layers. It fails
 on any warning of the tools. It does not read the SDC files back.
 
-The views of release 1.0 were written from r08's Vt step database by
-``make views`` and read back by ``make views-check``, which passed (29
-checks, with a GDS of 251 cells and 42 layers, both Liberty files with 143
-setup, 143 hold and 123 clock-to-output arcs, and a mean output delay of
-287.2 ps at FF against 497.3 ps at SS).
+The views of release 1.1 were written from r16's Vt step database by
+``make views`` and read back by ``make views-check``, which passed (44
+checks, with a GDS of 273 cells and 42 layers, both functional Liberty files
+with 143 setup, 143 hold and 123 clock-to-output arcs and a mean output delay
+of 278.8 ps at FF against 491.6 ps at SS, and both shift-mode files with 146
+setup, 146 hold, 123 clock-to-output and 8 combinational arcs and a mean
+output delay of 269.3 ps at FF against 477.2 ps at SS). The views of release
+1.0 came from r08's Vt step database (29 checks).
 
 Estimates
 ---------

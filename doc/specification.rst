@@ -897,23 +897,28 @@ clock network covers the port buffers, the trunk, the leaf buffers, the
 clock gates and their copies and the delay buffers, and from this release
 the SRAM clock gates.
 
-==========================================  ============  ============  ============
-group, mW at SS                             release 1.0   budget        r12
-==========================================  ============  ============  ============
-clock network                               9.60          9.0           7.86
-register clock pins                         2.24          2.4           1.98
-flops, other                                1.13          1.3           1.14
-combinational logic                         6.71          7.2           7.64
-SRAM clock pins                             22.82         3.6           3.32
-SRAMs, other                                1.04          1.1           1.04
-SRAM views of sign-off                      0.18          0.2           0.17
-SRAM estimate of the requirements           29.00         29.0          29.00
+==========================================  ============  ============  ============  ============
+group, mW at SS                             release 1.0   budget        r12           release 1.1
+==========================================  ============  ============  ============  ============
+clock network                               9.60          9.0           7.86          7.49
+register clock pins                         2.24          2.4           1.98          1.98
+flops, other                                1.13          1.3           1.14          1.14
+combinational logic                         6.71          7.2           7.64          6.98
+SRAM clock pins                             22.82         3.6           3.32          3.32
+SRAMs, other                                1.04          1.1           1.04          1.04
+SRAM views of sign-off                      0.18          0.2           0.17          0.16
+SRAM estimate of the requirements           29.00         29.0          29.00         29.00
 reserve                                                   11.2
-``power_mw``                                72.71         65.0          52.14
-==========================================  ============  ============  ============
+``power_mw``                                72.71         65.0          52.14         51.11
+==========================================  ============  ============  ============  ============
 
 r12's combinational logic is over its budget line before any Vt step. Its
 leakage at SS is 2.11 mW, against 1.49 mW after release 1.0's Vt step.
+Release 1.1's column is r16's Vt step database, the one handed off
+(``make measure-power`` at SS on the activity and SS parasitics of its
+sign-off run, and sign-off's ``power_mw``): every group is within its
+budget line, its combinational logic leaks 1.63 mW at SS, and the spare
+cells draw 0.001 mW.
 
 Sign-off reads its own copies of the SRAM views, whose read arc is
 combinational, and charges 0.18 mW more than the kit's views for the read

@@ -18,7 +18,8 @@ run of the slack and power groups on its routed database. r14, meant as the
 release run of release 1.1, gives the figures of its sign-off run on the
 ECO's database, which failed on hold at FF. r15, the next release run,
 gives the figures of its sign-off run on the ECO's database, which failed on
-setup at SS; its area was not read.
+setup at SS; its area was not read. r16, the release run of release 1.1,
+gives the figures of its sign-off run on the ECO's database.
 
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
 run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow    DRC    area (um2, std cells / util)   record
@@ -39,4 +40,5 @@ r12    3d1e8e0     sign-off      +23.4            0         +3.9     0 (grt)    
 r13    255d8ce     tree stage    -1.9 (cts)       -2.6      met      n/a         n/a    n/a                            r11_sram_gates_and_leaves.rst
 r14    3d1e8e0     sign-off      +2.9             0         -1.7     0 (grt)     0      14,579 / 56.4%                 r14_release_1_1.rst
 r15    3d1e8e0     sign-off      -18.1            -30.4     +5.9     0 (grt)     0      n/a                            r15_release_1_1.rst
+r16    3d1e8e0     sign-off      +29.3            0         +5.2     0 (grt)     0      14,547 / 56.3%                 r16_release_1_1.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================

@@ -19,17 +19,17 @@ fdp,wire_length_um,500491
 fdp_vt,bench_crop_cycles,1327.53
 fdp_vt,bench_lanes,24
 fdp_vt,bench_window_cycles,78.14
-fdp_vt,cell_area_um2,14697.7
+fdp_vt,cell_area_um2,14547.2
 fdp_vt,core_area_um2,39452.8
 fdp_vt,crop_rate,0.972312
 fdp_vt,die_area_um2,41224.5
 fdp_vt,excepted_endpoints,0
 fdp_vt,exceptions,4
-fdp_vt,hold_slack_ns,0.006267
+fdp_vt,hold_slack_ns,0.005182
 fdp_vt,period_ns,0.943
-fdp_vt,power_mw,72.7126
-fdp_vt,setup_slack_ns,0.03152
-fdp_vt,synth_cells,97482
-fdp_vt,timed_endpoints,60860
+fdp_vt,power_mw,51.1063
+fdp_vt,setup_slack_ns,0.029301
+fdp_vt,synth_cells,96640
+fdp_vt,timed_endpoints,60772
 fdp_vt,window_rate,0.915703
-fdp_vt,wire_length_um,496745
+fdp_vt,wire_length_um,500491
