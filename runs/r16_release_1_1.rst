@@ -258,9 +258,28 @@ or flop error. ``make signoff`` was not run again as a whole.
 Release run
 ===========
 
-@@RELEASE@@
+Once the ECO's sign-off run had passed, its figures were committed to
+``runs/signoff.csv`` (a9d7e54), the clone was brought to that commit (which
+changed no input of the flow), and ``make release NUM_CORES=6`` ran
+``signoff --release`` on the ECO's database in the same clone, beside the
+Vt step's sign-off run and the project's steps. It took 56 minutes and
+ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fdp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``"release": true`` and no check left out.
 
 What was not run
 ================
 
-@@NOTRUN@@
+* ``make signoff`` as a whole at or after the scan flush fix: only its
+  ``scan-flush`` step was run again, on r16's Vt step database.
+* A second repeat of the release run at one commit, as r09 was for
+  release 1.0.
+* The project's clock report on the ECO's database: ``make signoff`` runs it
+  on the Vt step's database only, and the Vt step leaves the clock network
+  as it is (its ``frozen`` group found no clock-tree change).

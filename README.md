@@ -164,8 +164,9 @@ Open, or noted and not followed up:
   on the routed database; the ECO strengthens only buffers, and the TT
   limit of 60 ps holds (47.3 ps at worst).
 - `make signoff` took 5 h 21 min from a clean checkout at 14 threads,
-  and `make release` @@RELEASETIME@@ more, so a release run must start in
-  the first hour of a working session.
+  and `make release` 56 min more (started once the ECO's sign-off run had
+  passed, beside the remaining steps), so a release run must start in the
+  first hour of a working session.
 - CI on the landing of commit 3e06af1 took 1,956 s, and on the landing of
   commit f0db913 2,184 s, over the aim of 20 minutes. The flow's synthesis
   and global placement take most of it, and the function checks run beside
