@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # usage: liberty_models.py NETLIST MODELS_FOLDER OUTPUT
 # Writes a model of every kit cell of the netlist that has no model of its own in MODELS_FOLDER:
-# combinational cells from their Liberty functions, and integrated clock gates of the kind
-# latch_posedge_precontrol from their Liberty pin roles. Any other sequential cell is an error.
+# combinational cells from their Liberty functions, integrated clock gates of the kind
+# latch_posedge_precontrol from their Liberty pin roles, and plain positive-edge flops from their
+# ff group. Any other sequential cell is an error.
 import glob
 import gzip
 import os
@@ -27,7 +28,7 @@ def used_cells(netlist):
 
 def read_liberty(path, wanted, cells):
     opener = gzip.open if path.endswith(".gz") else open
-    cell = pin = None
+    cell = pin = flop = None
     depth = 0
     with opener(path, "rt") as source:
         for line in source:
@@ -36,13 +37,18 @@ def read_liberty(path, wanted, cells):
                 name = text[6:text.index(")")].strip().strip('"')
                 cell = name if name in wanted else None
                 if cell:
-                    cells[cell] = {"pins": [], "sequential": False, "clock_gate": None}
+                    cells[cell] = {"pins": [], "sequential": False, "clock_gate": None, "groups": [], "flops": []}
             elif cell and depth == 2:
                 if text.startswith("pin ("):
                     pin = {"name": text[5:text.index(")")].strip().strip('"'), "direction": None, "function": None}
                     cells[cell]["pins"].append(pin)
                 elif re.match(r"(ff|latch|ff_bank|latch_bank|statetable|clock_gating_integrated_cell)\b", text):
                     cells[cell]["sequential"] = True
+                    cells[cell]["groups"].append(re.match(r"\w+", text).group(0))
+                    match = re.match(r"ff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*\{", text)
+                    if match:
+                        flop = {"variables": match.groups()}
+                        cells[cell]["flops"].append(flop)
                     match = re.match(r'clock_gating_integrated_cell\s*:\s*"?(\w+)"?\s*;', text)
                     if match:
                         cells[cell]["clock_gate"] = match.group(1)
@@ -53,9 +59,13 @@ def read_liberty(path, wanted, cells):
                 match = re.match(r"clock_gate_(clock|enable|test|out)_pin\s*:\s*true\s*;", text)
                 if match:
                     pin["role"] = match.group(1)
+            elif cell and flop and depth == 3:
+                match = re.match(r'(\w+)\s*:\s*"?([^";]*)"?\s*;', text)
+                if match:
+                    flop[match.group(1)] = match.group(2).strip()
             depth += line.count("{") - line.count("}")
             if depth < 3:
-                pin = None
+                pin = flop = None
             if depth < 2:
                 cell = None
 
@@ -89,6 +99,47 @@ def clock_gate_model(name, cell):
             f"endmodule\n")
 
 
+def flop_model(name, cell):
+    """A flop that takes next_state on the rising edge of its clocked_on pin, with its outputs as
+    functions of the state. Returns None for banks, latches, a clear or preset, a falling edge or
+    functions of anything else."""
+    if cell["groups"] != ["ff"] or len(cell["flops"]) != 1:
+        return None
+    flop = cell["flops"][0]
+    if set(flop) - {"variables", "clocked_on", "next_state", "power_down_function"}:
+        return None
+    if any(pin["direction"] not in ("input", "output") for pin in cell["pins"]):
+        return None
+    state, inverse = flop["variables"]
+    inputs = {pin["name"] for pin in cell["pins"] if pin["direction"] == "input"}
+    outputs = [pin for pin in cell["pins"] if pin["direction"] == "output"]
+    if not outputs or {state, inverse} & {pin["name"] for pin in cell["pins"]}:
+        return None
+
+    def names(function):
+        return set(re.findall(r"[A-Za-z_]\w*", function or ""))
+
+    clock = flop.get("clocked_on", "")
+    next_state = flop.get("next_state", "")
+    if clock not in inputs or not next_state or not names(next_state) <= inputs - {clock}:
+        return None
+    if any(not pin["function"] or not names(pin["function"]) <= {state, inverse} for pin in outputs):
+        return None
+    try:
+        body = [f"  assign {pin['name']} = {expression(pin['function'])};" for pin in outputs]
+        next_value = expression(next_state)
+    except ValueError:
+        return None
+    ports = ", ".join(f"{pin['direction']} wire {pin['name']}" for pin in cell["pins"])
+    return (f"module {name} ({ports});\n"
+            f"  logic {state};\n"
+            f"  wire {inverse};\n"
+            f"  assign {inverse} = ~{state};\n"
+            f"  always_ff @(posedge {clock})\n"
+            f"    {state} <= {next_value};\n"
+            + "\n".join(body) + "\nendmodule\n")
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: liberty_models.py NETLIST MODELS_FOLDER OUTPUT")
@@ -109,6 +160,7 @@ def main():
     errors = []
     modules = []
     generated = []
+    flops = []
     for name in sorted(wanted):
         # tap, fill and decap cells have no Liberty view and no connections
         if name not in cells:
@@ -119,12 +171,14 @@ def main():
             continue
         cell = cells[name]
         if cell["sequential"]:
-            model = clock_gate_model(name, cell)
+            model, kind = clock_gate_model(name, cell), generated
+            if model is None:
+                model, kind = flop_model(name, cell), flops
             if model is None:
                 errors.append(f"{name} is sequential and needs a model in {models}")
             else:
                 modules.append(model)
-                generated.append(name)
+                kind.append(name)
             continue
         ports = []
         body = []
@@ -150,7 +204,8 @@ def main():
     with open(output, "w") as target:
         target.write("\n".join(modules))
     print(f"liberty_models: {len(modules)} cell models, {len(generated)} of them clock gates from their Liberty roles"
-          f" ({' '.join(generated) or 'none'}), {len(used) - len(wanted)} cells with models of their own")
+          f" ({' '.join(generated) or 'none'}), {len(flops)} flops from their ff groups ({' '.join(flops) or 'none'}),"
+          f" {len(used) - len(wanted)} cells with models of their own")
 
 
 if __name__ == "__main__":

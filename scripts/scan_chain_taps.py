@@ -4,7 +4,7 @@ import re
 import sys
 
 HEADER = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+) flops$")
-MEMBER = re.compile(r"^  (\S+)$")
+MEMBER = re.compile(r"^  (\S+)(?: (\S+))?$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 PLAIN = re.compile(r"^[A-Za-z_][\w$]*$")
 PORTS = 16
@@ -24,10 +24,14 @@ def read_report(path):
             if header:
                 if int(header.group(1)) != len(chains):
                     fail(f"{path}:{number}: chain {header.group(1)} out of order")
-                chains.append({"domain": header.group(2), "count": int(header.group(3)), "flops": []})
+                chains.append({"domain": header.group(2), "count": int(header.group(3)), "flops": [], "spares": set()})
             elif member and chains:
+                if member.group(2) not in (None, "spare"):
+                    fail(f"{path}:{number}: unknown tag '{member.group(2)}' on {member.group(1)}")
                 # the report keeps the database's escapes, the netlist drops them
                 chains[-1]["flops"].append(re.sub(r"\\(.)", r"\1", member.group(1)))
+                if member.group(2):
+                    chains[-1]["spares"].add(len(chains[-1]["flops"]) - 1)
             else:
                 fail(f"{path}:{number}: cannot parse '{line}'")
     return chains
@@ -62,15 +66,19 @@ def main():
     for index, chain in enumerate(chains):
         if len(chain["flops"]) != chain["count"] or chain["count"] == 0:
             fail(f"chain {index} lists {len(chain['flops'])} flops, its header says {chain['count']}")
-        for flop in chain["flops"]:
+        for position, flop in enumerate(chain["flops"]):
             if flop in seen:
                 fail(f"{flop} is listed twice")
             seen.add(flop)
             cell = instances.get(flop)
             if cell is None:
                 fail(f"chain {index} flop {flop} is not in {netlist}")
-            # the expected inversion counts one per flop, which holds only for the QN-only scan flop
-            if not cell.startswith("SDFH"):
+            # the expected inversion counts one per flop, which holds for the QN-only scan flop and for a
+            # spare QN flop whose scan mux and scan input inverter the ECO added
+            if position in chain["spares"]:
+                if not cell.startswith("DFFHQN"):
+                    fail(f"chain {index} flop {flop} is tagged spare but is a {cell}, not a DFFHQN flop")
+            elif not cell.startswith("SDFH"):
                 fail(f"chain {index} flop {flop} is a {cell}, not a scan flop")
 
     lengths = [chain["count"] for chain in chains]
