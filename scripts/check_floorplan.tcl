@@ -243,7 +243,8 @@ proc clock_port {iterm} {
   return ""
 }
 
-# walks back from a scan_out port: through buffers and inverters, along SI, to a port
+# walks back from a scan_out port: through buffers and inverters, along SI, to a port. A spare
+# flop made a scan stage by an ECO is followed through its AOI22 mux, whose A1 is scan_en.
 proc trace_chain {block index} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set flops {}
@@ -259,6 +260,17 @@ proc trace_chain {block index} {
     if {[string match SDFH* $master]} {
       lappend flops $inst
       set net [[$inst findITerm SI] getNet]
+    } elseif {[string match DFFHQN* $master] && [string match spare_* [$inst getName]]} {
+      set mux [driver_of [[$inst findITerm D] getNet]]
+      if {$mux eq "" || ![string match AOI22* [[[$mux getInst] getMaster] getName]]} {
+        return [list $flops "spare flop [$inst getName] has no scan mux"]
+      }
+      set select [[[$mux getInst] findITerm A1] getNet]
+      if {$select eq "NULL" || ![string match scan_enable* [$select getName]]} {
+        return [list $flops "scan mux of [$inst getName] is not selected by scan_en"]
+      }
+      lappend flops $inst
+      set net [[[$mux getInst] findITerm A2] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
@@ -283,14 +295,18 @@ for {set index 0} {$index < $chains} {incr index} {
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match spare_* [$inst getName]] && [string match DFFHQN* [[$inst getMaster] getName]]} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && ![string match spare_*_low [$clock getName]]} { incr scan_flops }
+  }
 }
 if {$chained != $scan_flops} { lappend problems "$chained flops in chains, $scan_flops scan flops" }
 verdict scan_chains [expr {[llength $problems] == 0 && [llength $lengths] == $chains}] \
   "[llength $lengths] of $chains chains, $chained flops; [lrange $problems 0 3]"
 puts "      chain:flops:clock $lengths"
 
-# spare groups: each complete, RVT, powered, inputs on its own tie, kept through repair, and one
-# within reach of every placed cell
+# spare groups: each complete, RVT, powered, kept through repair, and one within reach of every
+# placed cell. A free spare has every input on its group's tie, a used one none.
 set spare_reach 30.0
 set spare_size 16
 set groups [dict create]
@@ -299,6 +315,7 @@ foreach inst [$block getInsts] {
 }
 set problems {}
 set centres {}
+set spares_used 0
 dict for {group members} $groups {
   if {[llength $members] != $spare_size} { lappend problems "$group has [llength $members] cells" }
   set tie_net [[[$block findInst ${group}_tie] findITerm L] getNet]
@@ -308,11 +325,21 @@ dict for {group members} $groups {
     set master [[$inst getMaster] getName]
     if {![string match *_ASAP7_75t_R $master]} { lappend problems "[$inst getName] is $master" }
     if {![string match DFF* $master] && ![$inst isDoNotTouch]} { lappend problems "[$inst getName] is not dont_touch" }
+    set tied 0
+    set inputs 0
     foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne $tie_net} { lappend problems "[$inst getName]/[[$pin getMTerm] getName] is not tied" }
+      if {[$pin isInputSignal]} {
+        incr inputs
+        if {[$pin getNet] eq $tie_net} { incr tied }
+      }
       if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
         lappend problems "[$inst getName]/[[$pin getMTerm] getName] has no supply"
       }
+    }
+    if {$tied == 0 && $inputs > 0 && $inst ne [$block findInst ${group}_tie]} {
+      incr spares_used
+    } elseif {$tied != $inputs} {
+      lappend problems "[$inst getName] has [expr {$inputs - $tied}] of $inputs inputs off its tie"
     }
     set box [$inst getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -346,8 +373,8 @@ dict for {unit distance} $farthest {
 }
 if {![dict size $groups]} { lappend problems "no spare groups" }
 verdict spares [expr {[llength $problems] == 0 && [llength $far_units] == 0}] \
-  [format "%d groups, %d cells; farthest cell %.1f um from a group (limit %.0f); %s %s" [dict size $groups] \
-    [expr {[dict size $groups] * $spare_size}] $worst $spare_reach [lrange $problems 0 3] [join $far_units ", "]]
+  [format "%d groups, %d cells, %d used; farthest cell %.1f um from a group (limit %.0f); %s %s" [dict size $groups] \
+    [expr {[dict size $groups] * $spare_size}] $spares_used $worst $spare_reach [lrange $problems 0 3] [join $far_units ", "]]
 
 # signals on M1 to M7, supplies on M8 and M9
 set max_layer [dict get $config MAX_ROUTING_LAYER]

@@ -1,0 +1,365 @@
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+
+def fail(message):
+    print(f"meco_route: {message}", flush=True)
+    sys.exit(1)
+
+
+def say(message):
+    print(f"meco_route: {message}", flush=True)
+
+
+def tcl(design, command):
+    say(command)
+    return design.evalTclString(command)
+
+
+def inside(rect, x, y):
+    return rect.xMin() <= x <= rect.xMax() and rect.yMin() <= y <= rect.yMax()
+
+
+def decode(wire):
+    """The wire as groups of opcodes, one group for each path. The router writes every segment and
+    every via as a path of its own, so a group can be dropped without breaking another."""
+    groups = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.PATH:
+            groups.append({"layer": decoder.getLayer(), "type": decoder.getWireType(), "rule": None, "ops": []})
+        elif opcode == odb.dbWireDecoder.POINT:
+            groups[-1]["ops"].append(("point", decoder.getPoint()))
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            groups[-1]["ops"].append(("point_ext", decoder.getPoint_ext()))
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            groups[-1]["ops"].append(("tech_via", decoder.getTechVia()))
+        elif opcode == odb.dbWireDecoder.VIA:
+            groups[-1]["ops"].append(("via", decoder.getVia()))
+        elif opcode == odb.dbWireDecoder.RECT:
+            # the binding cannot return the patch's offsets, so they come from its shape
+            shape = odb.dbShape()
+            wire.getShape(decoder.getJunctionId(), shape)
+            points = [value for kind, value in groups[-1]["ops"] if kind in ("point", "point_ext")]
+            if not points:
+                fail(f"a patch of {wire.getNet().getName()} has no point before it")
+            x, y = points[-1][0], points[-1][1]
+            groups[-1]["ops"].append(("rect", (shape.xMin() - x, shape.yMin() - y, shape.xMax() - x, shape.yMax() - y)))
+        elif opcode == odb.dbWireDecoder.RULE:
+            groups[-1]["rule"] = decoder.getRule()
+        elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
+            continue
+        else:
+            fail(f"wire of {wire.getNet().getName()} has opcode {opcode}, which this script does not copy")
+    return groups
+
+
+def encode(net, groups):
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for group in groups:
+        if group["rule"] is not None:
+            encoder.newPath(group["layer"], group["type"], group["rule"])
+        else:
+            encoder.newPath(group["layer"], group["type"])
+        for kind, value in group["ops"]:
+            if kind == "point":
+                encoder.addPoint(value[0], value[1])
+            elif kind == "point_ext":
+                encoder.addPoint(value[0], value[1], value[2])
+            elif kind == "tech_via":
+                encoder.addTechVia(value)
+            elif kind == "via":
+                encoder.addVia(value)
+            elif kind == "rect":
+                encoder.addRect(*value)
+    encoder.end()
+    return wire
+
+
+def touches(group, rects):
+    """True where the path lands on a removed pin: a point on a pin shape of its layer, or a via
+    whose bottom layer holds a pin shape at its point."""
+    layer = group["layer"]
+    point = None
+    for kind, value in group["ops"]:
+        if kind in ("point", "point_ext"):
+            point = value
+            if any(pin_layer == layer and inside(rect, point[0], point[1]) for pin_layer, rect in rects):
+                return True
+        elif kind in ("tech_via", "via") and point is not None:
+            bottom = value.getBottomLayer()
+            if any(pin_layer == bottom and inside(rect, point[0], point[1]) for pin_layer, rect in rects):
+                return True
+    return False
+
+
+def shapes(wire):
+    """Every shape of a wire: (layer, rect) for segments and for each box of each via."""
+    result = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = step.point.x(), step.point.y()
+                for box in via.getBoxes():
+                    rect = odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+                    result.append((box.getTechLayer(), rect))
+            else:
+                result.append((shape.getTechLayer(), shape.getBox()))
+    return result
+
+
+def connected(net):
+    """True when the wire joins every pin of the net: shapes that overlap or abut on one layer are
+    joined, as are the boxes of one via and the shapes of one pin."""
+    items = []
+    owner = []
+    wire = net.getWire()
+    if wire is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        step = odb.dbWirePathShape()
+        group = 0
+        while paths.getNextPath(path):
+            while paths.getNextShape(step):
+                shape = step.shape
+                group += 1
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    x, y = step.point.x(), step.point.y()
+                    for box in via.getBoxes():
+                        items.append((box.getTechLayer().getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+                        owner.append(("wire", group))
+                else:
+                    items.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                    owner.append(("wire", group))
+    pins = net.getITerms()
+    for index, iterm in enumerate(pins):
+        for layer, rect in iterm.getGeometries():
+            items.append((layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+            owner.append(("pin", index))
+    parent = list(range(len(items)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    first = {}
+    for index, key in enumerate(owner):
+        if key in first:
+            parent[root(index)] = root(first[key])
+        else:
+            first[key] = index
+    for a in range(len(items)):
+        for b in range(a + 1, len(items)):
+            la, ax0, ay0, ax1, ay1 = items[a]
+            lb, bx0, by0, bx1, by1 = items[b]
+            if la == lb and ax0 <= bx1 and bx0 <= ax1 and ay0 <= by1 and by0 <= ay1:
+                parent[root(a)] = root(b)
+    roots = {root(first[("pin", index)]) for index in range(len(pins)) if ("pin", index) in first}
+    return len(roots) <= 1
+
+
+odb_in = os.environ["FDP_MECO_CONNECTED"]
+odb_out = os.environ["FDP_MECO_ROUTED"]
+changes = os.environ["FDP_MECO_CHANGES"]
+top_layer = os.environ.get("FDP_MECO_TOP_LAYER", "M3")
+report = os.environ["FDP_MECO_DRC_REPORT"]
+threads = int(os.environ.get("FDP_MECO_THREADS", "4"))
+
+tech = Tech()
+design = Design(tech)
+design.readDb(odb_in)
+block = design.getBlock()
+db_tech = block.getDb().getTech()
+
+new_nets = set()
+removed = {}
+added = {}
+with open(changes) as listing:
+    for line in listing:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "new":
+            new_nets.add(fields[1])
+        elif fields[0] == "removed":
+            removed.setdefault(fields[1], []).append((fields[2], fields[3]))
+        elif fields[0] == "added":
+            added.setdefault(fields[1], []).append((fields[2], fields[3]))
+if not new_nets:
+    fail(f"no new nets in {changes}")
+for name in new_nets | set(removed) | set(added):
+    if block.findNet(name) is None:
+        fail(f"net {name} is not in {odb_in}")
+
+# guides of the first routing reach layers above this step's range and stop the router, and its
+# stored pin access crashed the router's write-back (dbITerm::setAccessPoint), so both go
+for net in block.getNets():
+    net.clearGuides()
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        iterm.clearPrefAccessPoints()
+access = {inst.getPinAccessIdx() for inst in block.getInsts()}
+for library in block.getDb().getLibs():
+    for master in library.getMasters():
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                for index in access:
+                    mpin.clearPinAccess(index)
+
+# removed pins: the path that lands on each pin goes, the rest of the wire stays as it was
+cut_layers = set()
+for name, pins in sorted(removed.items()):
+    net = block.findNet(name)
+    wire = net.getWire()
+    if wire is None:
+        continue
+    rects = []
+    for inst_name, pin in pins:
+        rects += [(layer, rect) for layer, rect in block.findInst(inst_name).findITerm(pin).getGeometries() if layer.getType() == "ROUTING"]
+    groups = decode(wire)
+    kept = [group for group in groups if not touches(group, rects)]
+    dropped = len(groups) - len(kept)
+    if dropped == 0:
+        fail(f"no path of {name} lands on its removed pins")
+    for group in groups:
+        if group not in kept:
+            cut_layers.add(group["layer"].getName())
+            for kind, value in group["ops"]:
+                if kind in ("tech_via", "via"):
+                    cut_layers.update(box.getTechLayer().getName() for box in value.getBoxes())
+    odb.dbWire_destroy(wire)
+    if kept:
+        encode(net, kept)
+    say(f"{name}: {dropped} of {len(groups)} paths cut at {len(pins)} removed pins")
+
+top_level = db_tech.findLayer(top_layer).getRoutingLevel()
+
+# added pins: the net's present wire becomes a pin of the net, so that the router only draws the
+# branch to each new pin, and its other pins wait outside the net until the branch is drawn
+taps = {}
+for name in sorted(added):
+    net = block.findNet(name)
+    wire = net.getWire()
+    if wire is None:
+        fail(f"{name} gains a pin but has no wire")
+    new_pins = {(inst_name, pin) for inst_name, pin in added[name]}
+    others = [iterm for iterm in net.getITerms() if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in new_pins]
+    bterm = odb.dbBTerm_create(net, f"meco_tap_{len(taps)}")
+    bterm.setIoType("INOUT")
+    bterm.setSigType("SIGNAL")
+    bpin = odb.dbBPin_create(bterm)
+    blocked = []
+    for layer, rect in shapes(wire):
+        if layer.getType() == "ROUTING" and 2 <= layer.getRoutingLevel() <= top_level:
+            odb.dbBox_create(bpin, layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+        else:
+            blocked.append(odb.dbObstruction_create(block, layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+    bpin.setPlacementStatus("FIRM")
+    wire.detach()
+    for iterm in others:
+        iterm.disconnect()
+    taps[name] = (net, wire, bterm, others, blocked)
+say(f"{len(taps)} nets gain a branch to their present wire")
+
+# every other net keeps its wire: detached while its shapes stand in as special wiring, which the
+# router takes as fixed, then attached again. The router moves wires of any net that it may
+# route, whatever their wire type or dont_touch setting.
+start = time.time()
+held = []
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in new_nets or net.getName() in taps:
+        continue
+    wire = net.getWire()
+    net.setSpecial()
+    if wire is None:
+        held.append((net, None, None))
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                via = shape.getTechVia()
+                if via is None:
+                    via = shape.getVia()
+                odb.dbSBox_create(swire, via, step.point.x(), step.point.y(), "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
+    wire.detach()
+    held.append((net, wire, swire))
+say(f"{len(held)} nets held, {len(new_nets)} new nets and {len(taps)} branches to route, {time.time() - start:.0f} s")
+
+# the changed connections alone, on the lowest layers
+tcl(design, f"set_thread_count {threads}")
+tcl(design, f"set_routing_layers -signal M2-{top_layer} -clock M2-{top_layer}")
+tcl(design, "global_route -verbose")
+tcl(design, f"detailed_route -output_drc {report} -verbose 1")
+violations = int(tcl(design, "detailed_route_num_drvs"))
+
+# held nets get their wires back, and each branch joins its net's wire
+start = time.time()
+for net, wire, swire in held:
+    if swire is not None:
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    if wire is not None:
+        wire.attach(net)
+drawn_layers = set()
+for name in new_nets:
+    wire = block.findNet(name).getWire()
+    if wire is not None:
+        drawn_layers.update(layer.getName() for layer, _ in shapes(wire))
+for name, (net, wire, bterm, others, blocked) in taps.items():
+    branch = net.getWire()
+    if branch is None:
+        fail(f"no branch was drawn for {name}")
+    drawn_layers.update(layer.getName() for layer, _ in shapes(branch))
+    wire.append(branch)
+    odb.dbWire_destroy(branch)
+    wire.attach(net)
+    odb.dbBTerm_destroy(bterm)
+    for obstruction in blocked:
+        odb.dbObstruction_destroy(obstruction)
+    for iterm in others:
+        iterm.connect(net)
+say(f"wires restored and joined, {time.time() - start:.0f} s")
+
+unrouted = [name for name in sorted(new_nets) if block.findNet(name).getWire() is None]
+if unrouted:
+    fail(f"not routed: {' '.join(unrouted)}")
+opens = [name for name in sorted(new_nets | set(taps) | set(removed)) if not connected(block.findNet(name))]
+if opens:
+    fail(f"pins left apart on {' '.join(opens)}")
+say(f"{len(new_nets | set(taps) | set(removed))} changed nets join all their pins")
+if violations:
+    fail(f"{violations} routing violations, see {report}")
+
+say(f"layers drawn: {' '.join(sorted(drawn_layers))}")
+say(f"layers cut at removed pins: {' '.join(sorted(cut_layers))}")
+
+design.writeDb(odb_out)
+say("done")
