@@ -32,8 +32,9 @@ proc nearest_unit {block x y} {
   return $best
 }
 
-puts "group          x um     y um   cells  bounding box (um)                    nearest unit"
+puts "group          x um     y um   cells  bounding box (um)                    nearest unit     used cells"
 set cells 0
+set used_cells 0
 foreach group [lsort -dictionary [dict keys $groups]] {
   set members [dict get $groups $group]
   set x0 ""
@@ -51,8 +52,21 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
   incr cells [llength $members]
-  puts [format "%-12s %7.2f  %7.2f  %5d  %7.2f %7.2f %7.2f %7.2f  %s" $group [expr {double($x) / $unit}] [expr {double($y) / $unit}] \
+
+  # a used spare has its inputs off the group's tie net
+  set tie_net [[[$block findInst ${group}_tie] findITerm L] getNet]
+  set used {}
+  foreach inst $members {
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne $tie_net} {
+        lappend used [lindex [split [$inst getName] _] end]
+        break
+      }
+    }
+  }
+  incr used_cells [llength $used]
+  puts [format "%-12s %7.2f  %7.2f  %5d  %7.2f %7.2f %7.2f %7.2f  %-16s %s" $group [expr {double($x) / $unit}] [expr {double($y) / $unit}] \
     [llength $members] [expr {double($x0) / $unit}] [expr {double($y0) / $unit}] [expr {double($x1) / $unit}] [expr {double($y1) / $unit}] \
-    [nearest_unit $block $x $y]]
+    [nearest_unit $block $x $y] [expr {[llength $used] ? "used [join [lsort -integer $used] ,]" : ""}]]
 }
-verdict 1 "[dict size $groups] groups, $cells cells (ties included) in [file tail $odb_path]"
+verdict 1 "[dict size $groups] groups, $cells cells (ties included), $used_cells used, in [file tail $odb_path]"

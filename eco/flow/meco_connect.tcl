@@ -101,14 +101,14 @@ proc groups_near {point} {
 }
 
 # take the nearest free spare of a master among the given groups
-proc take {groups pattern} {
+proc take {groups pattern role} {
   foreach group $groups {
     set members [dict get $::spares $group]
     set index [lsearch -glob [lmap inst $members {[$inst getMaster] getName}] $pattern]
     if {$index >= 0} {
       set inst [lindex $members $index]
       dict set ::spares $group [lreplace $members $index $index]
-      lappend ::used [list $group [$inst getName] [[$inst getMaster] getName]]
+      lappend ::used [list $group [$inst getName] [[$inst getMaster] getName] $role]
       return $inst
     }
   }
@@ -148,7 +148,7 @@ set rdata3_next [net_at $rdata3 D]
 # the flag's clock: the buffer leaf of ERROR[2:0] nearest the core group, never a gate copy
 set flags [lmap bit {0 1 2} {inst_of "u_core_regs/error_flags\\\[$bit\\\]\$_SDFF_PP0_"}]
 set core_groups [groups_near [centre $flags]]
-set flop [take $core_groups DFFHQNx1*]
+set flop [take $core_groups DFFHQNx1* {flag register}]
 set leaf ""
 foreach inst $flags {
   set net [net_at $inst CLK]
@@ -164,12 +164,12 @@ if {$leaf eq ""} { utl::error FLW 967 "no buffer leaf clocks ERROR\[2:0\]" }
 # set term beside the nms unit
 set nms_groups [groups_near [centre [list $decide $hit_any $free_found]]]
 set hit_or_free [new_net meco_hit_or_free]
-set gate [take $nms_groups NAND2x1*]
+set gate [take $nms_groups NAND2x1* {hit_any or free_found}]
 attach $gate A $hit_any_n
 attach $gate B $free_found_n
 attach $gate Y $hit_or_free
 set capacity [new_net meco_capacity]
-set gate [take $nms_groups NOR2x1*]
+set gate [take $nms_groups NOR2x1* {capacity set}]
 attach $gate A $decide_n
 attach $gate B $hit_or_free
 attach $gate Y $capacity
@@ -177,13 +177,13 @@ attach $gate Y $capacity
 # flag next state: set, write-one-to-clear on request_wdata[3], synchronous reset
 set flag_n [new_net meco_flag_n]
 set keep [new_net meco_flag_keep]
-set gate [take $core_groups AOI21x1*]
+set gate [take $core_groups AOI21x1* {flag kept unless cleared}]
 attach $gate A1 $wdata3
 attach $gate A2 $error_write
 attach $gate B $flag_n
 attach $gate Y $keep
 set next_n [new_net meco_flag_next_n]
-set gate [take $core_groups OAI21x1*]
+set gate [take $core_groups OAI21x1* {flag next state, set and reset}]
 attach $gate A1 $capacity
 attach $gate A2 $keep
 attach $gate B $reset_n
@@ -230,15 +230,15 @@ utl::info FLW 969 "flag joins chain $chain after [$before getName], [ord::dbu_to
 # scan mux: the AOI22 and the QN cancel, so an inverter on the scan input makes the stage invert
 # like an SDFHx1 stage
 set scan_in_n [new_net meco_scan_in_n]
-set gate [take $core_groups INVx2*]
+set gate [take $core_groups INVx2* {scan input inverter}]
 attach $gate A $scan_in
 attach $gate Y $scan_in_n
 set scan_enable_n [new_net meco_scan_enable_n]
-set gate [take $core_groups INVx2*]
+set gate [take $core_groups INVx2* {scan_en inverter}]
 attach $gate A $scan_enable
 attach $gate Y $scan_enable_n
 set flag_d [new_net meco_flag_d]
-set gate [take $core_groups AOI22x1*]
+set gate [take $core_groups AOI22x1* {scan mux}]
 attach $gate A1 $scan_enable
 attach $gate A2 $scan_in_n
 attach $gate B1 $scan_enable_n
@@ -253,28 +253,28 @@ attach $after SI $flag_n
 
 # error event gains the set
 set event_n [new_net meco_event_n]
-set gate [take $core_groups NOR2x1*]
+set gate [take $core_groups NOR2x1* {error event with the set}]
 attach $gate A $event_next
 attach $gate B $capacity
 attach $gate Y $event_n
 set event_d [new_net meco_event_d]
-set gate [take $core_groups INVx2*]
+set gate [take $core_groups INVx2* {error event inverter}]
 attach $gate A $event_n
 attach $gate Y $event_d
 attach $event D $event_d
 
 # read data bit 3 gains the flag when ERROR is addressed
 set select_n [new_net meco_error_select_n]
-set gate [take $core_groups NAND2x1*]
+set gate [take $core_groups NAND2x1* {ERROR read select}]
 attach $gate A $select_high
 attach $gate B $select_low
 attach $gate Y $select_n
 set rdata3_n [new_net meco_rdata3_n]
-set gate [take $core_groups INVx2*]
+set gate [take $core_groups INVx2* {read data bit 3 inverter}]
 attach $gate A $rdata3_next
 attach $gate Y $rdata3_n
 set rdata3_d [new_net meco_rdata3_d]
-set gate [take $core_groups OAI21x1*]
+set gate [take $core_groups OAI21x1* {read data bit 3 with the flag}]
 attach $gate A1 $select_n
 attach $gate A2 $flag_n
 attach $gate B $rdata3_n
@@ -298,9 +298,9 @@ close $report
 # spares used and nets changed, for the routing step and the run record
 set out [open $::env(FDP_MECO_CHANGES) w]
 foreach entry $::used {
-  lassign $entry group name master
+  lassign $entry group name master role
   set box [[inst_of $name] getBBox]
-  puts $out [format "spare %-14s %-18s %-22s %8.3f %8.3f" $group $name $master [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  puts $out [format "spare %-10s %-14s %-22s %8.3f %8.3f  %s" $group $name $master [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $role]
 }
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]

@@ -179,10 +179,10 @@ def connected(net):
 
 
 odb_in = os.environ["FDP_MECO_CONNECTED"]
-odb_out = os.environ["FDP_MECO_ROUTED"]
+odb_out = os.environ.get("FDP_MECO_ROUTED", "")
 changes = os.environ["FDP_MECO_CHANGES"]
 top_layer = os.environ.get("FDP_MECO_TOP_LAYER", "M3")
-report = os.environ["FDP_MECO_DRC_REPORT"]
+report = os.environ.get("FDP_MECO_DRC_REPORT", "")
 threads = int(os.environ.get("FDP_MECO_THREADS", "4"))
 
 tech = Tech()
@@ -210,6 +210,14 @@ if not new_nets:
 for name in new_nets | set(removed) | set(added):
     if block.findNet(name) is None:
         fail(f"net {name} is not in {odb_in}")
+
+# the join check alone, on a routed database
+if os.environ.get("FDP_MECO_CHECK_ONLY") == "1":
+    opens = [name for name in sorted(new_nets | set(added) | set(removed)) if not connected(block.findNet(name))]
+    if opens:
+        fail(f"pins left apart on {' '.join(opens)}")
+    say(f"{len(new_nets | set(added) | set(removed))} changed nets join all their pins")
+    sys.exit(0)
 
 # guides of the first routing reach layers above this step's range and stop the router, and its
 # stored pin access crashed the router's write-back (dbITerm::setAccessPoint), so both go
