@@ -138,7 +138,8 @@ addr     name          access  domain  contents
 0x004    LANES         RO      ctrl    the lane count
 0x008    STATUS        RO      core    [0] idle: no tile, candidate or record in the block;
                                        [1] a frame is in progress
-0x00C    ERROR         W1C     core    [0] desc, [1] length, [2] framing
+0x00C    ERROR         W1C     core    [0] desc, [1] length, [2] framing, [3] capacity
+                                       (release 1.2)
 0x010    FRAMES        RO      core    [15:0] frames ended since reset, wrapping
 0x014    IRQ_ENABLE    RW      ctrl    [0] frame done, [1] error
 0x018    IRQ_STATUS    W1C     ctrl    [0] frame done, [1] error
@@ -160,6 +161,15 @@ Unused bits read 0. ``csr_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
 zero. ``IRQ_STATUS[0]`` is set when a frame-end record leaves ``cand_*``, and
 ``IRQ_STATUS[1]`` when an ``ERROR`` flag is set. Thresholds and shifts read back
 the value last written, and the core uses them from the next frame on.
+
+``ERROR[3]`` (capacity) is added in release 1.2. It is set in the cycle in which
+the NMS unit decides on a box that overlaps no kept box while all 128 slots of
+the kept list are in use. Either that box or the lowest-scoring kept box is then
+lost (Specification, Non-maximum suppression, step 3). A frame-end record with a
+count of 128 does not tell whether boxes were lost, so software reads this flag
+instead. The flag behaves like ``ERROR[2:0]``. Writing 1 to it clears it, a core
+reset clears it, a control reset leaves it, and its setting raises
+``IRQ_STATUS[1]``.
 
 Write order and responses
 -------------------------
@@ -191,7 +201,15 @@ new frame while the last frame's records   the first descriptor waits with ``pix
 wait
 a box overlaps a kept box of equal score   the kept box stays, the new one is dropped
 kept list full, new box overlaps none      it replaces the lowest-scoring slot (lowest index
-                                           on a tie) if it scores higher, else it is dropped
+                                           on a tie) if it scores higher, else it is dropped.
+                                           Either way ``ERROR[3]`` is set
+ERROR[3] set and a W1C write of it at one  the flag stays set
+edge
+core reset in the cycle in which ERROR[3]  the flag is cleared. The event still sets
+is set                                     ``IRQ_STATUS[1]``, since a core reset does not
+                                           clear the events held for the register bank
+control reset while ERROR[3] is set        the flag stays set and reads back 1 in the first
+                                           access after the reset. ``IRQ_STATUS`` is cleared
 cand_tready held low                       records wait in order; the block stalls back to
                                            ``pix_tready``; nothing is lost
 malformed, short or long tile              dropped, no window scored, ERROR flag set

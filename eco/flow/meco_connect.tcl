@@ -168,11 +168,28 @@ set gate [take $nms_groups NAND2x1* {hit_any or free_found}]
 attach $gate A $hit_any_n
 attach $gate B $free_found_n
 attach $gate Y $hit_or_free
-set capacity [new_net meco_capacity]
+set capacity_source [new_net meco_capacity_0]
 set gate [take $nms_groups NOR2x1* {capacity set}]
 attach $gate A $decide_n
 attach $gate B $hit_or_free
-attach $gate Y $capacity
+attach $gate Y $capacity_source
+
+# the set term crosses the core to the register bank, so spare BUFx4f repeat it about every 70 um
+# along the straight line; unrepeated, its M2 and M3 wire gave 541 ps of slew at SS against 320
+set from [centre [list $gate]]
+set to [centre $flags]
+set length [ord::dbu_to_microns [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]]
+set repeaters [expr {int(ceil($length / 70.0)) - 1}]
+set capacity $capacity_source
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set point [list [expr {int([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}] \
+    [expr {int([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]]
+  set gate [take [groups_near $point] BUFx4f* "capacity set repeater $index"]
+  attach $gate A $capacity
+  set capacity [new_net meco_capacity_$index]
+  attach $gate Y $capacity
+}
 
 # flag next state: set, write-one-to-clear on request_wdata[3], synchronous reset
 set flag_n [new_net meco_flag_n]

@@ -1,6 +1,7 @@
 import os
 import sys
 import time
+from collections import Counter
 
 import odb
 from openroad import Design, Tech
@@ -27,6 +28,13 @@ def inside(rect, x, y):
 def decode(wire):
     """The wire as groups of opcodes, one group for each path. The router writes every segment and
     every via as a path of its own, so a group can be dropped without breaking another."""
+    # the binding cannot return a patch's offsets, so they are read from the wire's own code: a
+    # patch is opcode 14 with its four offsets in that entry's data and the three after it
+    patches = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == 14:
+            patches.append(tuple(wire.getData(index + offset) for offset in range(4)))
+
     groups = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
@@ -45,20 +53,17 @@ def decode(wire):
         elif opcode == odb.dbWireDecoder.VIA:
             groups[-1]["ops"].append(("via", decoder.getVia()))
         elif opcode == odb.dbWireDecoder.RECT:
-            # the binding cannot return the patch's offsets, so they come from its shape
-            shape = odb.dbShape()
-            wire.getShape(decoder.getJunctionId(), shape)
-            points = [value for kind, value in groups[-1]["ops"] if kind in ("point", "point_ext")]
-            if not points:
-                fail(f"a patch of {wire.getNet().getName()} has no point before it")
-            x, y = points[-1][0], points[-1][1]
-            groups[-1]["ops"].append(("rect", (shape.xMin() - x, shape.yMin() - y, shape.xMax() - x, shape.yMax() - y)))
+            if not patches:
+                fail(f"wire of {wire.getNet().getName()} has more patches than its code holds")
+            groups[-1]["ops"].append(("rect", patches.pop(0)))
         elif opcode == odb.dbWireDecoder.RULE:
             groups[-1]["rule"] = decoder.getRule()
         elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
             continue
         else:
             fail(f"wire of {wire.getNet().getName()} has opcode {opcode}, which this script does not copy")
+    if patches:
+        fail(f"wire of {wire.getNet().getName()} has patches that the decoder did not give")
     return groups
 
 
@@ -122,6 +127,11 @@ def shapes(wire):
             else:
                 result.append((shape.getTechLayer(), shape.getBox()))
     return result
+
+
+def footprint(wire):
+    """The wire's shapes as a multiset, to compare a wire before and after an edit."""
+    return Counter((layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()) for layer, rect in shapes(wire))
 
 
 def connected(net):
@@ -255,9 +265,12 @@ for name, pins in sorted(removed.items()):
             for kind, value in group["ops"]:
                 if kind in ("tech_via", "via"):
                     cut_layers.update(box.getTechLayer().getName() for box in value.getBoxes())
+    before = footprint(wire)
     odb.dbWire_destroy(wire)
     if kept:
-        encode(net, kept)
+        after = footprint(encode(net, kept))
+        if after - before:
+            fail(f"{name} gained shapes when its paths were copied")
     say(f"{name}: {dropped} of {len(groups)} paths cut at {len(pins)} removed pins")
 
 top_level = db_tech.findLayer(top_layer).getRoutingLevel()
@@ -346,9 +359,12 @@ for name, (net, wire, bterm, others, blocked) in taps.items():
     if branch is None:
         fail(f"no branch was drawn for {name}")
     drawn_layers.update(layer.getName() for layer, _ in shapes(branch))
+    before = footprint(wire)
     wire.append(branch)
     odb.dbWire_destroy(branch)
     wire.attach(net)
+    if before - footprint(wire):
+        fail(f"{name} lost shapes when its branch was joined")
     odb.dbBTerm_destroy(bterm)
     for obstruction in blocked:
         odb.dbObstruction_destroy(obstruction)
