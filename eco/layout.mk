@@ -46,8 +46,13 @@ SIGNOFF_MECO_OUT ?= build/signoff/fdp_meco
 MECO_SPEF_SS = $(SIGNOFF_MECO_OUT)/parasitics/SS.spef
 MECO_SPEF_FF = $(SIGNOFF_MECO_OUT)/parasitics/FF.spef
 
-.PHONY: signoff-meco meco-check-floorplan meco-clocks meco-vt meco-ports meco-power-target meco-scan-flush meco-views meco-views-check \
+.PHONY: meco-scope signoff-meco meco-check-floorplan meco-clocks meco-vt meco-ports meco-power-target meco-scan-flush meco-views meco-views-check \
   meco-release
+
+# every connection that the ECO changed is on a net of its report, and no unit whose source the
+# patch leaves alone changes in function; this stands in for sign-off's rtl check (signoff/pending)
+meco-scope:
+	python3 eco/flow/netlist_scope.py $(VT_RESULTS)/6_final.v $(MECO_RESULTS)/6_final.v $(MECO_CHANGES) eco/rtl.patch
 
 signoff-meco:
 	@mkdir -p $(dir $(SIGNOFF_MECO_OUT))

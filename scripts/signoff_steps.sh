@@ -13,7 +13,7 @@ run_cores=5
 steps=(signoff-run vt-step signoff-vt views-final views-check measure-clocks measure-utilization measure-vt
   measure-leakage-before measure-leakage measure-power-before measure-power-final measure-ports-final power-target scan-flush xcheck
   check-floorplan
-  meco-synth meco-xcheck meco-eco signoff-meco meco-views meco-views-check meco-check-floorplan meco-vt meco-scan-flush
+  meco-synth meco-xcheck meco-eco meco-scope signoff-meco meco-views meco-views-check meco-check-floorplan meco-vt meco-scan-flush
   meco-power-target meco-clocks meco-ports)
 # release 1.1's views stand apart, and build/views holds release 1.2's hand-off views
 views_1_1=VIEWS_DIR=build/views-1.1
@@ -77,6 +77,7 @@ late=$!
 # run compares with
 {
   step meco-eco "$@" NUM_CORES=4
+  step meco-scope "$@"
   wait_for meco-synth
   {
     step meco-views "$@" NUM_CORES=$side_cores

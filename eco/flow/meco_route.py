@@ -129,6 +129,79 @@ def shapes(wire):
     return result
 
 
+def path_shapes(wire):
+    """Shapes of each path of the wire, in the decoder's order of paths; a patch gives none."""
+    result = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        result.append([])
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = step.point.x(), step.point.y()
+                for box in via.getBoxes():
+                    result[-1].append((box.getTechLayer(), odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)))
+            else:
+                result[-1].append((shape.getTechLayer(), shape.getBox()))
+    return result
+
+
+def overlap(first, second):
+    return any(
+        layer_a == layer_b and a.xMin() <= b.xMax() and b.xMin() <= a.xMax() and a.yMin() <= b.yMax() and b.yMin() <= a.yMax()
+        for layer_a, a in first
+        for layer_b, b in second
+    )
+
+
+def trim(net, wire, groups, kept):
+    """Paths left hanging once the pin's own path is cut are cut too, back to the last path that
+    joins two others or a pin, so that no short piece breaks the minimum area. Nothing is cut that
+    touches a via to M4, which keeps every layer above M3 as it was."""
+    shapes_of = path_shapes(wire)
+    if len(shapes_of) != len(groups):
+        fail(f"wire of {net.getName()} has {len(groups)} paths to the decoder and {len(shapes_of)} to the path iterator")
+    index_of = {id(group): index for index, group in enumerate(groups)}
+    pins = [geometry for iterm in net.getITerms() for geometry in iterm.getGeometries()]
+
+    def upper(index):
+        return any(layer.getType() == "ROUTING" and layer.getRoutingLevel() > 3 for layer, _ in shapes_of[index])
+
+    while True:
+        solid = [group for group in kept if shapes_of[index_of[id(group)]]]
+        hanging = None
+        for group in solid:
+            index = index_of[id(group)]
+            if overlap(shapes_of[index], pins) or upper(index):
+                continue
+            neighbours = [other for other in solid if other is not group and overlap(shapes_of[index], shapes_of[index_of[id(other)]])]
+            if any(upper(index_of[id(other)]) for other in neighbours):
+                continue
+            if len(neighbours) <= 1:
+                hanging = group
+                break
+        if hanging is None:
+            break
+        kept = [group for group in kept if group is not hanging]
+
+    # a patch stays only where a kept path still covers its point
+    result = []
+    for group in kept:
+        if shapes_of[index_of[id(group)]]:
+            result.append(group)
+            continue
+        point = [value for kind, value in group["ops"] if kind in ("point", "point_ext")][-1]
+        if any(layer == group["layer"] and inside(rect, point[0], point[1])
+               for other in kept if shapes_of[index_of[id(other)]]
+               for layer, rect in shapes_of[index_of[id(other)]]):
+            result.append(group)
+    return result
+
+
 def footprint(wire):
     """The wire's shapes as a multiset, to compare a wire before and after an edit."""
     return Counter((layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()) for layer, rect in shapes(wire))
@@ -256,9 +329,10 @@ for name, pins in sorted(removed.items()):
         rects += [(layer, rect) for layer, rect in block.findInst(inst_name).findITerm(pin).getGeometries() if layer.getType() == "ROUTING"]
     groups = decode(wire)
     kept = [group for group in groups if not touches(group, rects)]
-    dropped = len(groups) - len(kept)
-    if dropped == 0:
+    if len(kept) == len(groups):
         fail(f"no path of {name} lands on its removed pins")
+    kept = trim(net, wire, groups, kept)
+    dropped = len(groups) - len(kept)
     for group in groups:
         if group not in kept:
             cut_layers.add(group["layer"].getName())
@@ -333,6 +407,22 @@ for net in block.getNets():
     wire.detach()
     held.append((net, wire, swire))
 say(f"{len(held)} nets held, {len(new_nets)} new nets and {len(taps)} branches to route, {time.time() - start:.0f} s")
+
+# The router keeps the side-to-side spacing to the held wires but not the corner spacing of M3
+# (0.020 um against 0.018 um): r17's second database had five such corners, all on new nets. The
+# new nets get a rule of 0.022 um spacing on M3, which the router measures corner to corner too.
+# Twice the spacing on every layer left 331 violations at the pins after six passes, and the M3
+# rule on the branches as well still left seven after fifteen.
+tcl(design, "create_ndr -name meco_spacing -spacing 0.018")
+spacing = block.findNonDefaultRule("meco_spacing")
+corner_layer = db_tech.findLayer("M3")
+for layer in db_tech.getLayers():
+    if layer.getType() == "ROUTING":
+        rule = spacing.getLayerRule(layer)
+        if rule is not None:
+            rule.setSpacing(22 if layer == corner_layer else layer.getSpacing())
+for name in new_nets:
+    block.findNet(name).setNonDefaultRule(spacing)
 
 # the changed connections alone, on the lowest layers
 tcl(design, f"set_thread_count {threads}")
