@@ -46,7 +46,7 @@ SIGNOFF_MECO_OUT ?= build/signoff/fdp_meco
 MECO_SPEF_SS = $(SIGNOFF_MECO_OUT)/parasitics/SS.spef
 MECO_SPEF_FF = $(SIGNOFF_MECO_OUT)/parasitics/FF.spef
 
-.PHONY: meco-scope signoff-meco meco-check-floorplan meco-clocks meco-vt meco-ports meco-power-target meco-scan-flush meco-views meco-views-check \
+.PHONY: meco-lef-same meco-scope signoff-meco meco-check-floorplan meco-clocks meco-vt meco-ports meco-power-target meco-scan-flush meco-views meco-views-check \
   meco-release
 
 # every connection that the ECO changed is on a net of its report, and no unit whose source the
@@ -86,6 +86,13 @@ meco-views:
 
 meco-views-check:
 	$(MAKE) --no-print-directory views-check VIEWS_DIR=build/views
+
+# a metal-only change leaves the abstract as it was: release 1.2's LEF equals release 1.1's
+meco-lef-same:
+	@for file in build/views/fdp.lef build/views-1.1/fdp.lef; do \
+	  test -s $$file || { echo "FAIL  lef_same  no $$file"; exit 1; }; \
+	done
+	@cmp build/views/fdp.lef build/views-1.1/fdp.lef && echo "PASS  lef_same  build/views/fdp.lef equals build/views-1.1/fdp.lef"
 
 SIGNOFF_MECO_RELEASE_OUT ?= build/signoff/fdp_meco-release
 

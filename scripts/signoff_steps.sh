@@ -14,7 +14,7 @@ steps=(signoff-run vt-step signoff-vt views-final views-check measure-clocks mea
   measure-leakage-before measure-leakage measure-power-before measure-power-final measure-ports-final power-target scan-flush xcheck
   check-floorplan
   meco-synth meco-xcheck meco-eco meco-scope signoff-meco meco-views meco-views-check meco-check-floorplan meco-vt meco-scan-flush
-  meco-power-target meco-clocks meco-ports)
+  meco-power-target meco-clocks meco-ports meco-lef-same)
 # release 1.1's views stand apart, and build/views holds release 1.2's hand-off views
 views_1_1=VIEWS_DIR=build/views-1.1
 logs=build/signoff/steps
@@ -74,14 +74,16 @@ step vt-step "$@" NUM_CORES=$run_cores
 late=$!
 
 # release 1.2 on the Vt step's database: the ECO waits for the patched synthesis that its sign-off
-# run compares with
+# run compares with. The ECO's router runs at six threads, as in r17, so that it draws the same wires.
 {
-  step meco-eco "$@" NUM_CORES=4
+  step meco-eco "$@" NUM_CORES=6
   step meco-scope "$@"
   wait_for meco-synth
   {
     step meco-views "$@" NUM_CORES=$side_cores
     step meco-views-check "$@" NUM_CORES=$side_cores
+    wait_for views-final
+    step meco-lef-same "$@"
     step meco-check-floorplan "$@"
     step meco-vt "$@" NUM_CORES=$side_cores
     step meco-scan-flush "$@"

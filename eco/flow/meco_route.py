@@ -171,17 +171,32 @@ def trim(net, wire, groups, kept):
     def upper(index):
         return any(layer.getType() == "ROUTING" and layer.getRoutingLevel() > 3 for layer, _ in shapes_of[index])
 
+    # a via hangs when one of its two metal layers meets nothing, a segment when it meets one other
+    # path or none
     while True:
         solid = [group for group in kept if shapes_of[index_of[id(group)]]]
         hanging = None
         for group in solid:
             index = index_of[id(group)]
-            if overlap(shapes_of[index], pins) or upper(index):
+            if upper(index):
                 continue
-            neighbours = [other for other in solid if other is not group and overlap(shapes_of[index], shapes_of[index_of[id(other)]])]
-            if any(upper(index_of[id(other)]) for other in neighbours):
+            others = [other for other in solid if other is not group]
+            if any(upper(index_of[id(other)]) and overlap(shapes_of[index], shapes_of[index_of[id(other)]]) for other in others):
                 continue
-            if len(neighbours) <= 1:
+            metals = {}
+            for layer, rect in shapes_of[index]:
+                if layer.getType() == "ROUTING":
+                    metals.setdefault(layer.getName(), []).append((layer, rect))
+            met = {}
+            for name, own in metals.items():
+                met[name] = sum(1 for other in others if overlap(own, shapes_of[index_of[id(other)]]))
+                if overlap(own, pins):
+                    met[name] += 2
+            if len(metals) > 1:
+                if min(met.values()) == 0:
+                    hanging = group
+                    break
+            elif sum(met.values()) <= 1:
                 hanging = group
                 break
         if hanging is None:
@@ -356,7 +371,9 @@ for name in sorted(added):
     net = block.findNet(name)
     wire = net.getWire()
     if wire is None:
-        fail(f"{name} gains a pin but has no wire")
+        # its wire was all cut with the removed pin, so the net is routed whole like a new one
+        new_nets.add(name)
+        continue
     new_pins = {(inst_name, pin) for inst_name, pin in added[name]}
     others = [iterm for iterm in net.getITerms() if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in new_pins]
     bterm = odb.dbBTerm_create(net, f"meco_tap_{len(taps)}")
