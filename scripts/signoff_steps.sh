@@ -74,9 +74,9 @@ step vt-step "$@" NUM_CORES=$run_cores
 late=$!
 
 # release 1.2 on the Vt step's database: the ECO waits for the patched synthesis that its sign-off
-# run compares with. The ECO's router runs at six threads, as in r17, so that it draws the same wires.
+# run compares with. The ECO's router runs at five threads, as on r17's last database, so that it draws the same wires.
 {
-  step meco-eco "$@" NUM_CORES=6
+  step meco-eco "$@" NUM_CORES=5
   step meco-scope "$@"
   wait_for meco-synth
   {
