@@ -241,3 +241,92 @@ and rest on the SRAMs' typical-only views.
      - none needed
      - the nine bench runs, unchanged; sign-off equivalence and gate-level runs
        (open)
+
+Release 1.2 review
+==================
+
+The plan for the capacity flag as a metal-only ECO of release 1.1 (Specification,
+Release 1.2 ECO) was reviewed against the requirements, the plan, the
+Interface document and Specification as built, the RTL of the core register
+bank, the NMS unit and the register bank, and the sign-off checks that judge
+frozen databases, equivalence and ECOs. Five faults were found. The cases
+worked through without a fault were the set condition (the decide state
+lasts one cycle, and with neither ``hit_any`` nor ``free_found`` it is
+exactly a full list and a box that overlaps no kept box), the priority of a
+set over a W1C clear, each reset alone, the interrupt path shared with
+``ERROR[2:0]``, and the spare cells left in the two groups nearest the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - A first draft edited ``rtl/``, ``tb/`` and ``tests/cases`` in place.
+       The levels ``fdp`` and ``fdp_vt`` name the current sources, so the
+       rebuilt release 1.1 databases would be judged against the new RTL and
+       bench: ``rtl`` finds no register for ``ERROR[3]`` and the read data and
+       error event differ, and ``gatesim`` reads ``ERROR[3]`` as 0 in the
+       capacity case. Neither level could pass.
+     - serious
+     - ``rtl/``, ``tb/``, ``tests/``, ``model/`` and the flow stay as released
+       in 1.1. The RTL, model, case and bench changes are patches in ``eco/``
+       that ``make meco-copy`` applies to a copy in ``build/meco``, and the
+       level ``fdp_meco`` names its own design file for that copy.
+     - ``signoff lock``; the release run's sign-off of ``fdp``, ``fdp_vt`` and
+       ``fdp_meco`` (open until that run)
+   * - ECO-2
+     - A clean checkout holds no release 1.1 database, and no digest or tool
+       versions were kept. If an installed tool changed and moved one cell or
+       filler, ``record`` still passes within its tolerance, and ``frozen``
+       only compares the ECO with its own start, the rebuild. Metal masks
+       would then be drawn for base layers that differ from the released
+       ones, unreported.
+     - serious
+     - A digest of release 1.1's base layers (masters, places, orientations,
+       fill) and the versions of the tools that build them are committed in
+       ``eco/``. The ECO's first step compares the rebuilt database with
+       them and stops on a difference.
+     - ``make meco-digest-check``, passing on r16's database and failing on
+       a copy with one cell moved (``runs/meco_digest_check.txt``)
+   * - ECO-3
+     - The spare flop is a ``DFFHQNx1`` behind an ``AOI22x1`` mux. A chain
+       report copied from the Vt step would not list it, so the flush
+       compares ``scan_out`` one cycle off. A new report stops the tap
+       script on a cell that is not an ``SDFH``, and the script's polarity
+       model (every stage inverts) reads the chain inverted after the new
+       stage, because the AOI22 and the QN cancel.
+     - serious
+     - The ECO writes its own chain report with the flag in its place, tagged
+       as a spare stage. An inverter on the stage's scan input makes it
+       invert like an ``SDFHx1`` stage, and the tap script accepts a tagged
+       ``DFFHQN`` member.
+     - ``make meco-scan-flush`` on the ECO's netlist; the flush fails with
+       the member untagged and one place off (``runs/meco_scan_checks.txt``)
+   * - ECO-4
+     - The nearest clock leaf can be a clock-gate copy. About 300 flops of
+       the core register bank sit behind nine gates split into leaves of up
+       to 24 (a copy of the weight gate, say, enabled by a commit or reset).
+       Clocked there, the flag loads only on those cycles, a set at any
+       other cycle is lost, ``equiv`` against the fresh synthesis fails and
+       the capacity case fails at gate level.
+     - serious
+     - The flag is clocked from an ungated ``clk_core`` buffer leaf of
+       free-running registers, the one of ``ERROR[2:0]`` nearest the flop
+       (``clk_core_leaf_84``), never from a gate copy. The script takes only
+       a leaf that a buffer drives.
+     - ``equiv`` and ``gatesim`` on ``fdp_meco``
+   * - ECO-5
+     - Chain 0 holds every ``clk_ctrl`` flop and runs over the register
+       bank beside the core register bank, so "the nearest chain" can be
+       chain 0. A ``clk_core`` flop would then sit on the control-domain
+       chain, against one clock domain a chain.
+     - minor
+     - The flag joins the nearest ``clk_core`` chain (chains 1 to 15); the
+       script reads each chain's domain from the report.
+     - the chain report and the floorplan check's chain rule (16 chains, one
+       clock each, 13,863 flops on the ECO's database)
