@@ -16,6 +16,23 @@ fdp,synth_cells,96640
 fdp,timed_endpoints,60772
 fdp,window_rate,0.915703
 fdp,wire_length_um,500491
+fdp_meco,bench_crop_cycles,1327.53
+fdp_meco,bench_lanes,24
+fdp_meco,bench_window_cycles,78.14
+fdp_meco,cell_area_um2,14547.2
+fdp_meco,core_area_um2,39452.8
+fdp_meco,crop_rate,0.972312
+fdp_meco,die_area_um2,41224.5
+fdp_meco,excepted_endpoints,0
+fdp_meco,exceptions,4
+fdp_meco,hold_slack_ns,0.005184
+fdp_meco,period_ns,0.943
+fdp_meco,power_mw,51.1086
+fdp_meco,setup_slack_ns,0.028853
+fdp_meco,synth_cells,96916
+fdp_meco,timed_endpoints,60774
+fdp_meco,window_rate,0.915703
+fdp_meco,wire_length_um,501227
 fdp_vt,bench_crop_cycles,1327.53
 fdp_vt,bench_lanes,24
 fdp_vt,bench_window_cycles,78.14
