@@ -121,7 +121,7 @@ Fifth database
 
 The reroute, at five threads, went 194, 68, 59, 42, 34, 34, 5, 5 and 0
 violations in 17 minutes, and every one of the 35 changed nets joins its
-pins. ``fdp_meco`` ran in about 40 minutes at twelve threads. The minimum
+pins. ``fdp_meco`` ran in 45 minutes at twelve threads. The minimum
 areas are gone, and two corners of M3 remain, both on branches, which carry
 no spacing rule:
 
