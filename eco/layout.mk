@@ -31,10 +31,8 @@ meco-eco:
 	  FDP_MECO_CHAINS_OUT=$(MECO_REPORTS)/scan_chains.txt FDP_MECO_CHANGES=$(MECO_CHANGES) \
 	  FDP_MECO_ODB_OUT=$(MECO_RESULTS)/meco_connected.odb \
 	  $(MECO_OPENROAD) eco/flow/meco_connect.tcl 2>&1 | tee $(MECO_LOGS)/6_meco_connect.log
-	set -o pipefail; FDP_MECO_CONNECTED=$(MECO_RESULTS)/meco_connected.odb FDP_MECO_ROUTED=$(MECO_RESULTS)/6_1_fill.odb \
-	  FDP_MECO_CHANGES=$(MECO_CHANGES) FDP_MECO_TOP_LAYER=$(MECO_TOP_LAYER) FDP_MECO_THREADS=$(NUM_CORES) \
-	  FDP_MECO_DRC_REPORT=$(MECO_REPORTS)/meco_route_drc.rpt \
-	  openroad -python -exit -no_splash eco/flow/meco_route.py 2>&1 | tee $(MECO_LOGS)/6_meco_route.log
+	FDP_MECO_TOP_LAYER=$(MECO_TOP_LAYER) FDP_MECO_THREADS=$(NUM_CORES) eco/flow/meco_route.sh \
+	  $(MECO_RESULTS)/meco_connected.odb $(MECO_CHANGES) $(MECO_RESULTS) $(MECO_REPORTS) $(MECO_LOGS) $(MECO_RESULTS)/6_1_fill.odb
 	@test -s $(MECO_RESULTS)/6_1_fill.odb || { echo "meco-eco: the routing step wrote no database" >&2; exit 1; }
 	cp $(VT_RESULTS)/6_final.sdc $(MECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(MECO_RESULTS)/

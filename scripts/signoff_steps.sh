@@ -10,6 +10,9 @@ cd "$(dirname "$0")/.."
 # metal-only ECO of release 1.2 and its sign-off run beside both.
 side_cores=2
 run_cores=5
+# the ECO's sign-off run starts about 40 minutes after the other two and outlasts them, so it takes
+# the cores that they give back
+meco_cores=10
 steps=(signoff-run vt-step signoff-vt views-final views-check measure-clocks measure-utilization measure-vt
   measure-leakage-before measure-leakage measure-power-before measure-power-final measure-ports-final power-target scan-flush xcheck
   check-floorplan
@@ -88,7 +91,7 @@ late=$!
     step meco-vt "$@" NUM_CORES=$side_cores
     step meco-scan-flush "$@"
   } &
-  step signoff-meco "$@" NUM_CORES=$run_cores
+  step signoff-meco "$@" NUM_CORES=$meco_cores
   step meco-power-target "$@"
   step meco-clocks "$@" &
   step meco-ports "$@"

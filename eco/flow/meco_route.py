@@ -1,3 +1,13 @@
+"""One routing pass of the metal-only ECO (openroad -python), run by meco_route.sh.
+
+The first pass cuts the paths of removed pins and draws every new net and every branch to a new
+pin, with every other net's wire held. A later pass (FDP_MECO_REROUTE) starts from the last pass's
+database and draws again only the nets that the router's check named, with keep-outs round the
+corners that they missed; the other changed nets are then held like the rest. Each pass writes a
+record (FDP_MECO_RECORD) of the new nets, of each branch's place in its net's wire and of the
+removed pins, which the check and the next pass read.
+"""
+import json
 import os
 import sys
 import time
@@ -222,6 +232,11 @@ def footprint(wire):
     return Counter((layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()) for layer, rect in shapes(wire))
 
 
+def listed(shapes_counted):
+    """A footprint as a sorted list, as the record keeps it."""
+    return sorted([*key, count] for key, count in shapes_counted.items())
+
+
 def connected(net):
     """True when the wire joins every pin of the net: shapes that overlap or abut on one layer are
     joined, as are the boxes of one via and the shapes of one pin."""
@@ -282,6 +297,10 @@ changes = os.environ["FDP_MECO_CHANGES"]
 top_layer = os.environ.get("FDP_MECO_TOP_LAYER", "M3")
 report = os.environ.get("FDP_MECO_DRC_REPORT", "")
 threads = int(os.environ.get("FDP_MECO_THREADS", "4"))
+# the record of what this pass drew, which the router's own check and a later pass read
+record_out = os.environ["FDP_MECO_RECORD"]
+# a later pass: the nets to route again and the keep-outs around the corners that they missed
+reroute = os.environ.get("FDP_MECO_REROUTE", "")
 
 tech = Tech()
 design = Design(tech)
@@ -331,6 +350,48 @@ for library in block.getDb().getLibs():
             for mpin in mterm.getMPins():
                 for index in access:
                     mpin.clearPinAccess(index)
+
+# A later pass starts from the last pass's database: the cuts are made, every changed net is drawn,
+# and only the nets that the router's check named are drawn again. A new net loses its wire, and
+# a net with a branch loses the branch, which the record gives as the paths after its old ones.
+keepouts = []
+earlier = None
+if reroute:
+    with open(os.environ["FDP_MECO_RECORD_IN"]) as listing:
+        earlier = json.load(listing)
+    again = set()
+    with open(reroute) as listing:
+        for line in listing:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "net":
+                again.add(fields[1])
+            elif fields[0] == "keepout":
+                keepouts.append((fields[1], *(int(value) for value in fields[2:6])))
+            else:
+                fail(f"{reroute}: cannot read '{line.strip()}'")
+    if not again:
+        fail(f"no nets to route again in {reroute}")
+    for name in sorted(again):
+        net = block.findNet(name)
+        wire = net.getWire()
+        if name in earlier["new"]:
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+        elif name in earlier["branches"]:
+            count = earlier["branches"][name]["old_paths"]
+            groups = decode(wire)
+            odb.dbWire_destroy(wire)
+            old = encode(net, groups[:count])
+            if listed(footprint(old)) != earlier["branches"][name]["old_shapes"]:
+                fail(f"{name}: the paths before its branch are not the wire that the branch joined")
+        else:
+            fail(f"{name} was not drawn by this step, so it cannot be drawn again")
+    new_nets = {name for name in again if name in earlier["new"]}
+    added = {name: pins for name, pins in added.items() if name in again and name in earlier["branches"]}
+    removed = {}
+    say(f"pass {earlier['pass'] + 1}: {len(new_nets)} new nets and {len(added)} branches drawn again, {len(keepouts)} keep-outs")
 
 # removed pins: the path that lands on each pin goes, the rest of the wire stays as it was
 cut_layers = set()
@@ -430,7 +491,8 @@ say(f"{len(held)} nets held, {len(new_nets)} new nets and {len(taps)} branches t
 # new nets get a rule of 0.022 um spacing on M3, which the router measures corner to corner too.
 # Twice the spacing on every layer left 331 violations at the pins after six passes, and the M3
 # rule on the branches as well still left seven after fifteen.
-tcl(design, "create_ndr -name meco_spacing -spacing 0.018")
+if block.findNonDefaultRule("meco_spacing") is None:
+    tcl(design, "create_ndr -name meco_spacing -spacing 0.018")
 spacing = block.findNonDefaultRule("meco_spacing")
 corner_layer = db_tech.findLayer("M3")
 for layer in db_tech.getLayers():
@@ -441,6 +503,15 @@ for layer in db_tech.getLayers():
 for name in new_nets:
     block.findNet(name).setNonDefaultRule(spacing)
 
+# A keep-out covers a corner that the router's check found too near on the last pass, 0.020 um
+# beyond it on every side, so that no corner of the new wire comes within M3's corner spacing of it.
+blockages = []
+for layer_name, x0, y0, x1, y1 in keepouts:
+    layer = db_tech.findLayer(layer_name)
+    if layer is None:
+        fail(f"keep-out on unknown layer {layer_name}")
+    blockages.append(odb.dbObstruction_create(block, layer, x0, y0, x1, y1))
+
 # the changed connections alone, on the lowest layers
 tcl(design, f"set_thread_count {threads}")
 tcl(design, f"set_routing_layers -signal M2-{top_layer} -clock M2-{top_layer}")
@@ -450,12 +521,15 @@ violations = int(tcl(design, "detailed_route_num_drvs"))
 
 # held nets get their wires back, and each branch joins its net's wire
 start = time.time()
+for obstruction in blockages:
+    odb.dbObstruction_destroy(obstruction)
 for net, wire, swire in held:
     if swire is not None:
         odb.dbSWire_destroy(swire)
     net.clearSpecial()
     if wire is not None:
         wire.attach(net)
+branch_record = dict(earlier["branches"]) if earlier else {}
 drawn_layers = set()
 for name in new_nets:
     wire = block.findNet(name).getWire()
@@ -467,11 +541,18 @@ for name, (net, wire, bterm, others, blocked) in taps.items():
         fail(f"no branch was drawn for {name}")
     drawn_layers.update(layer.getName() for layer, _ in shapes(branch))
     before = footprint(wire)
+    old_paths = len(path_shapes(wire))
     wire.append(branch)
     odb.dbWire_destroy(branch)
     wire.attach(net)
     if before - footprint(wire):
         fail(f"{name} lost shapes when its branch was joined")
+    # the branch follows the old paths, so that a later pass can take it off again
+    first = Counter((layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                    for shapes_of_path in path_shapes(wire)[:old_paths] for layer, rect in shapes_of_path)
+    if first != before:
+        fail(f"{name}: the first {old_paths} paths after the join are not its old wire")
+    branch_record[name] = {"old_paths": old_paths, "old_shapes": listed(before)}
     odb.dbBTerm_destroy(bterm)
     for obstruction in blocked:
         odb.dbObstruction_destroy(obstruction)
@@ -493,4 +574,12 @@ say(f"layers drawn: {' '.join(sorted(drawn_layers))}")
 say(f"layers cut at removed pins: {' '.join(sorted(cut_layers))}")
 
 design.writeDb(odb_out)
+with open(record_out, "w") as listing:
+    json.dump({
+        "pass": earlier["pass"] + 1 if earlier else 1,
+        "new": sorted(set(earlier["new"]) | new_nets) if earlier else sorted(new_nets),
+        "branches": branch_record,
+        "removed": earlier["removed"] if earlier else {name: sorted(pins) for name, pins in removed.items()},
+        "drawn": sorted(new_nets | set(taps)),
+    }, listing, indent=1, sort_keys=True)
 say("done")
