@@ -12,7 +12,7 @@ side_cores=2
 run_cores=5
 # the ECO's sign-off run starts about 40 minutes after the other two and outlasts them, so it takes
 # the cores that they give back
-meco_cores=10
+meco_cores=12
 steps=(signoff-run vt-step signoff-vt views-final views-check measure-clocks measure-utilization measure-vt
   measure-leakage-before measure-leakage measure-power-before measure-power-final measure-ports-final power-target scan-flush xcheck
   check-floorplan
