@@ -951,25 +951,25 @@ The router keeps the side-to-side spacing to the held wiring, but it can
 miss the corner spacing of M3 (0.020 um, measured on the larger of the two
 offsets): on r16's database the first pass leaves two via landings of
 branches 0.018 um beside the line end of a held wire, with no violation in
-its own count. The same rule on the branches did not converge (seven
-violations after fifteen passes). So the routing runs in passes
-(``eco/flow/meco_route.sh``). After each pass the router's own check
-(``drt::check_drc``) runs with every wire in place on the regions where the
-pass drew metal, and after the first pass also where it cut. Each changed
-net that a marker names is drawn again in the next pass, with every other
-net held, the new nets drawn earlier among them, and an obstruction on the
-marker's layer that reaches 0.020 um beyond each marker of every pass so far.
-A marker counts only within 0.1 um of metal that the pass drew or cut and
-on a net that the ECO changed, since the check of a region can report false
-markers where a shape crosses its edge. The ECO fails on a counted marker
-that names only a net whose pin was cut, which drawing again cannot mend,
-and on any marker left after the sixth pass. On r16's database the second pass drew the two branches again and
-left one new corner on ``u_nms/_00807_``, and the third was clean.
+its own count (r18). The new nets' 0.022 um rule on the branches as well
+did not converge (r17: seven violations after fifteen passes). So the
+routing runs in passes (``eco/flow/meco_route.sh``). After each pass the
+router's own check (``drt::check_drc``) runs with every wire in place on
+the regions where the pass drew metal, and after the first pass also where
+it cut. Each changed net that a marker names is drawn again in the next
+pass, with every other net held, the new nets drawn earlier among them, and
+an obstruction on the marker's layer that reaches 0.020 um beyond each
+marker of every pass so far. A marker counts only within 0.1 um of metal
+that the pass drew or cut and on a net that the ECO changed, since the
+check of a region can report false markers where a shape crosses its edge.
+On r16's database the second pass drew the two branches again and left one
+new corner on ``u_nms/_00807_``, and the third was clean (r18).
 
-The ECO fails if the router leaves a violation in a pass, if any changed
-net does not join all its pins, if a copied wire gains or loses a shape,
-or if a branch taken off for a later pass is not the part drawn after the
-net's old wire. Stored
+The ECO fails if the router leaves a violation in a pass, if a counted
+marker names only a net whose pin was cut (drawing again cannot mend it),
+if a marker is left after the sixth pass, if any changed net does not join
+all its pins, if a copied wire gains or loses a shape, or if a branch taken
+off for a later pass is not the part drawn after the net's old wire. Stored
 guides and pin access of the first routing are cleared first, since the old
 guides reach layers above M3 and the stored pin access crashed the router's
 write-back.

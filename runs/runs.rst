@@ -21,10 +21,11 @@ gives the figures of its sign-off run on the ECO's database, which failed on
 setup at SS; its area was not read. r16, the release run of release 1.1,
 gives the figures of its sign-off run on the ECO's database. r17 is release
 1.2's metal-only ECO on r16's hand-off database, with the figures of the
-``fdp_meco`` sign-off run on its fourth and last ECO database; its RTL is
+``fdp_meco`` sign-off run on its fifth and last ECO database; its RTL is
 release 1.1's with the patch in ``eco/`` (3d1e8e0+), and its DRC count is
 the two corner spacings of the routing check and the deck's marker at one
-of them.
+of them. r18 is the same ECO with its routing in passes, with the figures
+of its second ``fdp_meco`` sign-off run.
 
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
 run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow    DRC    area (um2, std cells / util)   record
@@ -47,4 +48,5 @@ r14    3d1e8e0     sign-off      +2.9             0         -1.7     0 (grt)    
 r15    3d1e8e0     sign-off      -18.1            -30.4     +5.9     0 (grt)     0      n/a                            r15_release_1_1.rst
 r16    3d1e8e0     sign-off      +29.3            0         +5.2     0 (grt)     0      14,547 / 56.3%                 r16_release_1_1.rst
 r17    3d1e8e0+    ECO sign-off  +28.9            0         +5.2     0 (grt)     3      14,547 / 56.3%                 r17_release_1_2_trial.rst
+r18    3d1e8e0+    ECO sign-off  +28.9            0         +5.2     0 (grt)     0      14,547 / 56.3%                 r18_meco_routing.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================

@@ -28,11 +28,11 @@ fdp_meco,exceptions,4
 fdp_meco,hold_slack_ns,0.005184
 fdp_meco,period_ns,0.943
 fdp_meco,power_mw,51.1086
-fdp_meco,setup_slack_ns,0.028853
+fdp_meco,setup_slack_ns,0.028852
 fdp_meco,synth_cells,96916
 fdp_meco,timed_endpoints,60774
 fdp_meco,window_rate,0.915703
-fdp_meco,wire_length_um,501227
+fdp_meco,wire_length_um,501226
 fdp_vt,bench_crop_cycles,1327.53
 fdp_vt,bench_lanes,24
 fdp_vt,bench_window_cycles,78.14

@@ -10,7 +10,7 @@ sets thresholds and loads weights over AXI4-Lite. The block is one flat ASAP7
 hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 1.06 GHz.
 
-![Routed layout of r17's ECO database (release 1.2 on r16's hand-off database, whose cells and places it keeps), cells coloured by unit, with a key](runs/r17_meco.png)
+![Layout of r17's ECO database (release 1.2 on r16's hand-off database, whose cells and places it keeps; r18 changed only the wires of two branches), cells coloured by unit, with a key](runs/r17_meco.png)
 
 Release 1.2 adds one register bit, `ERROR[3]` (`capacity`), which tells
 software that the kept list of the NMS unit was full and a box was lost. It
@@ -19,15 +19,15 @@ cells: no cell is added, removed, moved or resized, the base layers are
 release 1.1's, and the masks of M1, V1, M2, V2 and M3 change. The patched
 RTL, model, cases and bench are patches in `eco/` on release 1.1's frozen
 sources. Release 1.2 is not signed off yet. Its ECO, its sign-off level
-`fdp_meco` and every project check ran in run r17 on r16's hand-off database
-(record in `runs/r17_release_1_2_trial.rst`), and the single `make signoff`
-from a clean checkout that builds release 1.1's databases, runs the ECO and
-signs off all three levels has not run. On r17's last database `fdp_meco`
-ends `SIGNOFF FAIL`: two corner spacings on M3 in the ECO's routing (and one
-marker of the kit's deck at the first) miss, and the `rtl` check fails as a
-fault of the command. All three stand in `signoff/pending` (see Status);
-every other check of `fdp_meco` and every project check passes. The r17
-figures come from the ECO scripts of commit 881cfb3.
+`fdp_meco` and every project check ran in runs r17 and r18 on r16's
+hand-off database (records in `runs/r17_release_1_2_trial.rst` and
+`runs/r18_meco_routing.rst`), and the single `make signoff` from a clean
+checkout that builds release 1.1's databases, runs the ECO and signs off
+all three levels has not run. On r18's database every check of `fdp_meco`
+passes but `rtl`, which fails as a fault of the command and stands in
+`signoff/pending` (see Status), so `fdp_meco` ends `SIGNOFF OPEN`; every
+project check passes. The r18 figures come from the ECO scripts of commit
+a54053a and the sign-off run of commit a67cfeb.
 
 Release 1.1 is the current signed-off release. Its figures come
 from run r16 (record in `runs/r16_release_1_1.rst`), one `make signoff`
@@ -122,19 +122,19 @@ figure; "ECO" names the database before the Vt step.
 | size | about 100,000 placed cells at 24 lanes | 91,648 cells without buffers and ties, `signoff` size | 90,817 cells without buffers and ties, 102,272 placed, `signoff` size | met |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all written from the Vt step's database and read back (29 checks) | all written from the Vt step's database, with Liberty of the scan shift mode at SS and FF, and read back (44 checks) | met |
 
-Release 1.2's figures below come from r17's last ECO database, the ECO on
-r16's hand-off database (see Status for what has not run). A row is given
+Release 1.2's figures below come from r18's ECO database, the ECO on r16's
+hand-off database (see Status for what has not run). A row is given
 where release 1.2 adds a target or its figure differs from release 1.1's;
 every other row of the table above holds on the ECO's database with release
 1.1's figure.
 
-| target | requirement | release 1.1 (r16) | release 1.2 (r17) | status |
+| target | requirement | release 1.1 (r16) | release 1.2 (r18) | status |
 |---|---|---|---|---|
 | base layers | the specification's: release 1.1's cells, places, orientations and fill (release 1.2) | n/a | `fdp_meco` frozen: 0 cells added, removed, resized or moved, the fill kept; digest of release 1.1's base layers equal | met |
 | unchanged masks | the specification's: every layer but the ECO's (release 1.2) | n/a | frozen layers V0, M4 to M9, V3 to V9 and Pad unchanged; masks to make again: M1, V1, M2, V2, M3 | met |
 | ports, pins, outline | unchanged (release 1.2) | n/a | `fdp_meco` frozen ports, pins, pin order and outline; LEF written from the ECO's database equal to release 1.1's byte for byte | met |
 | function | `ERROR[3]` as the Interface document gives it | n/a | 11 bench runs pass on the patched copy (`capacity`, `capacity_resets` and release 1.1's nine), and on both netlists (`signoff` gatesim) | met |
-| equivalence | ECO netlist against a fresh synthesis of the patched RTL, and against the patched RTL | `equiv`, `rtl` pass | `equiv` passes; `rtl` fails on 44 registers of the unchanged resampler, a fault of the command (pending) | open |
+| equivalence | ECO netlist against a fresh synthesis of the patched RTL, and against the patched RTL | `equiv`, `rtl` pass | `equiv` passes; `rtl` fails on 44 registers of the unchanged resampler, a fault of the command (pending; it gives the same on release 1.1's netlist against release 1.1's RTL with only an unused output added to the NMS unit) | open |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.83%, 98.86%; 30 of 30, 17 of 20 | on the patched copy: 99.83%, 98.86%; 30 of 30, 17 of 20 | met |
 | setup | SS, both modes | +29.3 ps | +28.9 ps at SS (the same path, `u_box/crop_read_pointer` to `feed_size[6]`), shift +1,498.0 ps; the flag's paths at least +72.0 ps | met |
 | hold | FF and SS | +5.2 ps at FF, +35.2 ps at SS | +5.2 ps at FF, +35.2 ps at SS; the flag's own scan paths +18.9 ps in and +38.0 ps out at FF | met |
@@ -143,7 +143,7 @@ every other row of the table above holds on the ECO's database with release
 | power | `power_mw` at most 65.0 mW | 51.11 mW | 51.11 mW, `signoff` | met |
 | static IR drop | 2% per rail | 0.71% at worst | 0.71% at worst (4.44 mV), `signoff` ir | met |
 | full scan | every flop on 16 chains | 13,862 flops | 13,863 flops, chain 7 with 909; `make meco-scan-flush` passes | met |
-| routing and DRC | no open, short or rule miss; the kit's deck | pass | `signoff` routing finds 2 corner spacings on M3 (0.020 um), both on branches that join new pins to existing wires (`scan_enable_l1_316`, `u_nms/_00807_`), and the kit's deck 1 (M3.S.6) at the first of them; no open, short or other rule | open |
+| routing and DRC | no open, short or rule miss; the kit's deck | pass | `signoff` routing and drc pass; the ECO routed in three passes, the router's check between them finding two M3 corner spacings after the first and one after the second (`runs/meco_route_check.txt`) | met |
 | spare cells | groups within 30 um of every cell | 35 groups, 525 free cells | 16 used in six groups, 509 free; the floorplan check passes on the groups as they stand | met |
 
 ## Status
@@ -192,8 +192,8 @@ Closed in release 1.1, with r16's figures:
   at SS and the worst hold path at FF as report lines, and the port-path
   hold at FF in the integration notes.
 
-Built in release 1.2, on r16's database in r17 (record in
-`runs/r17_release_1_2_trial.rst`):
+Built in release 1.2, on r16's database in r17 and r18 (records in
+`runs/r17_release_1_2_trial.rst` and `runs/r18_meco_routing.rst`):
 
 - `ERROR[3]` (`capacity`) in the patched RTL, model, cases and bench as
   patches in `eco/`, which `make meco-copy` applies to a copy in
@@ -203,9 +203,14 @@ Built in release 1.2, on r16's database in r17 (record in
   (`eco/base_digest.txt`, `eco/base_tools.txt`), checked as the ECO's first
   step, and seen to fail on a database with one cell moved
   (`runs/meco_digest_check.txt`).
-- The metal-only ECO (`eco/flow/meco_connect.tcl`, `eco/flow/meco_route.py`)
-  on 16 spare cells, with its own chain report, and the scan flush and the
-  floorplan check taking the spare scan stage (`runs/meco_scan_checks.txt`).
+- The metal-only ECO (`eco/flow/meco_connect.tcl`, `eco/flow/meco_route.sh`
+  with `meco_route.py` and `meco_check.py`) on 16 spare cells, with its own
+  chain report, and the scan flush and the floorplan check taking the spare
+  scan stage (`runs/meco_scan_checks.txt`). The routing runs in passes with
+  the router's check between them, which draws again each net with a
+  corner that the router missed; the check was seen failing on r17's
+  routing (`runs/meco_route_check.txt`), and `fdp_meco`'s routing and drc
+  pass on r18's database.
 - The level `fdp_meco` with its `[frozen]` table, the project's checks on
   the ECO's database, the hand-off views from it, and `make signoff`
   running all of it beside release 1.1's levels.
@@ -216,29 +221,26 @@ Open, or noted and not followed up:
 - Release 1.2 has had no release run: one `make signoff` from a clean
   checkout (release 1.1's databases rebuilt, the digest check, the ECO,
   `fdp`, `fdp_vt` and `fdp_meco` and every project check), then
-  `make meco-release`. It must start early in a working session, since r16's
-  `make signoff` took 5 h 21 min and the ECO, its sign-off run and its
-  checks add about 1 h 40 min beside and after it.
-- The ECO's routing on r17's last database misses the corner spacing of M3
-  (0.020 um) at two places, both on branches from a new pin to an existing
-  wire: `scan_enable_l1_316` at 127.287, 146.683 um (also one M3.S.6
-  marker of the kit's deck) and `u_nms/_00807_` at 228.519, 56.477 um. The
-  router holds the side spacing to the fixed wiring but not this corner
-  rule; the new nets' rule of 0.022 um on M3 cleared theirs, and the same
-  rule on the branches had not converged after fifteen passes (seven
-  violations). Routing the branches in a second pass with the rule, the
-  new nets then held, is the next step.
+  `make meco-release`. It must start at the beginning of a working session.
+  It is estimated at about 5 h 55 min: r16's 4 h 3 min to the steps after
+  the post-route ECO, 8 min for the Vt step, 37 min for the ECO (r18), 42
+  min for `fdp_meco` at twelve jobs (r18) and about 10 min for the clock and
+  port reports after it. Since the flow and the ECO repeat exactly at a
+  fixed thread count, the release run should give r16's and r18's
+  databases again.
 - `fdp_meco`'s `rtl` check fails on a register group of the unchanged
   resampler and stands in `signoff/pending` as a fault of the command: the
   same check gives the same 44 registers on release 1.1's own netlist
-  against the patched RTL and passes against release 1.1's RTL. `equiv`,
-  `gatesim` and `make meco-scope` stand in for it. While it stands,
-  `fdp_meco` can end `SIGNOFF OPEN` at best, and `make meco-release` cannot
-  pass.
-- A whole `make signoff` is estimated at about 6 h 10 min: r16's 4 h 11 min
-  to the Vt step, about 35 min for the ECO (16 min of it routing), and
-  about 50 min for `fdp_meco` at ten threads (r17), with the clock and port
-  reports after it.
+  against the patched RTL, and against release 1.1's RTL with nothing but
+  an unused output added to the NMS unit (r18), and passes against release
+  1.1's unchanged RTL. `equiv`, `gatesim` and `make meco-scope` stand in
+  for it. While it stands, `fdp_meco` ends `SIGNOFF OPEN` at best,
+  `make signoff` ends `FAIL in signoff-meco`, and `make meco-release`
+  cannot pass.
+- The ECO's routing leaves the router's corner misses to its own check and
+  later passes, with at most six passes; on r16's database it took three.
+  A pass draws a net again without moving any other, so a corner that keeps
+  coming back would stop the ECO rather than pass.
 
 - r16's `make signoff` ended `FAIL in scan-flush` (see above); the step
   passed once rerun after the fix, and no whole `make signoff` has run
@@ -293,7 +295,7 @@ kit under `$FLOW_HOME/platforms/asap7` is used.
 | `make meco-model`, `meco-cases`, `meco-bench`, `meco-xcheck`, `meco-function` | the copy's model self-test, generated cases, bench runs, four-state check and `signoff` function group |
 | `make meco-synth` | a fresh synthesis of the patched RTL, which `fdp_meco`'s `equiv` compares with the ECO's netlist |
 | `make meco-digest-check`, `meco-digest-write` | compares a hand-off database and the installed tools with release 1.1's digest, or writes it |
-| `make meco-eco` | the digest check, then release 1.2's metal-only ECO on the Vt step's database, its final stage and GDS, in the flow variant `meco` |
+| `make meco-eco` | the digest check, then release 1.2's metal-only ECO on the Vt step's database (the connections, then routing passes with the router's check between them), its final stage and GDS, in the flow variant `meco` |
 | `make meco-scope` | every connection that the ECO changed is on a net of its report, and no unit whose source the patch leaves alone changes in function |
 | `make signoff-meco`, `meco-release` | the `signoff` run of `fdp_meco`, and its release bars |
 | `make meco-check-floorplan`, `meco-clocks`, `meco-vt`, `meco-ports`, `meco-power-target`, `meco-scan-flush`, `meco-views`, `meco-views-check` | the project's checks on the ECO's database; the views go to `build/views` |
