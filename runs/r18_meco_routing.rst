@@ -136,11 +136,17 @@ gains an output, whatever the rest of the patch. The item stays in
 (the ECO's netlist proved equal to a fresh synthesis of the patched RTL),
 ``gatesim`` and ``make meco-scope`` stand in for it. While it stands,
 ``fdp_meco`` ends ``SIGNOFF OPEN`` at best and ``make meco-release`` cannot
-pass, so it was not run.
+pass. ``make meco-release NUM_CORES=8`` on r18's database, once the figures
+were recorded (commit 6703076), took 61 minutes and ended so:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 3027 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL fdp_meco (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults
 
 Not run
 =======
 
 No ``make signoff`` ran at this commit: release 1.1's databases were not
-rebuilt, ``fdp`` and ``fdp_vt`` were not run, and ``make meco-release`` was
-not run.
+rebuilt, and ``fdp`` and ``fdp_vt`` were not run.

@@ -236,7 +236,8 @@ Open, or noted and not followed up:
   1.1's unchanged RTL. `equiv`, `gatesim` and `make meco-scope` stand in
   for it. While it stands, `fdp_meco` ends `SIGNOFF OPEN` at best,
   `make signoff` ends `FAIL in signoff-meco`, and `make meco-release`
-  cannot pass.
+  cannot pass: on r18's database it ended `SIGNOFF FAIL` with 29 checks
+  passed, `record` among them, and `rtl` failed.
 - The ECO's routing leaves the router's corner misses to its own check and
   later passes, with at most six passes; on r16's database it took three.
   A pass draws a net again without moving any other, so a corner that keeps
