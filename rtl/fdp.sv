@@ -63,6 +63,8 @@ module fdp
   logic issue_relu;
   logic [15:0] issue_tag;
   logic [1:0] ctx_free;
+  logic [1:0] ctx_open;
+  logic [1:0] param_open;
   logic [WEIGHT_WORD_BITS-1:0] word;
   logic [8*POSITIONS-1:0] act;
 
@@ -367,6 +369,8 @@ module fdp
     .issue_relu(issue_relu),
     .issue_tag(issue_tag),
     .ctx_free(ctx_free),
+    .ctx_open(ctx_open),
+    .param_open(param_open),
     .wgt_wr_req(wgt_wr_req),
     .wgt_wr_stage(wgt_wr_stage),
     .cfg_shift(cfg_shift),
@@ -531,6 +535,8 @@ module fdp
     .word(word),
     .act(act),
     .ctx_free(ctx_free),
+    .ctx_open(ctx_open),
+    .param_open(param_open),
     .res_ready(res_ready),
     .res_valid(res_valid),
     .res_job(res_job),

@@ -14,6 +14,8 @@ module fdp_lane
 
   input  logic move,
   input  logic move_job,
+  input  logic write_bank,
+  input  logic read_bank,
   output logic signed [MAC_ACC_BITS-1:0] result
 );
 
@@ -26,7 +28,7 @@ module fdp_lane
   logic signed [MAC_ACC_BITS-1:0] acc_sum;
   logic window_clk;
   logic crop_clk;
-  logic result_clk;
+  logic signed [MAC_ACC_BITS-1:0] bank_result [2];
 
   // operands and product
   always_ff @(posedge clk) begin
@@ -65,16 +67,25 @@ module fdp_lane
     crop_acc <= tap_first ? product_extended : acc_sum;
   end
 
-  // result register
-  fdp_clock_gate u_result_gate (
-    .clk(clk),
-    .enable(move || rst),
-    .test_enable(scan_en),
-    .gated_clk(result_clk)
-  );
+  // result banks
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic bank_clk;
+    logic signed [MAC_ACC_BITS-1:0] sums;
 
-  always_ff @(posedge result_clk) begin
-    result <= move_job ? crop_acc : window_acc;
+    fdp_clock_gate u_bank_gate (
+      .clk(clk),
+      .enable(move && write_bank == bank[0] || rst),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      sums <= move_job ? crop_acc : window_acc;
+    end
+
+    assign bank_result[bank] = sums;
   end
+
+  assign result = bank_result[read_bank];
 
 endmodule

@@ -20,6 +20,8 @@ module fdp_mac_array
   input  logic [WEIGHT_WORD_BITS-1:0] word,
   input  logic [8*POSITIONS-1:0] act,
   output logic [1:0] ctx_free,
+  output logic [1:0] ctx_open,
+  output logic [1:0] param_open,
 
   input  logic res_ready,
   output logic res_valid,
@@ -64,6 +66,9 @@ module fdp_mac_array
   logic [1:0] moved;
   logic move;
   logic move_job;
+  logic [1:0] bank_full;
+  logic write_bank;
+  logic read_bank;
   logic result_full;
   logic result_release;
 
@@ -74,14 +79,13 @@ module fdp_mac_array
   logic [SCALE_BITS-1:0] job_scale [2];
   logic [BIAS_BITS-1:0] job_bias [2];
 
-  logic result_clk;
-  logic [2:0] result_npos;
-  logic [4:0] result_shift;
-  logic result_relu;
-  logic [MAC_TAG_BITS-1:0] result_tag;
-  logic result_job;
-  logic [SCALE_BITS-1:0] result_scale;
-  logic [BIAS_BITS-1:0] result_bias;
+  logic [2:0] bank_npos [2];
+  logic [4:0] bank_shift [2];
+  logic bank_relu [2];
+  logic [MAC_TAG_BITS-1:0] bank_tag [2];
+  logic bank_job [2];
+  logic [SCALE_BITS-1:0] bank_scale [2];
+  logic [BIAS_BITS-1:0] bank_bias [2];
 
   logic [7:0] channel_weight [MAC_CHANNELS];
   logic [LANES*MAC_ACC_BITS-1:0] lane_result;
@@ -132,8 +136,18 @@ module fdp_mac_array
 
   assign ctx_free = ~busy & ~issued_last;
 
-  // window job first when both contexts are full
-  assign move = !result_full && full != 2'b00;
+  // A new group's first tap may follow the last tap at once while the next result bank is empty
+  // and the other job has no group in flight. The old sums then move no later than the edge at
+  // which the first tap writes the accumulators.
+  assign ctx_open[0] = ctx_free[0] || !bank_full[write_bank] && !busy[1] && !issued_last[1];
+  assign ctx_open[1] = ctx_free[1] || !bank_full[write_bank] && !busy[0] && !issued_last[0];
+
+  // parameter words land three edges after their issue, so they wait until the last tap has left stage 1
+  assign param_open[0] = ctx_free[0] || ctx_open[0] && !issued_last[0] && !(stage1_tap && stage1_last && !stage1_job);
+  assign param_open[1] = ctx_free[1] || ctx_open[1] && !issued_last[1] && !(stage1_tap && stage1_last && stage1_job);
+
+  // two result banks, filled and drained in turn, window job first when both contexts are full
+  assign move = !bank_full[write_bank] && full != 2'b00;
   assign move_job = !full[0];
   assign moved[0] = move && !move_job;
   assign moved[1] = move && move_job;
@@ -142,14 +156,24 @@ module fdp_mac_array
     if (rst) begin
       busy <= 2'b00;
       full <= 2'b00;
-      result_full <= 1'b0;
+      bank_full <= 2'b00;
+      write_bank <= 1'b0;
+      read_bank <= 1'b0;
     end else begin
       busy <= busy & ~moved | issued_last;
       full <= full & ~moved | finished;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (move && write_bank == bank[0]) begin
+          bank_full[bank] <= 1'b1;
+        end else if (result_release && read_bank == bank[0]) begin
+          bank_full[bank] <= 1'b0;
+        end
+      end
       if (move) begin
-        result_full <= 1'b1;
-      end else if (result_release) begin
-        result_full <= 1'b0;
+        write_bank <= !write_bank;
+      end
+      if (result_release) begin
+        read_bank <= !read_bank;
       end
     end
   end
@@ -228,13 +252,19 @@ module fdp_mac_array
     assign job_scale[job] = scale;
     assign job_bias[job] = {bias_high, bias_low};
 
-    // the sequencer opens a group or reads parameters only into a free context
+    // last taps need a free context, parameters and first taps an open one
     assert property (@(posedge clk) disable iff (rst)
-      !(issue_valid && (issue_param || issue_first) && issue_job == job[0] && !$past(ctx_free[job])));
+      !(issue_valid && !issue_param && issue_last && issue_job == job[0] && !$past(ctx_free[job])));
 
-    // a full context is never added to
     assert property (@(posedge clk) disable iff (rst)
-      !(stage4_tap && stage4_job == job[0] && full[job]));
+      !(issue_valid && issue_param && issue_job == job[0] && !$past(param_open[job])));
+
+    assert property (@(posedge clk) disable iff (rst)
+      !(issue_valid && issue_first && issue_job == job[0] && !$past(ctx_open[job])));
+
+    // a full context is only written by a first tap at the edge that moves its sums
+    assert property (@(posedge clk) disable iff (rst)
+      !(stage4_tap && stage4_job == job[0] && full[job] && !(stage4_first && moved[job])));
 
     assert property (@(posedge clk) disable iff (rst) !(issued_last[job] && busy[job]));
   end
@@ -242,23 +272,44 @@ module fdp_mac_array
   assert property (@(posedge clk) disable iff (rst)
     !(issued_last != 2'b00 && (issue_npos == 3'd0 || 32'(issue_npos) > POSITIONS)));
 
-  // result-side group registers, loaded with the sums
-  fdp_clock_gate u_result_gate (
-    .clk(clk),
-    .enable(move || rst),
-    .test_enable(scan_en),
-    .gated_clk(result_clk)
-  );
+  // group registers of each result bank, loaded with the sums
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic bank_clk;
+    logic [2:0] npos;
+    logic [4:0] shift;
+    logic relu;
+    logic [MAC_TAG_BITS-1:0] tag;
+    logic job;
+    logic [SCALE_BITS-1:0] scale;
+    logic [BIAS_BITS-1:0] bias;
 
-  always_ff @(posedge result_clk) begin
-    result_npos <= job_npos[move_job];
-    result_shift <= job_shift[move_job];
-    result_relu <= job_relu[move_job];
-    result_tag <= job_tag[move_job];
-    result_job <= move_job;
-    result_scale <= job_scale[move_job];
-    result_bias <= job_bias[move_job];
+    fdp_clock_gate u_bank_gate (
+      .clk(clk),
+      .enable(move && write_bank == bank[0] || rst),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      npos <= job_npos[move_job];
+      shift <= job_shift[move_job];
+      relu <= job_relu[move_job];
+      tag <= job_tag[move_job];
+      job <= move_job;
+      scale <= job_scale[move_job];
+      bias <= job_bias[move_job];
+    end
+
+    assign bank_npos[bank] = npos;
+    assign bank_shift[bank] = shift;
+    assign bank_relu[bank] = relu;
+    assign bank_tag[bank] = tag;
+    assign bank_job[bank] = job;
+    assign bank_scale[bank] = scale;
+    assign bank_bias[bank] = bias;
   end
+
+  assign result_full = bank_full[read_bank];
 
   // weight byte of each channel for the pass
   for (genvar channel = 0; channel < MAC_CHANNELS; channel++) begin : g_channel
@@ -278,6 +329,8 @@ module fdp_mac_array
       .tap_first(stage4_first),
       .move(move),
       .move_job(move_job),
+      .write_bank(write_bank),
+      .read_bank(read_bank),
       .result(lane_result[MAC_ACC_BITS*lane +: MAC_ACC_BITS])
     );
   end
@@ -288,13 +341,13 @@ module fdp_mac_array
     .scan_en(scan_en),
     .result_full(result_full),
     .result(lane_result),
-    .result_scale(result_scale),
-    .result_bias(result_bias),
-    .result_npos(result_npos),
-    .result_shift(result_shift),
-    .result_relu(result_relu),
-    .result_tag(result_tag),
-    .result_job(result_job),
+    .result_scale(bank_scale[read_bank]),
+    .result_bias(bank_bias[read_bank]),
+    .result_npos(bank_npos[read_bank]),
+    .result_shift(bank_shift[read_bank]),
+    .result_relu(bank_relu[read_bank]),
+    .result_tag(bank_tag[read_bank]),
+    .result_job(bank_job[read_bank]),
     .result_release(result_release),
     .res_ready(res_ready),
     .res_valid(res_valid),

@@ -19,6 +19,8 @@ module fdp_sequencer
   output logic            issue_relu,
   output logic [15:0]     issue_tag,
   input  logic [1:0]      ctx_free,
+  input  logic [1:0]      ctx_open,
+  input  logic [1:0]      param_open,
 
   input  logic            wgt_wr_req,
   input  logic            wgt_wr_stage,
@@ -183,12 +185,19 @@ module fdp_sequencer
   assign reserve_now = op_entry[0].reserve && op_first[0];
 
   for (genvar j = 0; j < 2; j++) begin : g_can_issue
-    logic needs_context;
+    logic context_ready;
     logic weight_write;
 
-    assign needs_context = op_entry[j].param || op_first[j];
+    always_comb begin
+      if (op_entry[j].param) begin
+        context_ready = param_open[j];
+      end else begin
+        context_ready = (!op_first[j] || ctx_open[j]) && (!op_last[j] || ctx_free[j]);
+      end
+    end
+
     assign weight_write = wgt_wr_req && wgt_wr_stage == j;
-    assign can_issue[j] = op_valid[j] && (!needs_context || ctx_free[j]) && !weight_write;
+    assign can_issue[j] = op_valid[j] && context_ready && !weight_write;
   end
 
   // job choice and candidate count
