@@ -253,6 +253,9 @@ rst_ctrl_n rises    the register bank leaves reset at edge 2 and accepts an addr
                     offered at edge 3
 ==================  =====================================================================
 
+An access counts from the later of its acceptance and the transfer of the
+previous access's response.
+
 A core reset clears the frame in progress, the candidate queue and the kept list
 without emitting them. It keeps the weight SRAM contents. A control reset leaves
 the core running with its thresholds, shifts and weights.
