@@ -159,8 +159,10 @@ Second review
      - Window and crop groups finishing a cycle apart would both move into the
        single result register, losing about 28 window sums.
      - serious
-     - A full context moves to the result registers only when they are empty,
-       and a job starts its next group only after its move.
+     - A full context moves to a result bank only when that bank is empty,
+       and a job starts its next group before its move only when the move is
+       certain by the edge at which the new group first writes the
+       accumulators (group overlap review).
      - bench run ``traffic`` (jobs interleaved); RTL assertion that no tap adds
        into a full context
    * - SR-3
@@ -332,3 +334,78 @@ now a new layout that carries the flag in its RTL (Specification, Release
        script reads each chain's domain from the report.
      - the chain report and the floorplan check's chain rule (16 chains, one
        clock each, 13,863 flops on the ECO's database)
+
+Group overlap review
+====================
+
+The change that lets a job start its next group while the previous group's
+sums drain, with two result banks in place of one (Specification, MAC array and
+Cycle budget), was reviewed against the requirements and the changed
+Specification only, in the same way. The cases worked through without a fault
+were sums overwritten by an early first tap (the move falls on the edge at
+which the first tap reaches the accumulator), both banks full, a stalled
+requantizer output, the order of results within each job, group registers
+loaded by the next group's last tap, the accumulator's single-cycle add and
+select, and the cycle budget at 24, 32 and 40 lanes. A random schedule model of
+the stated rules, with both jobs, groups of 9 to 72 taps and random operand
+misses, found no overwritten sum and no parameter load before its move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MR-1
+     - At 40 lanes a crop group moves into bank A at edge 6 and a window head
+       group into bank B at edge 8. A drains in cycles 6 to 15, and the next
+       crop group refills A at edge 16 while A's last four lanes are still in
+       the requantizer's later stages and the drain has moved to B. If a
+       later stage took scale, shift, ReLU or position from a bank, those four
+       outputs would be requantized and placed as the wrong group's.
+     - serious
+     - Each set of four drained lanes takes its job, tag, position, bias,
+       scale, shift and ReLU with it through the four stages, and no stage
+       after the drain reads a bank (Specification, MAC array).
+     - bench runs ``workload`` and ``traffic`` at 24, 32 and 40 lanes, whose
+       records must equal the model's; no directed case of this schedule
+   * - MR-2
+     - The crop job's last tap issues in cycle 0 and the window job's in
+       cycle 1. Each job then has the other's group between its last tap and
+       its move, so neither starts early and nothing issues in cycles 2 to 5,
+       although both banks are empty. At 40 lanes a stage-one head group
+       also waits about 19 cycles for the previous group's threshold. The
+       Cycle budget said that a change of group costs no cycle while a bank
+       is free.
+     - minor
+     - The Cycle budget states the conditions and names both waits among
+       those that the remainder covers. The looser start condition that the
+       case allows is not built, since the measured rates are within their
+       budgets.
+     - bench run ``workload`` at 24, 32 and 40 lanes (rates against their
+       budgets)
+   * - MR-3
+     - The parameter read's rule, "past edge 2", read one cycle early puts
+       P0's load at edge 5, before the move at edge 6. The last group of
+       stage-one conv2 pass 0 would then leave with pass 1's scales.
+     - minor
+     - The rule is stated in edges: the read's edge 0 is no earlier than edge
+       3 of the last tap, and the move takes the register's value from before
+       its edge.
+     - RTL assertion that a parameter read issues only when its job's
+       context allows it; bench run ``workload``. No assertion on the
+       register's load itself.
+   * - MR-4
+     - "On the cycle after its last tap" can be built as that cycle only,
+       which under alternation almost never applies. "Waits until the move"
+       does not say whether the first tap may issue at the move's edge. The
+       time a group of fewer than ``P`` positions holds its bank is not
+       given.
+     - minor
+     - The Specification gives the window from edge 1 until the move, the
+       first tap in the cycle after the move otherwise, and ``2n`` cycles for
+       a group of ``n`` positions.
+     - RTL assertions on the first tap, parameter and last tap conditions

@@ -271,40 +271,45 @@ nor the tile size limits the rate.
 Mutation results
 ================
 
-The sign-off mutant check leaves three survivors in its default draw, all in
-control logic. None of them changes a record, a register value or a
+The sign-off mutant check leaves three survivors in its default draw, two of
+them in control logic. None of them changes a record, a register value or a
 response, and none can be told from the design at the ports and registers
-above, so no bench run answers them. Mutant 28 survived in release 1.0 and
-is listed below with its reason. Since the SRAM clock gates, the chip enable
-that it holds high also opens the SRAM's clock gate, and sign-off sets it
-aside as a change of an SRAM's pins while idle.
+above, so no bench run answers them. Sign-off sets aside two more (17 and 28)
+as changes of an SRAM's pins while idle, of reads that are not used, or of
+scan mode.
 
 ======  ==================================  ==================================================
 mutant  change                              reason it cannot be seen
 ======  ==================================  ==================================================
-28      chip enable of the stage-two        The SRAM also reads while idle. The word register
-        weight SRAM (``u_weight_store``     takes this SRAM's output only in the cycle after a
-        ``.u_ram1``) held high              stage-two weight read, which enables the SRAM
-                                            anyway, so the extra reads are never used. Writes
-                                            are unchanged.
-98      the NMS search issues four more     An own entry compares the arriving box with
+3       the crop job's context counted as   The crop job's full and busy flags then clear in
+        moved whenever the window job's     the cycle after they are set, also when no bank is
+        context is not full                 free. Sums are lost only if the crop job's context
+        (``u_mac_array.moved``)             is full while both result banks are full. Groups
+                                            have at least nine taps, a job starts its next
+                                            group early only while the next bank is empty, a
+                                            bank drains in at most ten cycles, and nothing
+                                            holds the requantizer's output, so a third group
+                                            never ends while two banks wait. Only the cycle on
+                                            which a job may start its next group changes (at
+                                            40 lanes the workload's crop takes 808.02 cycles
+                                            instead of 808.14). This is reasoned, not proved,
+                                            and the 40-lane runs ``workload``, ``traffic`` and
+                                            ``edges`` also pass with the mutant.
+99      the NMS search issues four more     An own entry compares the arriving box with
         own entries after every slot        itself and is left out of the result, so only the
         (``u_nms.issue_own``)               length of a pass changes. A search takes about 650
                                             cycles instead of 140, and a box that also clears
-                                            slots about 1,300 instead of 280. That is still
-                                            less than the 1,327 cycles of a crop at 24 lanes,
-                                            so the crop rate and every record stay the same.
-                                            Only the frame-end record can leave about 500
+                                            slots about 1,300 instead of 280, more than the
+                                            1,066 issue cycles of a crop at 24 lanes. A later
+                                            stage-two result may then wait for the search,
+                                            which delays the crop job but changes no record,
+                                            and the bench's crop rate stays within its
+                                            budget. The frame-end record can leave about 500
                                             cycles later for each pass after the last crop,
                                             and this document sets no bound on that delay.
-102     window reads of the tile SRAMs      A window fetch in flight when the core reset takes
+103     window reads of the tile SRAMs      A window fetch in flight when the core reset takes
         enabled during the core reset       effect reads a tile SRAM once more. A read leaves
         (``u_tile_store.window_hit``)       the SRAM unchanged, it is not marked valid during
                                             the reset, and every later read replaces the SRAM
                                             output before that output is used.
-105     the crop job's high bias register   The register also takes the scale and low-bias
-        loaded with every parameter word    words of a channel pass. The high-bias word always
-        of its job (``u_mac_array``         comes last of the three, and the parameters are
-        ``.g_job[1]``)                      used only after it, when the group's sums move to
-                                            the requantizer.
 ======  ==================================  ==================================================

@@ -53,7 +53,7 @@ module                    function
 ``fdp_crop``              bilinear 24x24 crop of a candidate box into the feature store
 ``fdp_weight_store``      two 256x128 SRAMs, word register, broadcast
 ``fdp_mac_array``         ``LANES`` instances of ``fdp_lane`` and their control pipeline
-``fdp_lane``              int8 multiply, two 24-bit accumulator contexts, result register
+``fdp_lane``              int8 multiply, two 24-bit accumulator contexts, two result banks
 ``fdp_requant``           result drain, bias add and four ``fdp_requant_lane`` instances
 ``fdp_requant_lane``      scale, round, ReLU and saturation of one drained lane
 ``fdp_feature_store``     64x256 SRAM, port arbiter, operand windows and write combining
@@ -325,15 +325,30 @@ edge   event
 
 Each lane has one accumulator for the window job and one for the crop job, so
 the sequencer can switch jobs on any cycle. A context whose last tap has been
-added is full. Its sums move to the lanes' result registers at the first edge at
-which the result registers are empty, and the job issues the first tap of its
-next group only after that move. The requantizer drains the result registers
-four lanes a cycle, so sums of two groups never meet in them.
+added is full. Its sums move to one of two result banks at the first edge at
+which that bank is empty, and the job's group and parameter registers move with
+them. The banks are filled and drained in turn, so full contexts move in the
+order of their last taps unless the window job's context and the crop job's are
+full at once, when the window job's moves first. The requantizer drains a bank
+four lanes a cycle, so a group of ``n`` positions holds it for ``2n`` cycles.
+Each set of four drained lanes takes its job, tag, position, bias, scale, shift
+and ReLU with it through the requantizer's four stages, so a bank can be filled
+again while its last lanes are still in them.
+
+Let the last tap of a job's group issue at edge 0. From edge 1 until the group
+moves, the job may issue the first tap of its next group if the next bank to be
+filled is empty and the other job has no group between its last tap and its
+move. The old sums then move at edge 6, which is no later than the edge at which
+the new first tap reaches the accumulator. Without those conditions the first
+tap issues in the cycle after the move. A parameter read has the same
+conditions, and its edge 0 is no earlier than edge 3 of the last tap, so the
+parameter register loads no earlier than the move, which takes the register's
+value from before that edge. A last tap issues only after the previous group's
+move, because it loads the job's group registers.
 
 Parameter words are read like taps into the job's parameter register (eight
-channels of bias and scale). When sums move to the result registers, the job's
-parameters and layer move with them, so the job can load the next pass's
-parameters at once.
+channels of bias and scale), so a job can read the next pass's parameters while
+the sums of the previous pass are still in its context.
 
 Lane mapping and schedule
 -------------------------
@@ -364,8 +379,15 @@ Cycle budget
 Counting taps and the three parameter reads of each pass, at 32 lanes a tile
 takes 2 x 67 + 14 x 716 = 10,158 issue cycles of the window job, 51.8 a window
 position, against a budget of 64. A crop takes 147 + 262 + 262 + 67 = 738 issue
-cycles against a budget of 1,024. The remainder covers the waits at layer
-boundaries (about 15 cycles each) and the pipeline fill.
+cycles against a budget of 1,024. A change of group costs no cycle while the
+next result bank is empty and the other job has no group between its last tap
+and its move, and a pass's parameter reads then wait two cycles after its last
+tap. The remainder covers group changes that miss those conditions (two jobs
+whose last taps are a cycle apart wait for both moves), the waits at layer
+boundaries, where a layer waits for the previous layer's output to be written,
+the stage-one head groups that wait for the previous group's threshold to free
+queue slots, the operand fetches of the three-tap segments of stage-two conv1,
+and the pipeline fill.
 
 =======  ===  ===============  ==============  ===============  ==============
 LANES    P    window, cycles   window budget   crop, cycles     crop budget
@@ -375,22 +397,17 @@ LANES    P    window, cycles   window budget   crop, cycles     crop budget
 40       5    40.4             51.2            738              819
 =======  ===  ===============  ==============  ===============  ==============
 
-At 40 lanes a crop leaves about 81 cycles for five layer boundaries and the
-fill, so 40 lanes is the tightest of the three.
-
-The bench's workload run measures the rates below. Each change of group
-costs six cycles in which the job does not issue (five while the last tap
-passes through the pipeline, one for the move to the result registers), so
-a crop's 29 groups at 32 and 40 lanes cost about 174 cycles beyond its issue
-cycles, which the budget does not count. At 40 lanes the crop therefore
-misses its budget, and the window position is within it by 0.03 cycles.
+At 40 lanes a crop has as many issue cycles as at 32, since five positions do
+not divide rows of 8, 4 and 2, so 40 lanes is the tightest of the three. The
+bench's workload run, in which every window position passes and gives a crop,
+measures the rates below (commit 8b5cf75).
 
 =======  ===============  ==============  ===============  ==============
 LANES    window, cycles   window budget   crop, cycles     crop budget
 =======  ===============  ==============  ===============  ==============
-24       78.14            85.3            1,327.5          1,365
-32       62.18            64              935.0            1,024
-40       51.17            51.2            923.9            819
+24       70.27            85.3            1,137.71         1,365
+32       56.78            64              812.45           1,024
+40       47.54            51.2            808.14           819
 =======  ===============  ==============  ===============  ==============
 
 Lane count and size
@@ -418,8 +435,9 @@ requantizer. Each cycle the sequencer chooses a job:
 * ``n >= 8`` (the high-water mark): the crop job.
 * otherwise the two jobs alternate.
 
-A job that cannot issue this cycle (its operands are not ready, its context is
-full, or it waits at a layer boundary) gives the cycle to the other. The count,
+A job that cannot issue this cycle (its operands are not ready, its context
+cannot take the operation yet, or it waits at a layer boundary) gives the cycle
+to the other. The count,
 the choice and the count update are one single-cycle loop.
 
 A stage-one head group scores ``P`` windows at once. Before it issues the
