@@ -424,9 +424,12 @@ item                   release 1.1                     release 1.2
 =====================  ==============================  ===============================================
 ``ERROR`` (0x00C)      bits 2 to 0                     bit 3 added, ``capacity``, W1C, cleared by the
                                                        core reset, raises ``IRQ_STATUS[1]``
-scan flops             13,862 on 16 chains             13,860 on 16 chains; chain 8, with 909 flops,
+scan flops             13,862 on 16 chains             14,780 on 16 chains; chain 6, with 969 flops,
                                                        holds ``ERROR[3]``
 spare cells            525 free                        525 free
+rates at 24 lanes      78.14 cycles a window           70.27 and 1,137.71 cycles (bench ``workload``),
+                       position, 1,327.5 a crop        since a job starts its next group while the
+                                                       previous group's sums drain
 masks                  all                             all
 =====================  ==============================  ===============================================
 
@@ -466,48 +469,48 @@ cell            cells   used  left
 ==============  ======  ====  ====
 
 The group table is the output of ``make spare-list`` on release 1.2's
-placed database (r19). Coordinates are the centre and the bounding box of
+placed database (r21). Coordinates are the centre and the bounding box of
 each group, from the die's lower-left corner. The nearest unit is the unit
 of the closest logic cell.
 
 ==========  ========  ========  ==============================  ======================
 group       x (um)    y (um)    bounding box (um)               nearest unit
 ==========  ========  ========  ==============================  ======================
-spare_0_0      21.79     18.63   19.66  18.36 to  23.92  18.90  ``u_pix_in``
-spare_0_1      56.73     18.63   54.59  17.82 to  58.86  19.44  ``u_mac_array``
-spare_0_2      91.69     18.77   89.96  18.09 to  93.42  19.44  ``u_mac_array``
-spare_0_3     126.52     18.50  124.25  17.82 to 128.79  19.17  ``u_mac_array``
-spare_0_4     161.35     18.63  159.35  18.09 to 163.35  19.17  ``u_mac_array``
-spare_0_5     196.45     18.63  194.51  18.36 to 198.40  18.90  ``u_mac_array``
-spare_0_6     231.28     18.50  229.34  17.82 to 233.23  19.17  ``u_nms``
-spare_1_0      21.98     50.76   20.03  50.22 to  23.92  51.30  ``u_resample``
-spare_1_1      56.67     50.90   54.54  50.49 to  58.81  51.30  ``u_resample``
-spare_1_2      91.83     50.62   89.69  49.95 to  93.96  51.30  ``u_mac_array``
-spare_1_3     126.31     50.76  124.58  49.95 to 128.03  51.57  ``u_mac_array``
-spare_1_4     161.46     50.76  159.41  50.22 to 163.51  51.30  ``u_mac_array``
-spare_1_5     196.26     50.76  194.18  50.22 to 198.34  51.30  ``u_mac_array``
-spare_1_6     231.39     50.62  229.39  49.95 to 233.39  51.30  ``u_nms``
-spare_2_0      16.31     83.03   14.74  82.35 to  17.87  83.70  ``u_pix_in``
-spare_2_1      53.76     83.30   52.92  81.81 to  54.59  84.78  ``u_resample``
-spare_2_2      91.72     82.89   89.69  82.08 to  93.74  83.70  ``u_mac_array``
-spare_2_3     123.66     83.16  122.90  82.08 to 124.42  84.24  ``u_weight_store``
-spare_2_4     166.51     82.89  164.38  82.08 to 168.64  83.70  ``u_window``
-spare_2_5     196.64     83.03  194.62  82.35 to 198.67  83.70  ``u_feature_store``
-spare_2_6     225.67     83.03  223.83  82.08 to 227.50  83.97  ``u_feature_store``
-spare_3_0      16.12    115.69   14.36 115.02 to  17.87 116.37  ``u_resample``
-spare_3_1      53.78    115.56   52.97 114.21 to  54.59 116.91  ``u_tile_store``
-spare_3_2      91.64    115.69   89.53 115.29 to  93.74 116.10  ``u_crop``
-spare_3_3     123.01    115.56  121.99 114.21 to 124.04 116.91  ``u_mac_array``
-spare_3_4     166.54    115.69  164.43 114.75 to 168.64 116.64  ``u_window``
-spare_3_5     196.43    115.56  194.35 114.75 to 198.50 116.37  ``u_feature_store``
-spare_3_6     209.12    115.69  207.25 114.75 to 210.98 116.64  ``u_feature_store``
-spare_4_0      21.84    147.69   19.76 147.42 to  23.92 147.96  ``u_resample``
-spare_4_1      56.89    147.69   55.03 147.15 to  58.75 148.23  ``u_resample``
-spare_4_2      91.72    147.69   89.69 146.88 to  93.74 148.50  ``u_crop``
-spare_4_3     126.55    147.82  124.42 147.15 to 128.68 148.50  ``u_crop``
-spare_4_4     161.27    147.82  158.98 146.88 to 163.57 148.77  ``u_sequencer``
-spare_4_5     196.29    147.69  194.45 147.15 to 198.13 148.23  ``u_box``
-spare_4_6     231.31    147.96  229.23 147.15 to 233.39 148.77  ``u_box``
+spare_0_0      21.68     18.77   19.76  18.36 to  23.60  19.17  ``u_pix_in``
+spare_0_1      56.89     18.50   54.97  17.82 to  58.81  19.17  ``u_mac_array``
+spare_0_2      91.48     18.63   89.59  18.09 to  93.37  19.17  ``u_mac_array``
+spare_0_3     126.68     18.50  124.69  17.82 to 128.68  19.17  ``u_mac_array``
+spare_0_4     161.59     18.36  159.62  17.55 to 163.57  19.17  ``u_mac_array``
+spare_0_5     196.56     18.50  194.72  17.55 to 198.40  19.44  ``u_mac_array``
+spare_0_6     231.50     18.63  229.55  17.82 to 233.44  19.44  ``u_nms``
+spare_1_0      21.95     50.76   19.98  50.22 to  23.92  51.30  ``u_resample``
+spare_1_1      56.97     51.03   54.92  50.22 to  59.02  51.84  ``u_resample``
+spare_1_2      91.56     50.62   89.42  49.95 to  93.69  51.30  ``u_mac_array``
+spare_1_3     126.66     50.49  124.79  49.68 to 128.52  51.30  ``u_mac_array``
+spare_1_4     161.62     50.76  159.73  50.22 to 163.51  51.30  ``u_mac_array``
+spare_1_5     196.67     50.62  194.78  49.95 to 198.56  51.30  ``u_mac_array``
+spare_1_6     230.93     50.76  229.23  50.22 to 232.63  51.30  ``u_nms``
+spare_2_0      16.15     83.30   14.42  82.62 to  17.87  83.97  ``u_pix_in``
+spare_2_1      53.95     83.16   53.30  81.81 to  54.59  84.51  ``u_resample``
+spare_2_2      91.72     83.16   89.69  82.62 to  93.74  83.70  ``u_mac_array``
+spare_2_3     123.44     83.16  122.47  82.08 to 124.42  84.24  ``u_weight_store``
+spare_2_4     166.21     83.16  164.27  82.35 to 168.16  83.97  ``u_window``
+spare_2_5     196.69     83.03  194.89  82.35 to 198.50  83.70  ``u_feature_store``
+spare_2_6     225.61     83.03  223.72  82.08 to 227.50  83.97  ``u_feature_store``
+spare_3_0      16.09    115.56   14.31 114.75 to  17.87 116.37  ``u_resample``
+spare_3_1      53.51    115.56   52.65 114.21 to  54.38 116.91  ``u_tile_store``
+spare_3_2      91.53    115.56   89.48 115.02 to  93.58 116.10  ``u_crop``
+spare_3_3     123.66    115.42  122.90 114.21 to 124.42 116.64  ``u_core_regs``
+spare_3_4     166.00    115.69  164.43 115.02 to 167.56 116.37  ``u_feature_store``
+spare_3_5     196.61    115.42  194.72 114.75 to 198.50 116.10  ``u_feature_store``
+spare_3_6     209.22    115.56  207.47 115.02 to 210.98 116.10  ``u_feature_store``
+spare_4_0      21.76    147.82   20.36 147.15 to  23.17 148.50  ``u_resample``
+spare_4_1      56.75    147.82   54.65 147.42 to  58.86 148.23  ``u_resample``
+spare_4_2      91.42    147.69   90.07 147.15 to  92.77 148.23  ``u_crop``
+spare_4_3     126.77    147.69  124.85 147.15 to 128.68 148.23  ``u_sequencer``
+spare_4_4     161.57    147.69  159.57 147.42 to 163.57 147.96  ``u_window``
+spare_4_5     196.21    147.96  194.40 147.15 to 198.02 148.77  ``u_mac_array``
+spare_4_6     231.20    147.69  229.12 147.42 to 233.28 147.96  ``u_box``
 ==========  ========  ========  ==============================  ======================
 
 Hand-off views
