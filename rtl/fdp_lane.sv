@@ -28,7 +28,7 @@ module fdp_lane
   logic signed [MAC_ACC_BITS-1:0] acc_sum;
   logic window_clk;
   logic crop_clk;
-  logic signed [MAC_ACC_BITS-1:0] bank_result [2];
+  logic signed [MAC_ACC_BITS-1:0] bank_result [RESULT_BANKS];
 
   // operands and product
   always_ff @(posedge clk) begin
@@ -68,7 +68,7 @@ module fdp_lane
   end
 
   // result banks
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+  for (genvar bank = 0; bank < RESULT_BANKS; bank++) begin : g_bank
     logic bank_clk;
     logic signed [MAC_ACC_BITS-1:0] sums;
 

@@ -66,7 +66,7 @@ module fdp_mac_array
   logic [1:0] moved;
   logic move;
   logic move_job;
-  logic [1:0] bank_full;
+  logic [RESULT_BANKS-1:0] bank_full;
   logic write_bank;
   logic read_bank;
   logic result_full;
@@ -79,13 +79,13 @@ module fdp_mac_array
   logic [SCALE_BITS-1:0] job_scale [2];
   logic [BIAS_BITS-1:0] job_bias [2];
 
-  logic [2:0] bank_npos [2];
-  logic [4:0] bank_shift [2];
-  logic bank_relu [2];
-  logic [MAC_TAG_BITS-1:0] bank_tag [2];
-  logic bank_job [2];
-  logic [SCALE_BITS-1:0] bank_scale [2];
-  logic [BIAS_BITS-1:0] bank_bias [2];
+  logic [2:0] bank_npos [RESULT_BANKS];
+  logic [4:0] bank_shift [RESULT_BANKS];
+  logic bank_relu [RESULT_BANKS];
+  logic [MAC_TAG_BITS-1:0] bank_tag [RESULT_BANKS];
+  logic bank_job [RESULT_BANKS];
+  logic [SCALE_BITS-1:0] bank_scale [RESULT_BANKS];
+  logic [BIAS_BITS-1:0] bank_bias [RESULT_BANKS];
 
   logic [7:0] channel_weight [MAC_CHANNELS];
   logic [LANES*MAC_ACC_BITS-1:0] lane_result;
@@ -146,7 +146,7 @@ module fdp_mac_array
   assign param_open[0] = ctx_free[0] || ctx_open[0] && !issued_last[0] && !(stage1_tap && stage1_last && !stage1_job);
   assign param_open[1] = ctx_free[1] || ctx_open[1] && !issued_last[1] && !(stage1_tap && stage1_last && stage1_job);
 
-  // two result banks, filled and drained in turn, window job first when both contexts are full
+  // result banks, filled and drained in turn, window job first when both contexts are full
   assign move = !bank_full[write_bank] && full != 2'b00;
   assign move_job = !full[0];
   assign moved[0] = move && !move_job;
@@ -156,24 +156,16 @@ module fdp_mac_array
     if (rst) begin
       busy <= 2'b00;
       full <= 2'b00;
-      bank_full <= 2'b00;
-      write_bank <= 1'b0;
-      read_bank <= 1'b0;
+      bank_full <= '0;
     end else begin
       busy <= busy & ~moved | issued_last;
       full <= full & ~moved | finished;
-      for (int bank = 0; bank < 2; bank++) begin
+      for (int bank = 0; bank < RESULT_BANKS; bank++) begin
         if (move && write_bank == bank[0]) begin
           bank_full[bank] <= 1'b1;
         end else if (result_release && read_bank == bank[0]) begin
           bank_full[bank] <= 1'b0;
         end
-      end
-      if (move) begin
-        write_bank <= !write_bank;
-      end
-      if (result_release) begin
-        read_bank <= !read_bank;
       end
     end
   end
@@ -272,8 +264,27 @@ module fdp_mac_array
   assert property (@(posedge clk) disable iff (rst)
     !(issued_last != 2'b00 && (issue_npos == 3'd0 || 32'(issue_npos) > POSITIONS)));
 
+  if (RESULT_BANKS == 2) begin : g_bank_pointers
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_bank <= 1'b0;
+        read_bank <= 1'b0;
+      end else begin
+        if (move) begin
+          write_bank <= !write_bank;
+        end
+        if (result_release) begin
+          read_bank <= !read_bank;
+        end
+      end
+    end
+  end else begin : g_one_bank
+    assign write_bank = 1'b0;
+    assign read_bank = 1'b0;
+  end
+
   // group registers of each result bank, loaded with the sums
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+  for (genvar bank = 0; bank < RESULT_BANKS; bank++) begin : g_bank
     logic bank_clk;
     logic [2:0] npos;
     logic [4:0] shift;

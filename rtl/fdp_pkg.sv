@@ -18,6 +18,10 @@ package fdp_pkg;
   localparam int REQUANT_TRANSFERS = 2 * POSITIONS;
   localparam int REQUANT_TRANSFER_BITS = 4;
 
+  // A bank holds a group's sums for 2 x POSITIONS cycles. The shortest group issues in nine, so
+  // a second bank is needed only at 40 lanes.
+  localparam int RESULT_BANKS = 2 * POSITIONS > 9 ? 2 : 1;
+
   // control unit: sequencer, windows, feature store, box
 
   typedef struct packed {
