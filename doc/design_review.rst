@@ -339,8 +339,8 @@ Group overlap review
 ====================
 
 The change that lets a job start its next group while the previous group's
-sums drain, with two result banks in place of one (Specification, MAC array and
-Cycle budget), was reviewed against the requirements and the changed
+sums drain, with two result banks in place of one at 40 lanes (Specification,
+MAC array and Cycle budget), was reviewed against the requirements and the changed
 Specification only, in the same way. The cases worked through without a fault
 were sums overwritten by an early first tap (the move falls on the edge at
 which the first tap reaches the accumulator), both banks full, a stalled

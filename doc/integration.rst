@@ -427,7 +427,7 @@ item                   release 1.1                     release 1.2
 scan flops             13,862 on 16 chains             14,780 on 16 chains; chain 6, with 969 flops,
                                                        holds ``ERROR[3]``
 spare cells            525 free                        525 free
-rates at 24 lanes      78.14 cycles a window           70.27 and 1,137.71 cycles (bench ``workload``),
+rates at 24 lanes      78.14 cycles a window           70.27 and 1,145.68 cycles (bench ``workload``),
                        position, 1,327.5 a crop        since a job starts its next group while the
                                                        previous group's sums drain
 masks                  all                             all

@@ -53,7 +53,7 @@ module                    function
 ``fdp_crop``              bilinear 24x24 crop of a candidate box into the feature store
 ``fdp_weight_store``      two 256x128 SRAMs, word register, broadcast
 ``fdp_mac_array``         ``LANES`` instances of ``fdp_lane`` and their control pipeline
-``fdp_lane``              int8 multiply, two 24-bit accumulator contexts, two result banks
+``fdp_lane``              int8 multiply, two 24-bit accumulator contexts, result banks
 ``fdp_requant``           result drain, bias add and four ``fdp_requant_lane`` instances
 ``fdp_requant_lane``      scale, round, ReLU and saturation of one drained lane
 ``fdp_feature_store``     64x256 SRAM, port arbiter, operand windows and write combining
@@ -325,12 +325,14 @@ edge   event
 
 Each lane has one accumulator for the window job and one for the crop job, so
 the sequencer can switch jobs on any cycle. A context whose last tap has been
-added is full. Its sums move to one of two result banks at the first edge at
-which that bank is empty, and the job's group and parameter registers move with
-them. The banks are filled and drained in turn, so full contexts move in the
-order of their last taps unless the window job's context and the crop job's are
-full at once, when the window job's moves first. The requantizer drains a bank
-four lanes a cycle, so a group of ``n`` positions holds it for ``2n`` cycles.
+added is full. Its sums move to a result bank at the first edge at which that
+bank is empty, and the job's group and parameter registers move with them. The
+requantizer drains a bank four lanes a cycle, so a group of ``n`` positions
+holds it for ``2n`` cycles. The shortest group (stage-two conv1) issues in nine
+cycles, so at 24 and 32 lanes one bank suffices, and at 40 lanes
+(``RESULT_BANKS`` = 2) two banks are filled and drained in turn. Full contexts
+move in the order of their last taps unless the window job's context and the
+crop job's are full at once, when the window job's moves first.
 Each set of four drained lanes takes its job, tag, position, bias, scale, shift
 and ReLU with it through the requantizer's four stages, so a bank can be filled
 again while its last lanes are still in them.
@@ -400,13 +402,13 @@ LANES    P    window, cycles   window budget   crop, cycles     crop budget
 At 40 lanes a crop has as many issue cycles as at 32, since five positions do
 not divide rows of 8, 4 and 2, so 40 lanes is the tightest of the three. The
 bench's workload run, in which every window position passes and gives a crop,
-measures the rates below (commit 8b5cf75).
+measures the rates below (commit a81a35d).
 
 =======  ===============  ==============  ===============  ==============
 LANES    window, cycles   window budget   crop, cycles     crop budget
 =======  ===============  ==============  ===============  ==============
-24       70.27            85.3            1,137.71         1,365
-32       56.78            64              812.45           1,024
+24       70.27            85.3            1,145.68         1,365
+32       56.78            64              838.06           1,024
 40       47.54            51.2            808.14           819
 =======  ===============  ==============  ===============  ==============
 

@@ -25,7 +25,11 @@ gives the figures of its sign-off run on the ECO's database. r17 is release
 release 1.1's with the patch in ``eco/`` (3d1e8e0+), and its DRC count is
 the two corner spacings of the routing check and the deck's marker at one
 of them. r18 is the same ECO with its routing in passes, with the figures
-of its second ``fdp_meco`` sign-off run.
+of its second ``fdp_meco`` sign-off run. r19 is release 1.2's first new
+layout, with the setup and hold that its post-route ECO read and reached on
+extracted wires, and r19b the same layout rebuilt from global routing with
+clock nets on M6 and M7. r20 and r21 are ``make signoff`` runs from clean
+checkouts, with the figures of their sign-off runs on the ECO's database.
 
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
 run    RTL commit  stage         WNS (ps)         TNS (ps)  hold     overflow    DRC    area (um2, std cells / util)   record
@@ -49,4 +53,8 @@ r15    3d1e8e0     sign-off      -18.1            -30.4     +5.9     0 (grt)    
 r16    3d1e8e0     sign-off      +29.3            0         +5.2     0 (grt)     0      14,547 / 56.3%                 r16_release_1_1.rst
 r17    3d1e8e0+    ECO sign-off  +28.9            0         +5.2     0 (grt)     3      14,547 / 56.3%                 r17_release_1_2_trial.rst
 r18    3d1e8e0+    ECO sign-off  +28.9            0         +5.2     0 (grt)     0      14,547 / 56.3%                 r18_meco_routing.rst
+r19    4be7c98     ECO           +22.7 (eco)      0         +5.2     0 (grt)     0      n/a                            r19_release_1_2_layout.rst
+r19b   4be7c98     ECO           +14.8 (eco)      0         +5.8     0 (grt)     0      n/a                            r19_release_1_2_layout.rst
+r20    4be7c98     sign-off      +18.6            0         +0.5     0 (grt)     0      14,490 / 56.2%                 r19_release_1_2_layout.rst
+r21    8b5cf75     sign-off      +35.2            0         +4.4     0 (grt)     0      15,095 / 57.7%                 r21_release_1_2_candidate.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
