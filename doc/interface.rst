@@ -271,30 +271,16 @@ nor the tile size limits the rate.
 Mutation results
 ================
 
-The sign-off mutant check leaves three survivors in its default draw, two of
-them in control logic. None of them changes a record, a register value or a
+The sign-off mutant check leaves three survivors in its default draw, all in
+control logic. None of them changes a record, a register value or a
 response, and none can be told from the design at the ports and registers
-above, so no bench run answers them. Sign-off sets aside two more (17 and 28)
+above, so no bench run answers them. Sign-off sets aside two more (18 and 28)
 as changes of an SRAM's pins while idle, of reads that are not used, or of
 scan mode.
 
 ======  ==================================  ==================================================
 mutant  change                              reason it cannot be seen
 ======  ==================================  ==================================================
-3       the crop job's context counted as   The crop job's full and busy flags then clear in
-        moved whenever the window job's     the cycle after they are set, also when no bank is
-        context is not full                 free. Sums are lost only if the crop job's context
-        (``u_mac_array.moved``)             is full while both result banks are full. Groups
-                                            have at least nine taps, a job starts its next
-                                            group early only while the next bank is empty, a
-                                            bank drains in at most ten cycles, and nothing
-                                            holds the requantizer's output, so a third group
-                                            never ends while two banks wait. Only the cycle on
-                                            which a job may start its next group changes (at
-                                            40 lanes the workload's crop takes 808.02 cycles
-                                            instead of 808.14). This is reasoned, not proved,
-                                            and the 40-lane runs ``workload``, ``traffic`` and
-                                            ``edges`` also pass with the mutant.
 99      the NMS search issues four more     An own entry compares the arriving box with
         own entries after every slot        itself and is left out of the result, so only the
         (``u_nms.issue_own``)               length of a pass changes. A search takes about 650
@@ -312,4 +298,10 @@ mutant  change                              reason it cannot be seen
         (``u_tile_store.window_hit``)       the SRAM unchanged, it is not marked valid during
                                             the reset, and every later read replaces the SRAM
                                             output before that output is used.
+106     the crop job's high bias register   The register also takes the scale and low-bias
+        loaded with every parameter word    words of a channel pass. The high-bias word always
+        of its job (``u_mac_array``         comes last of the three, the first of them loads
+        ``.g_job[1]``)                      no earlier than the edge at which the previous
+                                            group's sums move, and the next move comes after
+                                            the third.
 ======  ==================================  ==================================================

@@ -63,6 +63,16 @@ Project steps
    PASS  vt_mix                 SLVT 16.76% (at most 25%), LVT 16.24%, RVT 66.99% (at least 35%) of 105430 standard cells in 6_final.odb by instance count (taps, fill, decap and macros left out)
    PASS  power_target           power_mw 53.14 mW against 65.0 mW, from build/signoff/fdp_vt/report.json
 
+The mutant check passed with survivors 3, 99 and 103. Survivor 3
+(``move`` stuck at 1 in ``moved[1]`` of the MAC array) clears the crop
+job's full and busy flags without a move whenever the window job's context
+is not full. It loses sums only if the crop job's context is full while both
+result banks are full, which, by reasoning and not by proof, groups of at
+least nine taps and a requantizer output that nothing holds never allow. It
+also survived the 40-lane ``workload``, ``traffic`` and ``edges`` runs (crop
+808.02 cycles instead of 808.14). At commit a81a35d the draw changes, and
+its survivors are 99, 103 and 106, which the Interface document lists.
+
 The clock report, views and read-back, scan flush (14,780 flops on 16
 chains), four-state check, floorplan check, leakage (1.370 mW before the
 Vt step, 1.262 mW after) and power split (26.06 mW at TT before, 25.72 mW

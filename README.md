@@ -165,8 +165,10 @@ Open, or noted and not followed up:
 
 - Release 1.2 is not signed off, and `make release` has not run. The next
   release run, one `make signoff` from a clean checkout of the current
-  commit followed by `make release`, takes about 3 h 45 min and must start
-  at the beginning of a working session.
+  commit followed by `make release`, takes about 4 h (r20's `make signoff`
+  took 2 h 54 min at 14 threads on its own, r21's 3 h 46 min beside other
+  runs, and the release bars repeat the `fdp` sign-off run, about 1 h), so
+  it must start at the beginning of a working session.
 - The utilization at floorplan was 55.54% in r21, against the outline's 53
   to 55% (`signoff/pending`, `utilization`). Commit a81a35d removes the
   second result bank at 24 lanes, the cause, which brings the design back
