@@ -83,7 +83,10 @@ lanes) raised the utilization at floorplan from 54.1% to 55.54%, past the
 outline's 53 to 55%. A bank holds a group's sums for ``2P`` cycles and the
 shortest group issues in nine, so only 40 lanes needs two banks. Commit
 a81a35d builds the second bank only there (24 lanes: 70.27 and 1,145.68
-cycles, against 1,137.71 with two banks). Its layout has not run.
+cycles, against 1,137.71 with two banks). r22 ran only its synthesis and
+floorplan in a clean clone, which the project's utilization script puts at
+54.63% at floorplan (13,876.5 um2 of cells), within the range. Its layout
+has not run.
 
 ========================================  ==============  ==============
 figure                                    r20 (0ef631b)   r21 (b352933)

@@ -29,7 +29,8 @@ failed `rtl` alone, on 44 registers of the unchanged resampler, which
 stands in `signoff/pending` as a fault of the command, and the project's
 utilization script read 55.54% at floorplan against the outline's 53 to
 55%, from the second result bank. Commit a81a35d builds that bank only at
-40 lanes, where it is needed, and its layout has not run. The release 1.2
+40 lanes, where it is needed. Its floorplan gives 54.63% (r22), and its
+layout has not run. The release 1.2
 figures below are r21's, from commit b352933; `make release` has not run.
 Release 1.1 is signed off. Its figures come from run r16 (record in
 `runs/r16_release_1_1.rst`), one `make signoff` from a clean checkout of
@@ -171,8 +172,8 @@ Open, or noted and not followed up:
   it must start at the beginning of a working session.
 - The utilization at floorplan was 55.54% in r21, against the outline's 53
   to 55% (`signoff/pending`, `utilization`). Commit a81a35d removes the
-  second result bank at 24 lanes, the cause, which brings the design back
-  to release 1.1's size plus the small control of the group overlap; that
+  second result bank at 24 lanes, the cause. Its synthesis and floorplan
+  (r22, no further stage) give 54.63% at floorplan, within the range; its
   layout has not run.
 - `signoff`'s `rtl` check fails on 44 registers of the resampler on both
   levels in r21 (`signoff/pending`, as a fault of the command). The
