@@ -30,8 +30,9 @@ stands in `signoff/pending` as a fault of the command, and the project's
 utilization script read 55.54% at floorplan against the outline's 53 to
 55%, from the second result bank. Commit a81a35d builds that bank only at
 40 lanes, where it is needed. Its floorplan gives 54.63% (r22), and its
-layout has not run. The release 1.2
-figures below are r21's, from commit b352933; `make release` has not run.
+layout has not run. The release 1.2 figures below are r21's, from commit
+b352933, and `make release` has not run.
+
 Release 1.1 is signed off. Its figures come from run r16 (record in
 `runs/r16_release_1_1.rst`), one `make signoff` from a clean checkout of
 commit acc7010, whose two sign-off runs ended `SIGNOFF PASS`, and
@@ -67,15 +68,16 @@ with three changes from sign-off's power report and the release 1.0
 hand-off findings (SRAM clock gates, the 42 tied flops removed, clock gates
 on quiet ungated registers).
 
-Release 1.2's RTL is commit 8b5cf75, with the same `LANES` and outline. It
-adds the capacity flag (commit a291406, which applies the release 1.2
-patches of `eco/` to the sources) and four mends, each for a failing bench
-run named in its commit: the pixel port's frame gating (5312623), the
-weight write's acknowledge (4836d03), the segment queue masks at 32 and 40
-lanes (4be7c98), and the MAC array's group overlap with two result banks
-(8b5cf75, the 40-lane crop rate). The testbench and cases are the project's
-own, no longer locked, and gained the runs that fail on the RTL before each
-mend (commit 65c1659).
+Release 1.2's RTL is commit a81a35d (r21 laid out commit 8b5cf75), with
+the same `LANES` and outline. It adds the capacity flag (commit a291406,
+which applies the release 1.2 patches of `eco/` to the sources) and four
+mends, each for a failing bench run named in its commit: the pixel port's
+frame gating (5312623), the weight write's acknowledge (4836d03), the
+segment queue masks at 32 and 40 lanes (4be7c98), and the MAC array's group
+overlap with two result banks (8b5cf75, the 40-lane crop rate). Commit
+a81a35d keeps the second bank at 40 lanes only, for r21's utilization
+report. The testbench and cases are the project's own, no longer locked,
+and gained the runs that fail on the RTL before each mend (commit 65c1659).
 
 ## Targets
 
