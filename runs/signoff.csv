@@ -1,21 +1,21 @@
 name,figure,value
-fdp,bench_crop_cycles,1137.71
+fdp,bench_crop_cycles,1145.68
 fdp,bench_lanes,24
 fdp,bench_window_cycles,70.27
-fdp,cell_area_um2,15095.4
+fdp,cell_area_um2,14665.4
 fdp,core_area_um2,39452.8
-fdp,crop_rate,0.833284
+fdp,crop_rate,0.839121
 fdp,die_area_um2,41224.5
 fdp,excepted_endpoints,0
 fdp,exceptions,4
-fdp,hold_slack_ns,0.004369
+fdp,hold_slack_ns,0.007403
 fdp,period_ns,0.943
-fdp,power_mw,54.2014
-fdp,setup_slack_ns,0.035167
-fdp,synth_cells,100458
-fdp,timed_endpoints,64516
+fdp,power_mw,53.9562
+fdp,setup_slack_ns,0.031998
+fdp,synth_cells,98983
+fdp,timed_endpoints,60746
 fdp,window_rate,0.823477
-fdp,wire_length_um,514904
+fdp,wire_length_um,503543
 fdp_meco,bench_crop_cycles,1327.53
 fdp_meco,bench_lanes,24
 fdp_meco,bench_window_cycles,78.14
@@ -33,20 +33,20 @@ fdp_meco,synth_cells,96916
 fdp_meco,timed_endpoints,60774
 fdp_meco,window_rate,0.915703
 fdp_meco,wire_length_um,501226
-fdp_vt,bench_crop_cycles,1137.71
+fdp_vt,bench_crop_cycles,1145.68
 fdp_vt,bench_lanes,24
 fdp_vt,bench_window_cycles,70.27
-fdp_vt,cell_area_um2,15095.4
+fdp_vt,cell_area_um2,14665.4
 fdp_vt,core_area_um2,39452.8
-fdp_vt,crop_rate,0.833284
+fdp_vt,crop_rate,0.839121
 fdp_vt,die_area_um2,41224.5
 fdp_vt,excepted_endpoints,0
 fdp_vt,exceptions,4
-fdp_vt,hold_slack_ns,0.005684
+fdp_vt,hold_slack_ns,0.008668
 fdp_vt,period_ns,0.943
-fdp_vt,power_mw,53.1396
-fdp_vt,setup_slack_ns,0.035485
-fdp_vt,synth_cells,100458
-fdp_vt,timed_endpoints,64516
+fdp_vt,power_mw,52.7905
+fdp_vt,setup_slack_ns,0.031999
+fdp_vt,synth_cells,98983
+fdp_vt,timed_endpoints,60746
 fdp_vt,window_rate,0.823477
-fdp_vt,wire_length_um,514904
+fdp_vt,wire_length_um,503543
