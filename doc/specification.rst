@@ -422,8 +422,9 @@ placed cells came from per-unit guesses that were far too low for the
 resampler (15,200 cells), the requantizer's four 25x17 multipliers (14,600)
 and the operand windows of the feature store (10,500). ``LANES`` is set to 24,
 the accepted count that comes nearest to that estimate, and the planned size
-is corrected to about 100,000 placed cells at 24 lanes. The placed block has
-98,743 cells, and the outline in the floorplan section follows from the 24-lane
+is corrected to about 100,000 placed cells at 24 lanes. Release 1.2's final
+database holds 103,732 standard cells, taps, fill and decap left out (run
+r23), and the outline in the floorplan section follows from the 24-lane
 synthesis. Nothing is removed from the function to reach a size.
 
 Sequencer

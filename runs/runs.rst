@@ -28,8 +28,9 @@ of them. r18 is the same ECO with its routing in passes, with the figures
 of its second ``fdp_meco`` sign-off run. r19 is release 1.2's first new
 layout, with the setup and hold that its post-route ECO read and reached on
 extracted wires, and r19b the same layout rebuilt from global routing with
-clock nets on M6 and M7. r20 and r21 are ``make signoff`` runs from clean
-checkouts, with the figures of their sign-off runs on the ECO's database.
+clock nets on M6 and M7. r20, r21 and r23 are ``make signoff`` runs from
+clean checkouts, with the figures of their sign-off runs on the ECO's
+database, and r23 is the release run of release 1.2.
 r22 is the synthesis and floorplan alone of the RTL with one result bank at
 24 lanes.
 
@@ -60,4 +61,5 @@ r19b   4be7c98     ECO           +14.8 (eco)      0         +5.8     0 (grt)    
 r20    4be7c98     sign-off      +18.6            0         +0.5     0 (grt)     0      14,490 / 56.2%                 r19_release_1_2_layout.rst
 r21    8b5cf75     sign-off      +35.2            0         +4.4     0 (grt)     0      15,095 / 57.7%                 r21_release_1_2_candidate.rst
 r22    a81a35d     floorplan     n/a              n/a       n/a      n/a         n/a    13,877 / 54.6%                 r21_release_1_2_candidate.rst
+r23    a81a35d     sign-off      +32.0            0         +7.4     0 (grt)     0      14,665 / 56.6%                 r23_release_1_2.rst
 =====  ==========  ============  ===============  ========  =======  ==========  =====  =============================  ==========================
