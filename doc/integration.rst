@@ -5,17 +5,18 @@ Haweswater-FDP integration
 Haweswater-FDP is delivered as one flat ASAP7 hard macro with eight SRAM
 macros inside. It is placed between the ISP, which abuts its west edge, and
 the NoC bridge to its east. The host port, both clocks, the resets and the
-scan ports enter from the north. The design handed off is release 1.1, the
-Vt step database (flow variant ``vt``) of run r16, which is one
-``make signoff`` from a clean checkout of one commit. The figures below come
-from that database or from r16's sign-off of the ECO database before it,
-unless they name another run. The ECO and the Vt step change no macro, pin or
-outline, and every run since r06 placed the macros and pins with the same
-scripts, so the floorplan figures of r06 stand. Both sign-off runs of r16
-(the ECO database and the Vt step database) ended ``SIGNOFF PASS``, every
-project check passed, and ``make release`` ended ``SIGNOFF PASS`` on the
-ECO database. Release 1.0 was the Vt step database of r08, repeated by r09;
-where a figure changed, the tables give both.
+scan ports enter from the north. The design handed off is release 1.2, the
+Vt step database (flow variant ``vt``) of run r23, which is one
+``make signoff`` from a clean checkout of commit 3a40f57 (RTL commit
+a81a35d). The figures below come from that database or from r23's sign-off
+of the ECO database before it, unless they name another run. The ECO and the
+Vt step change no macro, pin or outline, and every run since r06 placed the
+macros and pins with the same scripts, so the floorplan figures of r06 stand.
+Both sign-off runs of r23 (the ECO database and the Vt step database) ended
+``SIGNOFF PASS``, every project check passed, and ``make release`` ended
+``SIGNOFF PASS`` on the ECO database. Release 1.1 was the Vt step database of
+r16, and release 1.0 the Vt step database of r08, repeated by
+r09. Where a table compares releases, it gives the figures of each.
 
 Outline
 =======
@@ -59,9 +60,9 @@ instance                         master            orientation  lower-left corne
 Run r06 leaves one M4 pitch between stacked memories, so the M4 spacing miss
 of r04 between the stacked tile memories is gone. Detailed routing of r06
 ended clean after five passes, and the routing, drc and lvs checks of its
-sign-off pass, as they do in r16. The block holds 102,272 standard cells in
-r16 (taps, fill and decap left out; 103,751 in r08), at a utilization of
-56.33% (56.71% in r08).
+sign-off pass, as they do in r23. The block holds 103,732 standard cells in
+r23 (taps, fill and decap left out; 103,751 in r08), at a utilization of
+56.63% (56.71% in r08).
 
 Pin map
 =======
@@ -171,17 +172,19 @@ port buffers back inside their pins and routed the design again, and the flow
 now places them there after the tree is built. One trunk pin of r06e then saw
 63.7 ps at TT behind a driver that the tree stage had sized on estimated
 wires, so the ECO now gives every clock driver whose loads see more than 50 ps
-at SS on the extracted wires the next stronger buffer. In r16 it strengthened
-three trunk drivers (eight in r08), and every tree pin stays within the
-Specification's 60 ps at TT.
+at SS on the extracted wires the next stronger buffer. In release 1.1 (r16)
+it strengthened three trunk drivers (eight in r08). That count is release
+1.1's and was not measured again for release 1.2. In r23 every tree pin stays
+within the Specification's 60 ps at TT.
 
 =====================================================  ========  ========  ============================
-check (r16 after the Vt step, routed)                  figure    limit     source
+check (r23 after the Vt step, routed)                  figure    limit     source
 =====================================================  ========  ========  ============================
-registers on port paths, from the clock mean           16.1 ps   47.2 ps   sign-off
-slew at the register clock pins, TT                    37.5 ps   60 ps     sign-off
-slew at every tree pin, TT (worst at                   47.3 ps   60 ps     project's clock report
-``clkbuf_leaf_199_clk_core_root/A``)
+registers on port paths, from the clock mean           20.7 ps   47.2 ps   sign-off
+slew at the register clock pins, TT                    36.4 ps   60 ps     sign-off
+slew at every tree pin, TT                             43.3 ps   60 ps     project's clock report,
+                                                                           worst at
+                                                                           ``u_weight_store/u_ram0/u_gate/u_icg/GCLK``
 =====================================================  ========  ========  ============================
 
 In r08 (release 1.0) the same checks gave 13.4 ps, 39.4 ps and 57.1 ps.
@@ -189,7 +192,7 @@ In r08 (release 1.0) the same checks gave 13.4 ps, 39.4 ps and 57.1 ps.
 Insertion delay
 ---------------
 
-The figures below come from the project's clock report on r16's Vt step
+The figures below come from the project's clock report on r23's Vt step
 database with the extracted parasitics of its sign-off run, in the functional mode. Arrivals are
 late arrivals with the 5% derate. The range covers every clock pin of the
 tree, the clock-gate inputs included, while the mean and the skew cover the
@@ -198,21 +201,21 @@ register and SRAM clock pins. At TT only the mean and the skew are given.
 ==========  ======  ====================  ===============  ==========
 clock       corner  insertion delay (ps)  mean (ps)        skew (ps)
 ==========  ======  ====================  ===============  ==========
-clk_core    SS      207.8 to 294.2        259.2            59.7
-clk_ctrl    SS      207.7 to 264.1        258.7            17.0
-clk_core    FF      139.0 to 195.5        170.1            42.8
-clk_ctrl    FF      137.4 to 172.9        166.9            15.8
-clk_core    TT                            200.7            47.6
-clk_ctrl    TT                            198.3            15.4
+clk_core    SS      200.8 to 274.8        251.6            49.4
+clk_ctrl    SS      203.8 to 266.7        258.6            22.9
+clk_core    FF      129.8 to 175.4        161.4            30.8
+clk_ctrl    FF      135.6 to 176.0        168.9            20.4
+clk_core    TT                            192.6            37.4
+clk_ctrl    TT                            199.3            20.8
 ==========  ======  ====================  ===============  ==========
 
-The means differ by 0.5 ps at SS and 3.1 ps at FF, against the
+The means differ by 7.0 ps at SS and 7.6 ps at FF, against the
 Specification's 30 ps. The figures are the same in the ``shift`` mode. The
-skew of ``clk_core`` at SS, 59.7 ps, lies 0.3 ps inside the Specification's
-60 ps: the latest pin is the NMS SRAM's clock behind its clock gate
-(294.2 ps), the eight SRAM clock pins lie between 255.8 and 294.2 ps and
-the registers between 234.5 and 279.7 ps. Release 1.0 (r08) had 41.1 ps,
-with ``clk_core`` from 214.6 to 287.6 ps at SS.
+skew of ``clk_core`` at SS lies 10.6 ps inside the Specification's 60 ps.
+The latest pin is the NMS SRAM's clock behind its clock gate (274.8 ps). The
+eight SRAM clock pins lie between 253.7 and 274.8 ps and the registers
+between 225.4 and 269.8 ps. Release 1.0 (r08) had 41.1 ps, with ``clk_core``
+from 214.6 to 287.6 ps at SS.
 
 For balancing, the top takes the mean as the block's latency behind each
 clock port. The port budgets count from the mean arrival at the registers,
@@ -254,43 +257,49 @@ mean of its clock at every corner (``at_mean_arrival``), so each budget is
 the time that the top may spend between that mean clock arrival and the
 block's pin.
 Registers on port paths must lie within 47.2 ps of that mean (5% of the core
-period), a limit of the Specification, and in r16's sign-off they lie at most
-16.1 ps from it in the functional mode (13.4 ps in r08). The project's constraint files source ``/opt/signoff/sdc.tcl`` of the
+period), a limit of the Specification, and in r23's sign-off they lie at most
+20.7 ps from it in the functional mode (13.4 ps in r08). The project's constraint files source ``/opt/signoff/sdc.tcl`` of the
 installed ``signoff`` command, which defines ``at_mean_arrival``. The SDC
 views are written with those references resolved to register clock pins, so
 a top-level timer reads them without that file.
 
-With these budgets the sign-off of r16's Vt step database gives the worst
-slacks below, on extracted parasitics (release 1.0, r08, in brackets).
+With these budgets the sign-off of r23's Vt step database gives the worst
+slacks below, on extracted parasitics, beside those of the Vt step databases
+of release 1.1 (r16) and release 1.0 (r08). Slacks are in ps.
 
-=====================  ======  ========================
-check                  corner  slack (ps)
-=====================  ======  ========================
-setup, func            SS      +29.3 (+31.5)
-hold, func             FF      +5.2 (+6.3)
-hold, func             SS      +35.2 (+33.7)
-hold, func             TT      +18.8 (+19.5)
-setup, scan shift      SS      +1,498.2 (+1,516.4)
-=====================  ======  ========================
+=====================  ======  ===========  ===========  ===========
+check                  corner  r23 (1.2)    r16 (1.1)    r08 (1.0)
+=====================  ======  ===========  ===========  ===========
+setup, func            SS      +32.0        +29.3        +31.5
+hold, func             FF      +8.7         +5.2         +6.3
+hold, func             SS      +28.2        +35.2        +33.7
+hold, func             TT      +17.5        +18.8        +19.5
+setup, scan shift      SS      +1,482.2     +1,498.2     +1,516.4
+=====================  ======  ===========  ===========  ===========
+
+In r23 the worst hold path at FF ends at a data input of a tile store SRAM
+(``u_tile_store/u_ram0/u_ram/wd_in[51]``), so its slack is an estimate (see
+Estimates).
 
 The port paths' own hold slack at FF, from the project's port script
-(``make measure-ports``) on r16's Vt step database and its sign-off run's FF
-parasitics, in the functional mode, is given below, with release 1.0's
-(r09's Vt step database) in brackets. A top's flat timing read input paths
-4 to 6 ps worse than the block alone, so the input column is the one to
-watch; the post-route ECO repairs hold on port paths with 6 ps more margin
-than on other paths for that reason.
+(``make measure-ports``) on r23's Vt step database and its sign-off run's FF
+parasitics, in the functional mode, is given below. Release 1.1's (r16's Vt
+step database) and release 1.0's (r09's Vt step database) follow in
+brackets, in that order, and the last column names r23's worst input path. A
+top's flat timing read input paths 4 to 6 ps worse than the block alone, so
+the input column is the one to watch; the post-route ECO repairs hold on port
+paths with 6 ps more margin than on other paths for that reason.
 
-==========  ================  ================  ==============================
-ports       input to          register to       worst input path
-            register (ps)     output (ps)
-==========  ================  ================  ==============================
-``pix_*``   +15.7 (+13.1)     +91.0 (+87.1)     ``pix_tdata[51]``
-``cand_*``  +19.9 (+15.5)     +63.3 (+57.1)     ``cand_tready``
-``csr_*``   +14.1 (+8.5)      +57.7 (+63.9)     ``csr_awaddr[4]``
-``scan_*``  +13.3 (+11.0)     +52.5 (+55.5)     ``scan_in[12]``
-resets      +18.3 (+15.7)     n/a               ``rst_core_n``
-==========  ================  ================  ==============================
+==========  ======================  ======================  ==============================
+ports       input to                register to             worst input path
+            register (ps)           output (ps)
+==========  ======================  ======================  ==============================
+``pix_*``   +17.5 (+15.7, +13.1)    +72.2 (+91.0, +87.1)    ``pix_tdata[45]``
+``cand_*``  +16.8 (+19.9, +15.5)    +59.1 (+63.3, +57.1)    ``cand_tready``
+``csr_*``   +10.1 (+14.1, +8.5)     +48.1 (+57.7, +63.9)    ``csr_awaddr[2]``
+``scan_*``  +12.1 (+13.3, +11.0)    +53.0 (+52.5, +55.5)    ``scan_in[0]``
+resets      +24.8 (+18.3, +15.7)    n/a                     ``rst_ctrl_n``
+==========  ======================  ======================  ==============================
 
 Resets
 ======
@@ -366,17 +375,20 @@ top must hold its own drop to the block's M9 pins within the chip's total
 budget less that 2%. The chip's total is set at the top and is not known
 here.
 
-============================================  ===============  ===============  ========================
+============================================  ===============  ===============  ===========================
 grid                                          VDD drop         VSS drop         source
-============================================  ===============  ===============  ========================
+============================================  ===============  ===============  ===========================
+r23, mesh at 10.8 um centred on the core      0.55% (3.5 mV)   0.62% (3.9 mV)   sign-off, at the NMS SRAM
 r16, mesh at 10.8 um centred on the core      0.61% (3.9 mV)   0.71% (4.4 mV)   sign-off, at a trunk buffer
 r08, mesh at 10.8 um centred on the core      1.15% (7.2 mV)   1.29% (8.1 mV)   sign-off, at the NMS SRAM
 r04, grid at 21.6 um above M6                 2.81% (17.7 mV)  not read         sign-off, at the NMS SRAM
-============================================  ===============  ===============  ========================
+============================================  ===============  ===============  ===========================
 
-The r16 and r08 figures are the drops of the block's own grid, from its M9
-pins down, and stay within the 2% that the block takes. In r16 the worst
-drop of both rails lies at ``clkbuf_5_8_0_clk_core_root`` (17.4, 112.9 um). At the 21.6 um pitch of r04 the
+The r23, r16 and r08 figures are the drops of the block's own grid, from its
+M9 pins down, and stay within the 2% that the block takes. In r23 the worst
+drop of both rails lies at the NMS SRAM (``u_nms/u_ram/u_ram``, at x 238.15 um
+and y 85.63 um on VSS or 86.02 um on VDD). These drops rest on the estimated
+SRAM powers above and are estimates. At the 21.6 um pitch of r04 the
 last M8 and M9 straps stopped 20 um short of the east edge (the
 Specification, Power grid).
 
@@ -390,7 +402,7 @@ touches no port, pin, wire, placement or clock tree. Its own sign-off
 configuration holds these frozen, so the outline, pin map and clock figures
 in this document stand after it.
 
-The step ran on r16's ECO database. Its own sign-off run found no change
+The step ran on r23's ECO database. Its own sign-off run found no change
 to ports, pins, pin order, outline, placement, clock tree, logic or any metal
 and via layer, and ended ``SIGNOFF PASS``. The cell shares come from the
 step's own count before it and from the project's Vt script after it, and
@@ -398,34 +410,37 @@ the leakage from the project's leakage script. Cells counted are the
 standard cells without taps, fill and decap. The step stops once SLVT is at
 most 20% and RVT at least 65% (the Specification, Vt step).
 
-=======================================  =================  ==================  ==================
-figure                                   r16, ECO database  r16, after the      r08, after the
-                                                            Vt step (1.1)       Vt step (1.0)
-=======================================  =================  ==================  ==================
-cells counted                            102,272            102,272             103,751
-SLVT share of cells                      27.81%             19.98%              19.09%
-LVT share of cells                       8.55%              12.46%              19.73%
-RVT share of cells                       63.64%             67.55%              61.17%
-leakage at TT                            1.355 mW           1.283 mW            1.304 mW
-leakage at TT, standard cells            0.324 mW           0.252 mW            0.273 mW
-leakage at TT, SRAMs                     1.031 mW           1.031 mW            1.031 mW
-setup at SS, func (sign-off)             +29.3 ps           +29.3 ps            +31.5 ps
-hold at FF, func (sign-off)              +5.2 ps            +5.2 ps             +6.3 ps
-=======================================  =================  ==================  ==================
+=======================================  =================  ==================  =================  ==================  ==================
+figure                                   r23, ECO database  r23, after the      r16, ECO database  r16, after the      r08, after the
+                                                            Vt step (1.2)                          Vt step (1.1)       Vt step (1.0)
+=======================================  =================  ==================  =================  ==================  ==================
+cells counted                            103,732            103,732             102,272            102,272             103,751
+SLVT share of cells                      28.79%             17.71%              27.81%             19.98%              19.09%
+LVT share of cells                       9.03%              16.74%              8.55%              12.46%              19.73%
+RVT share of cells                       62.18%             65.55%              63.64%             67.55%              61.17%
+leakage at TT                            1.3655 mW          1.2629 mW           1.355 mW           1.283 mW            1.304 mW
+leakage at TT, standard cells            0.3343 mW          0.2317 mW           0.324 mW           0.252 mW            0.273 mW
+leakage at TT, SRAMs                     1.0312 mW          1.0312 mW           1.031 mW           1.031 mW            1.031 mW
+setup at SS, func (sign-off)             +32.0 ps           +32.0 ps            +29.3 ps           +29.3 ps            +31.5 ps
+hold at FF, func (sign-off)              +7.4 ps            +8.7 ps (estimate)  +5.2 ps            +5.2 ps             +6.3 ps
+=======================================  =================  ==================  =================  ==================  ==================
 
 Release 1.2
 ===========
 
-Release 1.2 is a new layout with release 1.1's outline, pins and flow, so
-every mask is made again.
+Release 1.2 is a new layout, made and signed off by run r23, with release
+1.1's outline, pins, flow and SRAM places, so every mask is made again.
 
 =====================  ==============================  ===============================================
 item                   release 1.1                     release 1.2
 =====================  ==============================  ===============================================
 ``ERROR`` (0x00C)      bits 2 to 0                     bit 3 added, ``capacity``, W1C, cleared by the
                                                        core reset, raises ``IRQ_STATUS[1]``
-scan flops             13,862 on 16 chains             14,780 on 16 chains; chain 6, with 969 flops,
-                                                       holds ``ERROR[3]``
+scan flops             13,862 on 16 chains             13,860 on 16 chains (chain 0 with 236
+                                                       ``clk_ctrl`` flops, chains 1 to 15 with 908 or
+                                                       909 ``clk_core`` flops), with ``ERROR[3]``
+                                                       (``u_core_regs/error_flags[3]``) on chain 6,
+                                                       which has 908 flops
 spare cells            525 free                        525 free
 rates at 24 lanes      78.14 cycles a window           70.27 and 1,145.68 cycles (bench ``workload``),
                        position, 1,327.5 a crop        since a job starts its next group while the
@@ -469,48 +484,48 @@ cell            cells   used  left
 ==============  ======  ====  ====
 
 The group table is the output of ``make spare-list`` on release 1.2's
-placed database (r21). Coordinates are the centre and the bounding box of
+placed database (r23). Coordinates are the centre and the bounding box of
 each group, from the die's lower-left corner. The nearest unit is the unit
 of the closest logic cell.
 
 ==========  ========  ========  ==============================  ======================
 group       x (um)    y (um)    bounding box (um)               nearest unit
 ==========  ========  ========  ==============================  ======================
-spare_0_0      21.68     18.77   19.76  18.36 to  23.60  19.17  ``u_pix_in``
-spare_0_1      56.89     18.50   54.97  17.82 to  58.81  19.17  ``u_mac_array``
-spare_0_2      91.48     18.63   89.59  18.09 to  93.37  19.17  ``u_mac_array``
-spare_0_3     126.68     18.50  124.69  17.82 to 128.68  19.17  ``u_mac_array``
-spare_0_4     161.59     18.36  159.62  17.55 to 163.57  19.17  ``u_mac_array``
-spare_0_5     196.56     18.50  194.72  17.55 to 198.40  19.44  ``u_mac_array``
-spare_0_6     231.50     18.63  229.55  17.82 to 233.44  19.44  ``u_nms``
-spare_1_0      21.95     50.76   19.98  50.22 to  23.92  51.30  ``u_resample``
-spare_1_1      56.97     51.03   54.92  50.22 to  59.02  51.84  ``u_resample``
-spare_1_2      91.56     50.62   89.42  49.95 to  93.69  51.30  ``u_mac_array``
-spare_1_3     126.66     50.49  124.79  49.68 to 128.52  51.30  ``u_mac_array``
-spare_1_4     161.62     50.76  159.73  50.22 to 163.51  51.30  ``u_mac_array``
-spare_1_5     196.67     50.62  194.78  49.95 to 198.56  51.30  ``u_mac_array``
-spare_1_6     230.93     50.76  229.23  50.22 to 232.63  51.30  ``u_nms``
-spare_2_0      16.15     83.30   14.42  82.62 to  17.87  83.97  ``u_pix_in``
-spare_2_1      53.95     83.16   53.30  81.81 to  54.59  84.51  ``u_resample``
-spare_2_2      91.72     83.16   89.69  82.62 to  93.74  83.70  ``u_mac_array``
-spare_2_3     123.44     83.16  122.47  82.08 to 124.42  84.24  ``u_weight_store``
-spare_2_4     166.21     83.16  164.27  82.35 to 168.16  83.97  ``u_window``
-spare_2_5     196.69     83.03  194.89  82.35 to 198.50  83.70  ``u_feature_store``
-spare_2_6     225.61     83.03  223.72  82.08 to 227.50  83.97  ``u_feature_store``
-spare_3_0      16.09    115.56   14.31 114.75 to  17.87 116.37  ``u_resample``
-spare_3_1      53.51    115.56   52.65 114.21 to  54.38 116.91  ``u_tile_store``
-spare_3_2      91.53    115.56   89.48 115.02 to  93.58 116.10  ``u_crop``
-spare_3_3     123.66    115.42  122.90 114.21 to 124.42 116.64  ``u_core_regs``
-spare_3_4     166.00    115.69  164.43 115.02 to 167.56 116.37  ``u_feature_store``
-spare_3_5     196.61    115.42  194.72 114.75 to 198.50 116.10  ``u_feature_store``
-spare_3_6     209.22    115.56  207.47 115.02 to 210.98 116.10  ``u_feature_store``
-spare_4_0      21.76    147.82   20.36 147.15 to  23.17 148.50  ``u_resample``
-spare_4_1      56.75    147.82   54.65 147.42 to  58.86 148.23  ``u_resample``
-spare_4_2      91.42    147.69   90.07 147.15 to  92.77 148.23  ``u_crop``
-spare_4_3     126.77    147.69  124.85 147.15 to 128.68 148.23  ``u_sequencer``
-spare_4_4     161.57    147.69  159.57 147.42 to 163.57 147.96  ``u_window``
-spare_4_5     196.21    147.96  194.40 147.15 to 198.02 148.77  ``u_mac_array``
-spare_4_6     231.20    147.69  229.12 147.42 to 233.28 147.96  ``u_box``
+spare_0_0      21.84     18.50   20.14  18.09 to  23.54  18.90  ``u_pix_in``
+spare_0_1      57.08     18.23   55.30  17.28 to  58.86  19.17  ``u_mac_array``
+spare_0_2      91.64     18.50   89.64  17.82 to  93.64  19.17  ``u_mac_array``
+spare_0_3     126.50     18.63  124.85  18.09 to 128.14  19.17  ``u_mac_array``
+spare_0_4     161.41     18.77  159.73  18.09 to 163.08  19.44  ``u_mac_array``
+spare_0_5     196.29     18.63  194.51  18.09 to 198.07  19.17  ``u_mac_array``
+spare_0_6     231.42     18.50  229.66  17.55 to 233.17  19.44  ``u_nms``
+spare_1_0      21.68     50.62   19.76  50.22 to  23.60  51.03  ``u_resample``
+spare_1_1      56.67     50.76   54.54  49.95 to  58.81  51.57  ``u_resample``
+spare_1_2      91.77     50.76   89.80  50.22 to  93.74  51.30  ``u_mac_array``
+spare_1_3     126.71     51.03  124.74  50.22 to 128.68  51.84  ``u_mac_array``
+spare_1_4     161.41     50.90  159.35  50.22 to 163.46  51.57  ``u_mac_array``
+spare_1_5     196.53     50.76  194.62  50.22 to 198.45  51.30  ``u_mac_array``
+spare_1_6     231.58     50.62  229.55  49.95 to 233.60  51.30  ``u_nms``
+spare_2_0      16.15     83.03   14.42  82.35 to  17.87  83.70  ``u_pix_in``
+spare_2_1      53.84     83.16   53.08  81.81 to  54.59  84.51  ``u_resample``
+spare_2_2      91.61     83.03   89.75  82.35 to  93.47  83.70  ``u_mac_array``
+spare_2_3     123.88     83.16  123.34  81.81 to 124.42  84.51  ``u_weight_store``
+spare_2_4     166.40     83.30  164.38  82.62 to 168.43  83.97  ``u_feature_store``
+spare_2_5     196.37     83.30  194.35  82.62 to 198.40  83.97  ``u_feature_store``
+spare_2_6     225.69     83.16  223.88  82.35 to 227.50  83.97  ``u_feature_store``
+spare_3_0      16.12    115.56   14.36 114.75 to  17.87 116.37  ``u_resample``
+spare_3_1      53.73    115.69   52.87 114.48 to  54.59 116.91  ``u_tile_store``
+spare_3_2      91.72    115.56   89.69 115.29 to  93.74 115.83  ``u_crop``
+spare_3_3     123.55    115.56  122.69 114.21 to 124.42 116.91  ``u_core_regs``
+spare_3_4     166.59    115.56  164.32 115.02 to 168.86 116.10  ``u_feature_store``
+spare_3_5     196.13    115.69  194.24 115.29 to 198.02 116.10  ``u_feature_store``
+spare_3_6     209.30    115.56  207.63 114.75 to 210.98 116.37  ``u_feature_store``
+spare_4_0      21.79    147.96   19.66 147.42 to  23.92 148.50  ``u_resample``
+spare_4_1      56.78    147.69   54.70 147.42 to  58.86 147.96  ``u_crop``
+spare_4_2      91.50    147.56   89.75 146.88 to  93.26 148.23  ``u_crop``
+spare_4_3     126.63    147.56  124.58 146.88 to 128.68 148.23  ``u_box``
+spare_4_4     161.41    147.69  159.25 147.15 to 163.57 148.23  ``u_feature_store``
+spare_4_5     196.72    147.82  194.94 147.15 to 198.50 148.50  ``u_mac_array``
+spare_4_6     231.15    147.82  229.34 147.15 to 232.96 148.50  ``u_box``
 ==========  ========  ========  ==============================  ======================
 
 Hand-off views
@@ -588,14 +603,15 @@ shift models, the SPEF
 design name and net names, and the GDS top cell, bounding box and layers. It fails
 on any warning of the tools. It does not read the SDC files back.
 
-The views of release 1.1 were written from r16's Vt step database by
+The views of release 1.2 were written from r23's Vt step database by
 ``make views`` and read back by ``make views-check``, which passed (44
-checks, with a GDS of 273 cells and 42 layers, both functional Liberty files
+checks, with a GDS of 270 cells and 42 layers, both functional Liberty files
 with 143 setup, 143 hold and 123 clock-to-output arcs and a mean output delay
-of 278.8 ps at FF against 491.6 ps at SS, and both shift-mode files with 146
+of 270.7 ps at FF against 483.9 ps at SS, and both shift-mode files with 146
 setup, 146 hold, 123 clock-to-output and 8 combinational arcs and a mean
-output delay of 269.3 ps at FF against 477.2 ps at SS). The views of release
-1.0 came from r08's Vt step database (29 checks).
+output delay of 260.7 ps at FF against 468.4 ps at SS). The views of release
+1.1 came from r16's Vt step database, and those of release 1.0 from r08's
+(29 checks).
 
 Estimates
 ---------

@@ -69,21 +69,27 @@ and read-back, leakage (1.366 mW before the Vt step, 1.263 mW after) and
 power split (25.84 mW at TT before, 25.42 mW after) passed.
 ``ERROR[3]`` is on chain 6.
 
-``make release`` ran the release bars on the ECO's database. Its result is
-in the README.
+``make release`` ran the release bars on the ECO's database in 35.7 min,
+beside the last project steps:
 
-========================================  ==============  ==============
-figure                                    r21 (b352933)   r23 (3a40f57)
-========================================  ==============  ==============
-synthesised cells                         100,458         98,983
-utilization at floorplan                  55.54%          54.63%
-setup at SS (``fdp``, ECO's database)     +35.2 ps        +32.0 ps
-hold at FF (``fdp``)                      +4.4 ps         +7.4 ps
-``power_mw`` (Vt step's database)         53.14 mW        52.79 mW
-IR drop, VDD and VSS                      0.61%, 0.69%    0.55%, 0.62%
-worst clock slew at TT                    45.4 ps         43.3 ps
-clk_core skew at SS                       41.4 ps         49.4 ps
-scan flops                                14,780          13,860
-bench rates at 24 lanes                   70.27, 1,137.71 70.27, 1,145.68
-``rtl``                                   fail            pass
-========================================  ==============  ==============
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fdp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+========================================  ================  ================
+figure                                    r21 (b352933)     r23 (3a40f57)
+========================================  ================  ================
+synthesised cells                         100,458           98,983
+utilization at floorplan                  55.54%            54.63%
+setup at SS (``fdp``, ECO's database)     +35.2 ps          +32.0 ps
+hold at FF (``fdp``)                      +4.4 ps           +7.4 ps
+``power_mw`` (Vt step's database)         53.14 mW          52.79 mW
+IR drop, VDD and VSS                      0.61%, 0.69%      0.55%, 0.62%
+worst clock slew at TT                    45.4 ps           43.3 ps
+clk_core skew at SS                       41.4 ps           49.4 ps
+scan flops                                14,780            13,860
+bench rates at 24 lanes                   70.27, 1,137.71   70.27, 1,145.68
+``rtl``                                   fail              pass
+========================================  ================  ================

@@ -10,7 +10,7 @@ sets thresholds and loads weights over AXI4-Lite. The block is one flat ASAP7
 hard macro with eight SRAM macros, built with OpenROAD-flow-scripts at
 1.06 GHz.
 
-![Layout of r21's Vt step database (release 1.2 at commit b352933, not signed off), cells coloured by unit, with a key](runs/r21_final.png)
+![Layout of r23's Vt step database (release 1.2, commit 3a40f57), cells coloured by unit, with a key](runs/r23_final.png)
 
 Release 1.2 adds one register bit, `ERROR[3]` (`capacity`), which tells
 software that the kept list of the NMS unit was full and a box was lost. It
@@ -22,16 +22,16 @@ written its word; and at 40 lanes a crop took 923.9 cycles against 819,
 because every change of group left the job idle. It is a new layout with
 release 1.1's flow, outline and pins, so every mask is new.
 
-Release 1.2 is not signed off. Its release run has not passed: r21, one
-`make signoff` from a clean checkout of commit b352933 (record in
-`runs/r21_release_1_2_candidate.rst`), ended `FAIL`. Both sign-off runs
-failed `rtl` alone, on 44 registers of the unchanged resampler, which
-stands in `signoff/pending` as a fault of the command, and the project's
-utilization script read 55.54% at floorplan against the outline's 53 to
-55%, from the second result bank. Commit a81a35d builds that bank only at
-40 lanes, where it is needed. Its floorplan gives 54.63% (r22), and its
-layout has not run. The release 1.2 figures below are r21's, from commit
-b352933, and `make release` has not run.
+Release 1.2 is signed off. Its figures come from run r23 (record in
+`runs/r23_release_1_2.rst`), one `make signoff` from a clean checkout of
+commit 3a40f57, whose two sign-off runs ended `SIGNOFF PASS` and whose
+project steps all passed, and `make release` at commit 1dc563e, which adds
+only the recorded figures and ended `SIGNOFF PASS fdp`. Its hand-off
+database gives `power_mw` = 52.79 mW against the specification's 65.0 mW.
+Release 1.2 builds from commit 1dc563e. An earlier `make signoff`, r21 at
+commit b352933 with a second result bank at 24 lanes (record in
+`runs/r21_release_1_2_candidate.rst`), failed `rtl` and the utilization
+script and is not a release.
 
 Release 1.1 is signed off. Its figures come from run r16 (record in
 `runs/r16_release_1_1.rst`), one `make signoff` from a clean checkout of
@@ -68,10 +68,9 @@ with three changes from sign-off's power report and the release 1.0
 hand-off findings (SRAM clock gates, the 42 tied flops removed, clock gates
 on quiet ungated registers).
 
-Release 1.2's RTL is commit a81a35d (r21 laid out commit 8b5cf75), with
-the same `LANES` and outline. It adds the capacity flag (commit a291406,
-which applies the release 1.2 patches of `eco/` to the sources) and four
-mends, each for a failing bench run named in its commit: the pixel port's
+Release 1.2's RTL is commit a81a35d, with the same `LANES` and outline. It
+adds the capacity flag (commit a291406, which applies the release 1.2
+patches of `eco/` to the sources) and four mends, each for a failing bench run named in its commit: the pixel port's
 frame gating (5312623), the weight write's acknowledge (4836d03), the
 segment queue masks at 32 and 40 lanes (4be7c98), and the MAC array's group
 overlap with two result banks (8b5cf75, the 40-lane crop rate). Commit
@@ -81,41 +80,40 @@ and gained the runs that fail on the RTL before each mend (commit 65c1659).
 
 ## Targets
 
-Release 1.1's figures come from r16, its release run, and release 1.2's
-from r21, the `make signoff` of commit b352933, which is not signed off
-(see Status). A figure of a Vt step database is the hand-off figure; "ECO"
+Release 1.1's figures come from r16 and release 1.2's from r23, each its
+release run. A figure of a Vt step database is the hand-off figure; "ECO"
 names the database before the Vt step. Release 1.0's figures are in the r09
 record.
 
-| target | requirement | release 1.1 (r16) | release 1.2 (r21, not signed off) | status in r21 |
+| target | requirement | release 1.1 (r16) | release 1.2 (r23) | status |
 |---|---|---|---|---|
-| power | `power_mw` at most 65.0 mW on sign-off's workload at SS (specification, Power) | 51.11 mW on the Vt step's database (51.77 mW on the ECO's), `signoff` | 53.14 mW on the Vt step's database (54.20 mW on the ECO's), `signoff` | met |
-| TT power, project's split | reported before and after the Vt step | 23.47 mW before, 23.28 mW after | 26.06 mW before, 25.72 mW after, `make measure-power` | reported |
-| TT leakage before and after the Vt step | reported | 1.355 mW before, 1.283 mW after (SRAMs 1.031 mW, an estimate) | 1.370 mW before, 1.262 mW after (standard cells 0.339 and 0.231 mW; SRAMs 1.031 mW, an estimate), project leakage script | reported |
-| core clock | 943 ps at SS with OCV | setup WNS +29.3 ps at SS, TNS 0 | setup WNS +35.2 ps at SS on the ECO's database, +35.5 ps on the Vt step's, TNS 0, `signoff` | met |
+| power | `power_mw` at most 65.0 mW on sign-off's workload at SS (specification, Power) | 51.11 mW on the Vt step's database (51.77 mW on the ECO's), `signoff` | 52.79 mW on the Vt step's database (53.96 mW on the ECO's), `signoff` | met |
+| TT power, project's split | reported before and after the Vt step | 23.47 mW before, 23.28 mW after | 25.84 mW before, 25.42 mW after, `make measure-power` | reported |
+| TT leakage before and after the Vt step | reported | 1.355 mW before, 1.283 mW after (SRAMs 1.031 mW, an estimate) | 1.366 mW before, 1.263 mW after (standard cells 0.334 and 0.232 mW; SRAMs 1.031 mW, an estimate), project leakage script | reported |
+| core clock | 943 ps at SS with OCV | setup WNS +29.3 ps at SS, TNS 0 | setup WNS +32.0 ps at SS on both databases, TNS 0, `signoff` | met |
 | control clock | 1,886 ps, edge-aligned | no setup miss at any corner | no setup miss at any corner, `signoff` | met |
 | uncertainty | 28 ps setup, 8 ps hold | in both SDCs; `signoff` sdc passes | unchanged; `signoff` sdc passes | met |
-| hold | at SS and FF | +5.2 ps at FF on both databases | +4.4 ps at FF on the ECO's database, +5.7 ps on the Vt step's, `signoff` | met |
-| insertion delay | at most 350 ps, both clocks | clk_core 294.2 ps, clk_ctrl 264.1 ps at SS | clk_core 270.2 ps, clk_ctrl 259.2 ps at SS, project clock report on the Vt step's database | met |
-| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 59.7 ps, clk_ctrl 17.0 ps, means 0.5 ps apart | clk_core 41.4 ps, clk_ctrl 17.9 ps at SS, means 0.4 ps apart, project clock report | met |
-| clock slew | 60 ps at TT at every tree pin | at most 47.3 ps | at most 45.4 ps at TT (`clkbuf_3_2_0_clk_core_root/A`), project clock report; clock nets routed on M6 and M7 | met |
-| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | port-path hold at FF at least +13.3 ps | `signoff` clocks pass; port-path hold at FF at least +11.7 ps from inputs, +52.5 ps to outputs, project port script on the Vt step's database | met |
+| hold | at SS and FF | +5.2 ps at FF on both databases | +7.4 ps at FF on the ECO's database, +8.7 ps on the Vt step's, `signoff` | met |
+| insertion delay | at most 350 ps, both clocks | clk_core 294.2 ps, clk_ctrl 264.1 ps at SS | clk_core 274.8 ps, clk_ctrl 266.7 ps at SS, project clock report on the Vt step's database | met |
+| clock skew | the specification's 60 ps in a clock, 30 ps between means | clk_core 59.7 ps, clk_ctrl 17.0 ps, means 0.5 ps apart | clk_core 49.4 ps, clk_ctrl 22.9 ps at SS, means 7.0 ps apart, project clock report | met |
+| clock slew | 60 ps at TT at every tree pin | at most 47.3 ps | at most 43.3 ps at TT (`u_weight_store/u_ram0/u_gate/u_icg/GCLK`), project clock report; clock nets routed on M6 and M7 | met |
+| port budgets | pixels 380 ps, candidates 470 ps, AXI4-Lite 950 ps | port-path hold at FF at least +13.3 ps | `signoff` clocks pass; port-path hold at FF at least +10.1 ps from inputs, +48.1 ps to outputs, project port script on the Vt step's database | met |
 | modes | functional, scan shift at 100 MHz | both timed by `signoff` | both timed by `signoff` | met |
-| full scan | every flop on 16 chains | 13,862 scan flops | 14,780 scan flops on 16 chains, `ERROR[3]` on chain 6; `scripts/scan_flush.sh` passes on the Vt step's netlist | met |
-| spare cells | groups within about 30 um of every unit | 35 groups, 560 cells, farthest cell 24.5 um | 35 groups, 560 cells, all free; floorplan check passes | met |
-| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.10% at floorplan, 56.33% final | same die, 55.54% at floorplan (53 to 55% allowed), 57.72% final, project utilization script | missed, see Status |
-| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes | detailed routing clean after five passes, the ECO's reroute after five; `signoff` routing passes | met |
-| static IR drop | 2% per rail at SS | 0.71% at worst | VDD 0.61%, VSS 0.69% on the Vt step's database (4.33 mV at worst), `signoff` ir | met |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.98%, RVT 67.55% | SLVT 16.76%, LVT 16.24%, RVT 66.99% after the Vt step, project Vt script | met |
-| window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | 70.27 cycles at 24 lanes, bench; 56.78 at 32, 47.54 at 40 (budget 51.2), `make bench` | met |
-| crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327.5 cycles at 24 lanes (budget 1,365) | 1,137.71 cycles at 24 lanes, bench; at commit a81a35d 1,145.68 at 24, 838.06 at 32, 808.14 at 40 (budget 819.2), `make bench` | met |
+| full scan | every flop on 16 chains | 13,862 scan flops | 13,860 scan flops on 16 chains, `ERROR[3]` on chain 6; `scripts/scan_flush.sh` passes on the Vt step's netlist | met |
+| spare cells | groups within about 30 um of every unit | 35 groups, 560 cells, farthest cell 24.5 um | 35 groups, 560 cells, all free, farthest cell 24.5 um; floorplan check passes | met |
+| outline | 3:2, 54% starting utilization | 248.67 x 165.78 um die, 54.10% at floorplan, 56.33% final | same die, 54.63% at floorplan (53 to 55% allowed), 56.63% final, project utilization script | met |
+| routing layers | M1 to M7 signals, M8 and M9 power | `signoff` routing passes | detailed routing clean after eight passes, the ECO's reroute after seven; `signoff` routing passes | met |
+| static IR drop | 2% per rail at SS | 0.71% at worst | VDD 0.55%, VSS 0.62% on the Vt step's database (3.92 mV at worst, at the NMS SRAM), `signoff` ir | met |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 19.98%, RVT 67.55% | SLVT 17.71%, LVT 16.74%, RVT 65.55% after the Vt step, project Vt script | met |
+| window rate | 64 cycles at 32 lanes, scaled 32/LANES | 78.14 cycles at 24 lanes (budget 85.3) | 70.27 cycles at 24 lanes, `signoff` bench; 56.78 at 32, 47.54 at 40 (budget 51.2), `make bench` at commit a81a35d | met |
+| crop rate | 1,024 cycles at 32 lanes, scaled 32/LANES | 1,327.5 cycles at 24 lanes (budget 1,365) | 1,145.68 cycles at 24 lanes, `signoff` bench; 838.06 at 32, 808.14 at 40 (budget 819.2), `make bench` at commit a81a35d | met |
 | bit exactness | records equal the reference model | the locked bench's nine runs pass | twelve bench runs pass at 24 lanes, `signoff` bench; four more at 32 and at 40 lanes, `make bench` | met |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.83%, 98.86%; 30 of 30, 17 of 20 | `signoff` coverage and mutants pass | met |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.83%, 98.86%; 30 of 30, 17 of 20 | 99.83%, 98.85%; 30 of 30, 17 of 20, `signoff` coverage and mutants | met |
 | four-state reset | no control output unknown after reset | passes | `scripts/xcheck.sh` passes | met |
 | gate-level bench | on the synthesised and final netlists | passes | `signoff` gatesim passes on both | met |
-| equivalence | final netlist against the synthesised one and the RTL | `equiv` and `rtl` pass | `equiv` passes; `rtl` fails on 44 resampler registers, a fault of the command (pending) | open |
+| equivalence | final netlist against the synthesised one and the RTL | `equiv` and `rtl` pass | `equiv` and `rtl` pass on both levels (13,911 registers proved) | met |
 | DRC and LVS | no error class beyond a stock block's | pass | `signoff` drc and lvs pass | met |
-| size | about 100,000 placed cells at 24 lanes | 90,817 cells without buffers and ties | 94,355 cells without buffers and ties, 100,458 synthesised, `signoff` size | met |
+| size | about 100,000 placed cells at 24 lanes | 90,817 cells without buffers and ties | 92,808 cells without buffers and ties, 98,983 synthesised, `signoff` size; 103,732 standard cells in the final database | met |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | written and read back (44 checks) | written from the Vt step's database and read back, `make views-check` | met |
 
 ## Status
@@ -137,7 +135,7 @@ timing models of the scan shift mode, the key on the layout picture, the
 port-path report and the hold margin on port paths (the r16 record lists
 them).
 
-Built for release 1.2, at RTL commit a81a35d:
+Closed in release 1.2 (r23), at RTL commit a81a35d:
 
 - `ERROR[3]` (`capacity`) in the RTL, model, cases and bench, with the
   bench runs `capacity` and `capacity_resets`.
@@ -157,33 +155,14 @@ Built for release 1.2, at RTL commit a81a35d:
   table, MR-1 to MR-4). The 40-lane crop takes 808.14 cycles against
   819.2.
 - Clock nets routed on M6 and M7 (r19 record): the worst clock slew at TT
-  went from 62.9 ps in r19 and r20 to 57.7 ps in r19b and 45.4 ps in r21.
+  went from 62.9 ps in r19 and r20 to 43.3 ps in r23.
 - The Interface document states how a core register access counts against
   a core reset when it waits behind a held response.
-- r21, one `make signoff` from a clean checkout of commit b352933, in
-  which every step passed but `rtl` on both levels and the utilization
-  script.
+- One `make signoff` from a clean checkout that passes every step, and
+  `make release`.
 
 Open, or noted and not followed up:
 
-- Release 1.2 is not signed off, and `make release` has not run. The next
-  release run, one `make signoff` from a clean checkout of the current
-  commit followed by `make release`, takes about 4 h (r20's `make signoff`
-  took 2 h 54 min at 14 threads on its own, r21's 3 h 46 min beside other
-  runs, and the release bars repeat the `fdp` sign-off run, about 1 h), so
-  it must start at the beginning of a working session.
-- The utilization at floorplan was 55.54% in r21, against the outline's 53
-  to 55% (`signoff/pending`, `utilization`). Commit a81a35d removes the
-  second result bank at 24 lanes, the cause. Its synthesis and floorplan
-  (r22, no further stage) give 54.63% at floorplan, within the range; its
-  layout has not run.
-- `signoff`'s `rtl` check fails on 44 registers of the resampler on both
-  levels in r21 (`signoff/pending`, as a fault of the command). The
-  resampler is unchanged, r20's netlist of the RTL before the MAC array
-  change passed, and r18 gave the same registers on a netlist equal in
-  logic to its RTL. `equiv` and `gatesim` pass and stand in. While the row
-  stands, `make signoff` ends `FAIL` in the sign-off runs and
-  `make release` cannot pass.
 - The sign-off mutant check leaves survivors that the Interface document
   lists with their reasons; the reason of the survivor in the MAC array is
   reasoned, not proved.
@@ -192,8 +171,18 @@ Open, or noted and not followed up:
   No directed bench case drives a bank's refill while its last lanes are in
   the requantizer (MR-1); the twelve runs and the 32- and 40-lane runs
   compare every record with the model.
-- The bench runs of `signoff` take 43 to 60 s in all, over the 40 s after
-  which the command notes that gate-level runs and mutants get slow.
+- The bench runs of `signoff` took 45 s in all in r23's `fdp` run and 40 s
+  in its `fdp_vt` run, at or over the 40 s after which the command notes
+  that gate-level runs and mutants get slow.
+- The 40-lane crop rate is 11 cycles (1.3%) inside its budget. What remains
+  of the overhead is mostly the operand fetches of stage-two conv1's
+  three-tap segments and the waits at layer boundaries.
+- The `rtl` check failed in r21 (RTL commit 8b5cf75) on 44 registers of the
+  unchanged resampler and passes in r23. What made r21's comparison differ
+  was not found, so a later RTL change may bring it back.
+- Hold margins are small: +7.4 ps at FF on the ECO's database (from
+  `csr_awaddr[2]`) and +10.1 ps on the hand-off database's input port
+  paths. clk_core skew is 49.4 ps at SS against 60 ps.
 - In a core reset the registers T1, T2, TIOU, SHIFT1, SHIFT2 and ERROR are
   cleared, so for them the bench's reset sweep can only catch a write that
   is performed after an SLVERR answer; the `WCOMMIT` sweep starts at the
@@ -202,7 +191,8 @@ Open, or noted and not followed up:
   by the bench.
 - Every figure that rests on the SRAMs' typical-only views is an estimate,
   the SRAM powers in `power_mw` among them.
-- CI on earlier landings took up to 2,184 s, over the aim of 20 minutes.
+- CI on earlier landings took from 700 s to 2,184 s, against the aim of 20
+  minutes.
 
 ## Tools
 
